@@ -331,8 +331,9 @@ cycles without contention, against a limit of 14.
 
 The hardened slice ``mbx_slice`` has the core port of section 3 without the
 index N, and the ports in the following table. Every output is driven
-directly by a flip-flop and every input goes directly to a flip-flop, except
-``slice_id``, ``scan_en`` and ``scan_in``.
+directly by a flip-flop. Every input reaches a flip-flop through a few gate
+levels at most (a write enable or a credit counter), except ``slice_id``,
+``scan_en`` and ``scan_in``.
 
 .. table:: Slice link, command and test ports
 
