@@ -1,0 +1,91 @@
+# ==========================================================================
+# config.mk -- ORFS settings of the slice partition
+# ==========================================================================
+
+MBX_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SLICE_SCRIPTS := $(MBX_ROOT)/flow/scripts
+
+export DESIGN_NAME     = mbx_slice
+export DESIGN_NICKNAME = mbx_slice
+export PLATFORM        = asap7
+
+# --------------------------------------------------------------------------
+# Libraries and corners
+# --------------------------------------------------------------------------
+
+# RVT comes first, so it gives the flops and the logic.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+SLICE_MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+
+export ADDITIONAL_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The platform assigns DONT_USE_CELLS after this file, hence the override.
+# DFFHQx4 has no scan twin. Yosys steps also bar the scan flops and the LVT
+# and SLVT cells, which are left to timing repair.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+ifneq ($(filter do-yosys do-yosys-canonicalize,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS = $(SLICE_DONT_USE) SDF* *_ASAP7_75t_L *_ASAP7_75t_SL
+else
+override DONT_USE_CELLS = $(SLICE_DONT_USE)
+endif
+export DONT_USE_CELLS
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+export VERILOG_FILES           = $(sort $(wildcard $(MBX_ROOT)/rtl/*.sv))
+export VERILOG_TOP_PARAMS      = LOCAL_LINES 128
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SDC_FILE                = $(MBX_ROOT)/constraints/mbx_slice.flow.sdc
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# After the scan swap the first synthesis came to 3,117 um2 of cells and taps
+# and 3,521 um2 of macros. A core of 418 rows (112.86 um) inside a 113.40 um
+# outline holds them at 52%.
+export DIE_AREA  = 0 0 113.40 113.40
+export CORE_AREA = 0.27 0.27 113.13 113.13
+
+export POST_FLOORPLAN_TCL  = $(SLICE_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_SCRIPTS)/slice_macros.tcl
+export PDN_TCL             = $(SLICE_SCRIPTS)/slice_pdn.tcl
+export POST_PDN_TCL        = $(SLICE_SCRIPTS)/slice_pins.tcl
+
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+export MAX_ROUTING_LAYER = M6
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/place_checks.tcl
+export CHECK_SDC_FILES       = $(MBX_ROOT)/constraints/mbx_slice.flow.sdc \
+                               $(MBX_ROOT)/constraints/mbx_slice.func.sdc \
+                               $(MBX_ROOT)/constraints/mbx_slice.shift.sdc
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SLICE_SCRIPTS)/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 20
+export SKIP_REPORT_METRICS   ?= 0

@@ -1,0 +1,39 @@
+# ==========================================================================
+# slice_pdn.tcl -- slice power grid, M1/M2 rails with M5/M6 straps
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Standard cell grid
+# --------------------------------------------------------------------------
+
+# The M6 straps are the slice's supply pins, which the top's M7 straps meet.
+define_pdn_grid -name slice -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# --------------------------------------------------------------------------
+# SRAM macros
+# --------------------------------------------------------------------------
+
+# The macro supply pins are M4 bars across the macro, met by the M5 straps
+# that pass over it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} \
+  -halo {2.0 2.0 2.0 2.0} -cells {fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
+add_pdn_connect -grid sram -layers {M4 M5}
