@@ -93,6 +93,10 @@
       "model": [
         "sim/fakeram7_256x32.v"
       ]
+    },
+    {
+      "name": "mbx_slice",
+      "model": []
     }
   ],
   "platform": "asap7",

@@ -25,7 +25,6 @@ module mbx_core_port #(
   output logic                 store_send,
   output logic [78:0]          store_payload,
   input  logic                 store_can_send,
-  input  logic                 store_credit,
 
   output logic [11:0]          lookup_line,
   input  logic                 lookup_hit,
@@ -55,7 +54,6 @@ module mbx_core_port #(
 
   localparam int         REQUEST_BITS = 91;
   localparam int         ENTRIES      = 4;
-  localparam int         CREDITS      = 4;
 
   localparam logic [1:0] OP_LOAD      = 2'd0;
   localparam logic [1:0] OP_STORE     = 2'd1;
@@ -92,6 +90,14 @@ module mbx_core_port #(
   logic                    entry_free;
   logic                    dispatch;
 
+  logic                    store_dispatch;
+  logic                    buffer_push;
+  logic                    buffer_pop;
+  logic                    buffer_used;
+  logic                    buffer_full;
+  logic [78:0]             buffer_head;
+  logic                    buffer_empty_next;
+
   logic               load_valid_q;
   logic               load_hit_q;
   logic [1:0]         load_bank_q;
@@ -120,9 +126,6 @@ module mbx_core_port #(
   logic       word_pass;
   logic [1:0] status_next;
 
-  logic       credit_q;
-  logic [2:0] credits_q;
-  logic [2:0] credits_next;
   logic       ready_q;
   logic       ready_next;
 
@@ -201,11 +204,36 @@ module mbx_core_port #(
 
   assign entry_free = (used_q != 3'(ENTRIES));
   assign dispatch   = head_valid && entry_free &&
-                      (is_load || is_reserved || (is_store && store_can_send) || (is_arm && arm_ready));
+                      (is_load || is_reserved || (is_store && !buffer_full) || (is_arm && arm_ready));
+
+  // Store buffer
+  // A store that finds no link credit waits here rather than in the request
+  // queue, so that the loads and arms behind it keep their latency. Stores
+  // leave the buffer in order, so a store is answered when it enters it.
+  assign store_dispatch = dispatch && is_store;
+  assign buffer_push    = store_dispatch && (buffer_used || !store_can_send);
+  assign buffer_pop     = buffer_used && store_can_send;
+
+  mbx_fifo #(
+    .WIDTH (79),
+    .DEPTH (2)
+  ) u_store_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (buffer_push),
+    .push_data ({head_word, head_line, head_data}),
+    .pop       (buffer_pop),
+    .not_empty (buffer_used),
+    .full      (buffer_full),
+    .head      (buffer_head)
+  );
+
+  assign buffer_empty_next = !buffer_push && (!buffer_used || (buffer_pop && !buffer_full));
 
   // Store link
-  assign store_send    = head_valid && entry_free && is_store && store_can_send;
-  assign store_payload = {head_word, head_line, head_data};
+  assign store_send    = store_can_send && (buffer_used || store_dispatch);
+  assign store_payload = buffer_used ? buffer_head : {head_word, head_line, head_data};
 
   // Line pipeline
   assign arm_valid = head_valid && entry_free && is_arm;
@@ -364,31 +392,14 @@ module mbx_core_port #(
   // ------------------------------------------------------------------------
 
   // Ready is a register, so one more request can arrive after it falls. It
-  // is high only when a request taken at the next edge is sure to find an
-  // empty queue, a free entry and, for a store, a link credit. The credit
-  // count here sees each returned credit one cycle after the link
-  // transmitter does, so it never exceeds the transmitter's own count.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_q <= 1'b0;
-    end else begin
-      credit_q <= store_credit;
-    end
-  end
-
-  assign credits_next = credits_q + 3'(credit_q) - 3'(store_send);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits_q <= 3'(CREDITS);
-    end else begin
-      credits_q <= credits_next;
-    end
-  end
-
-  assign ready_next = open && queue_empty_next &&
+  // is high only when the request queue and the store buffer will be empty,
+  // a response entry is free and the store link has a credit in this cycle.
+  // The credit may be the one that the request taken at the next edge finds
+  // spent, and that store then waits in the buffer. Asking for a spare credit
+  // instead would stop one store per cycle on the four-credit link.
+  assign ready_next = open && queue_empty_next && buffer_empty_next &&
                       ((used_next + 3'(ready_q)) < 3'(ENTRIES)) &&
-                      (credits_next > 3'(ready_q));
+                      store_can_send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

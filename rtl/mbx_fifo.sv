@@ -19,30 +19,38 @@ module mbx_fifo #(
 
   // The oldest entry always sits in the head register, so that a consumer
   // reads it straight from flops. The other DEPTH-1 entries queue behind it.
-  localparam int BACK_DEPTH  = DEPTH - 1;
-  localparam int PTR_WIDTH   = (BACK_DEPTH > 1) ? $clog2(BACK_DEPTH) : 1;
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
-  localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(DEPTH);
+  localparam int BACK_DEPTH = DEPTH - 1;
+  localparam int PTR_WIDTH  = (BACK_DEPTH > 1) ? $clog2(BACK_DEPTH) : 1;
 
-  logic [COUNT_WIDTH-1:0] count_q;
-  logic                   empty;
-  logic                   single;
-  logic                   load_head;
-  logic                   head_clk;
-  logic [WIDTH-1:0]       head_q;
-  logic [WIDTH-1:0]       next_head;
-
-  assign empty  = (count_q == '0);
-  assign single = (count_q == COUNT_WIDTH'(1));
+  logic [DEPTH-1:0] fill_q;
+  logic             arrived_q;
+  logic [DEPTH-1:0] held;
+  logic [1:0]       held_low;
+  logic             empty;
+  logic             single;
+  logic             load_head;
+  logic             head_clk;
+  logic [WIDTH-1:0] head_q;
+  logic [WIDTH-1:0] next_head;
 
   // Occupancy
+  // The push of a link receiver is a slice input at the end of a long wire.
+  // It writes the storage at once, but it is only registered for the
+  // occupancy, which counts it one cycle later. The entries held are the
+  // fill register (bit i high while more than i entries were counted) and
+  // the entry that arrived at the last edge.
+  assign held     = arrived_q ? DEPTH'({fill_q, 1'b1}) : fill_q;
+  assign held_low = 2'({1'b0, held});
+  assign empty    = !held_low[0];
+  assign single   = held_low[0] && !held_low[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_q <= '0;
-    end else if (push && !pop) begin
-      count_q <= count_q + 1'b1;
-    end else if (pop && !push) begin
-      count_q <= count_q - 1'b1;
+      fill_q    <= '0;
+      arrived_q <= 1'b0;
+    end else begin
+      fill_q    <= pop ? (held >> 1) : held;
+      arrived_q <= push;
     end
   end
 
@@ -51,16 +59,23 @@ module mbx_fifo #(
     localparam logic [PTR_WIDTH-1:0] LAST_ENTRY = PTR_WIDTH'(BACK_DEPTH - 1);
 
     logic [PTR_WIDTH-1:0] write_ptr_q;
+    logic [PTR_WIDTH-1:0] write_ptr;
+    logic                 advanced_q;
     logic [PTR_WIDTH-1:0] read_ptr_q;
-    logic                 back_push;
+    logic                 back_open;
     logic                 back_pop;
     logic [WIDTH-1:0]     entry_data [BACK_DEPTH];
 
     // An entry is written whenever the FIFO holds something, even when it
     // goes straight to the head instead. The write pointer then stays put,
-    // which keeps pop out of the clock gate enables.
-    assign back_push = push && !empty && !(single && pop);
+    // which keeps pop out of the clock gate enables. Like the occupancy, the
+    // pointer takes a push into the entries one cycle late.
+    assign back_open = !empty && !(single && pop);
     assign back_pop  = pop && !empty && !single;
+
+    assign write_ptr = !advanced_q                ? write_ptr_q :
+                       (write_ptr_q == LAST_ENTRY) ? '0          :
+                                                     write_ptr_q + 1'b1;
 
     for (genvar i = 0; i < BACK_DEPTH; i++) begin : g_entry
       logic             entry_clk;
@@ -68,7 +83,7 @@ module mbx_fifo #(
 
       mbx_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push && !empty && (write_ptr_q == PTR_WIDTH'(i))),
+        .enable      (push && !empty && (write_ptr == PTR_WIDTH'(i))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -83,11 +98,11 @@ module mbx_fifo #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_ptr_q <= '0;
+        advanced_q  <= 1'b0;
         read_ptr_q  <= '0;
       end else begin
-        if (back_push) begin
-          write_ptr_q <= (write_ptr_q == LAST_ENTRY) ? '0 : write_ptr_q + 1'b1;
-        end
+        write_ptr_q <= write_ptr;
+        advanced_q  <= push && back_open;
         if (back_pop) begin
           read_ptr_q <= (read_ptr_q == LAST_ENTRY) ? '0 : read_ptr_q + 1'b1;
         end
@@ -113,8 +128,8 @@ module mbx_fifo #(
     head_q <= next_head;
   end
 
-  assign not_empty = !empty;
-  assign full      = (count_q == FULL_COUNT);
+  assign not_empty = held[0];
+  assign full      = held[DEPTH-1];
   assign head      = head_q;
 
 endmodule

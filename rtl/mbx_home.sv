@@ -28,7 +28,6 @@ module mbx_home (
 );
 
   localparam int         HUPD_CREDITS  = 5;
-  localparam logic [2:0] RESET_CREDITS = 3'(HUPD_CREDITS);
   localparam logic [1:0] OP_SET        = 2'd0;
   localparam logic [1:0] OP_CLEAR      = 2'd1;
   localparam logic [7:0] LAST_ADDRESS  = 8'hff;
@@ -51,7 +50,10 @@ module mbx_home (
   logic        cmd_half_q;
   logic [2:0]  cmd_arg_q;
 
-  logic [2:0]  credits_q;
+  logic [HUPD_CREDITS-1:0] credits_q;
+  logic [HUPD_CREDITS-1:0] credits_held;
+  logic [HUPD_CREDITS-1:0] credits_next;
+  logic                    returned_q;
 
   logic        mask_valid_q;
   logic        store_clk;
@@ -133,7 +135,7 @@ module mbx_home (
   // A pending command goes ahead of stores, and the write cycle of its
   // read-modify-write holds them, so a store granted later reads the new mask.
   assign grant_cmd   = clear_done_q && cmd_pending_q && !cmd_write_q;
-  assign grant_store = clear_done_q && !cmd_pending_q && !cmd_write_q && store_valid && (credits_q != '0);
+  assign grant_store = clear_done_q && !cmd_pending_q && !cmd_write_q && store_valid && (credits_q[0] || returned_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,12 +157,27 @@ module mbx_home (
   // A credit is taken at the grant, a cycle before the send, and comes back at
   // once when the mask turns out to be zero. The grant counts here because
   // the transmitter's own count would still show the credit of a store whose
-  // mask is being read, so its can_send is left open.
+  // mask is being read, so its can_send is left open. As in the link
+  // transmitter, hupd_credit goes straight to a flop and is counted a cycle
+  // later, and the count is a thermometer code.
+  assign credits_held = returned_q ? HUPD_CREDITS'({credits_q, 1'b1}) : credits_q;
+
+  always_comb begin
+    credits_next = credits_held;
+    if (release_credit && !grant_store) begin
+      credits_next = HUPD_CREDITS'({credits_held, 1'b1});
+    end else if (grant_store && !release_credit) begin
+      credits_next = credits_held >> 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_q <= RESET_CREDITS;
+      credits_q  <= '1;
+      returned_q <= 1'b0;
     end else begin
-      credits_q <= credits_q + 3'(hupd_credit) + 3'(release_credit) - 3'(grant_store);
+      credits_q  <= credits_next;
+      returned_q <= hupd_credit;
     end
   end
 

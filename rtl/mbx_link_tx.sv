@@ -16,26 +16,31 @@ module mbx_link_tx #(
   input  logic        credit
 );
 
-  localparam int COUNT_WIDTH = $clog2(CREDITS + 1);
-  localparam logic [COUNT_WIDTH-1:0] RESET_CREDITS = COUNT_WIDTH'(CREDITS);
-
-  logic [COUNT_WIDTH-1:0] credits_q;
-  logic                   valid_q;
-  logic [79:0]            flit_q;
-  logic                   flit_clk;
+  logic [CREDITS-1:0] credits_q;
+  logic [CREDITS-1:0] credits_held;
+  logic               returned_q;
+  logic               valid_q;
+  logic [79:0]        flit_q;
+  logic               flit_clk;
 
   // Credit counter
+  // The returned credit is an input at the end of a long wire, so it goes
+  // straight to a flop and is counted one cycle later. It can be spent in
+  // the cycle after its return all the same, because the credits held are
+  // the count (bit i high while more than i were counted) and that flop.
+  assign credits_held = returned_q ? CREDITS'({credits_q, 1'b1}) : credits_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_q <= RESET_CREDITS;
-    end else if (credit && !send) begin
-      credits_q <= credits_q + 1'b1;
-    end else if (send && !credit) begin
-      credits_q <= credits_q - 1'b1;
+      credits_q  <= '1;
+      returned_q <= 1'b0;
+    end else begin
+      credits_q  <= send ? (credits_held >> 1) : credits_held;
+      returned_q <= credit;
     end
   end
 
-  assign can_send = (credits_q != '0);
+  assign can_send = credits_q[0] || returned_q;
 
   // Output register
   always_ff @(posedge clk) begin

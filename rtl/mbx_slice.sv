@@ -170,8 +170,14 @@ module mbx_slice #(
   logic [9:0] drop_sum;
   logic [7:0] drops_q;
 
-  assign clk   = core_clk;
-  assign rst_n = core_rst_n;
+  assign clk = core_clk;
+
+  // Reset register
+  // The synchronized reset is registered again at the slice edge, so that
+  // its net of several thousand loads starts at a flop and has a whole cycle.
+  always_ff @(posedge clk) begin
+    rst_n <= core_rst_n;
+  end
 
   // Scan chains are stitched after synthesis
   assign scan_out = 4'b0000;
@@ -235,7 +241,6 @@ module mbx_slice #(
     .store_send     (store_send),
     .store_payload  (store_payload),
     .store_can_send (store_can_send),
-    .store_credit   (xreq_credit),
     .lookup_line    (lookup_line),
     .lookup_hit     (lookup_hit),
     .lookup_slot    (lookup_slot),

@@ -54,6 +54,7 @@ module mbx_tb;
   localparam int MODE_CAPTURE  = 5;
   localparam int MODE_FILE     = 6;
   localparam int MODE_RACE_ANY = 7;
+  localparam int MODE_TRACE    = 8;
 
   // Loop bounds live in variables so that Verilator keeps the loops
   // rolled. Unrolled, each pass inlines its tasks and the model grows
@@ -614,6 +615,11 @@ module mbx_tb;
   int          last_rsp [8];
 
   logic [63:0] captured [256];
+
+  localparam int TRACE_DEPTH = 64;
+
+  logic [63:0] trace_value [8][TRACE_DEPTH];
+  int          trace_count [8];
   bit          queue_overflow;
   bit          core_idle;
 
@@ -893,6 +899,11 @@ module mbx_tb;
         MODE_SEQ:     check_seq(c, k, data);
         MODE_ROUND:   check_round(c, k, data);
         MODE_CAPTURE: captured[p_tag[c][k] % 256] = data;
+        MODE_TRACE:
+          if (trace_count[c] < TRACE_DEPTH) begin
+            trace_value[c][trace_count[c]] = data;
+            trace_count[c]++;
+          end
         default:
           if (data != p_data[c][k])
             fail($sformatf("core %0d load of line %03h word %0d returned %016h, expected %016h",
@@ -951,7 +962,6 @@ module mbx_tb;
       q_head[c]     = q_tail[c];
       p_head[c]     = p_tail[c];
       core_up[c]    = 1'b0;
-      req_valid[c] <= 1'b0;
     end
     forget_wakes();
     shadow_clear();
@@ -959,7 +969,6 @@ module mbx_tb;
 
   task automatic core_edge(input int c);
     bit in_reset_window;
-    int i;
     in_reset_window = core_reset_edge >= 0 && cycle < core_reset_edge + 4;
 
     if (!core_up[c]) begin
@@ -996,25 +1005,39 @@ module mbx_tb;
 
     if (core_up[c] && !req_ready[c] && (ready_always || ready_needed[c]))
       fail($sformatf("core %0d ready low with no cause", c));
+  endtask
 
-    // drive the next request, or junk with valid low
+  // Next request, or junk with valid low
+  task automatic core_drive(input int c);
+    int i;
     i = q_head[c];
     if (queue_size(c) != 0 && q_at[c][i] <= cycle + 1 && core_rst_n) begin
-      req_valid[c] <= 1'b1;
-      req_op[c]    <= q_op[c][i];
-      req_addr[c]  <= q_addr[c][i];
-      req_data[c]  <= (q_op[c][i] == OP_STORE || q_op[c][i] == OP_ARM) ? q_data[c][i] : {noise32(), noise32()};
-      req_mask[c]  <= (q_op[c][i] == OP_ARM) ? q_mask[c][i] : noise32();
-      req_cond[c]  <= (q_op[c][i] == OP_ARM) ? q_cond[c][i] : noise32();
+      req_valid[c] = 1'b1;
+      req_op[c]    = q_op[c][i];
+      req_addr[c]  = q_addr[c][i];
+      req_data[c]  = (q_op[c][i] == OP_STORE || q_op[c][i] == OP_ARM) ? q_data[c][i] : {noise32(), noise32()};
+      req_mask[c]  = (q_op[c][i] == OP_ARM) ? q_mask[c][i] : noise32();
+      req_cond[c]  = (q_op[c][i] == OP_ARM) ? q_cond[c][i] : noise32();
     end else begin
-      req_valid[c] <= 1'b0;
-      req_op[c]    <= noise32();
-      req_addr[c]  <= noise32();
-      req_data[c]  <= {noise32(), noise32()};
-      req_mask[c]  <= noise32();
-      req_cond[c]  <= noise32();
+      req_valid[c] = 1'b0;
+      req_op[c]    = noise32();
+      req_addr[c]  = noise32();
+      req_data[c]  = {noise32(), noise32()};
+      req_mask[c]  = noise32();
+      req_cond[c]  = noise32();
     end
   endtask
+
+  // Inputs change an eighth of a period after the falling edge. Flops on
+  // gated clocks would otherwise see a value driven at the same rising
+  // edge, and the tests, which run at the falling edge, have already
+  // queued what the next rising edge must see.
+  always @(negedge core_clk) begin
+    #(period_ns / 8.0);
+    if (monitors_armed)
+      for (int c = 0; c < cores; c++)
+        core_drive(c);
+  end
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
@@ -1093,7 +1116,6 @@ module mbx_tb;
       cfg_ready_due = -1;
       cfg_held      = 1'b0;
       cfg_down      = 1'b1;
-      cfg_in_valid <= 1'b0;
     end
     quiet = cfg_reset_edge < 0 || cfg_cycle >= cfg_reset_edge + 4;
 
@@ -1151,25 +1173,34 @@ module mbx_tb;
         fail("cfg_in_ready did not rise in the cycle after the response was accepted");
       cfg_ready_due = -1;
     end
+  endtask
 
+  task automatic cfg_drive();
     if (cfg_state == CFG_IDLE && cfg_pending) begin
       if (cfg_use_shadow)
         cfg_expect = shadow_command(cfg_word);
-      cfg_state     = CFG_PRESENT;
-      cfg_pending   = 1'b0;
-      cfg_in_valid <= 1'b1;
-      cfg_in_data  <= cfg_word;
+      cfg_state    = CFG_PRESENT;
+      cfg_pending  = 1'b0;
+      cfg_in_valid = 1'b1;
+      cfg_in_data  = cfg_word;
     end else if (cfg_state != CFG_PRESENT) begin
-      cfg_in_valid <= 1'b0;
-      cfg_in_data  <= noise32();
+      cfg_in_valid = 1'b0;
+      cfg_in_data  = noise32();
     end
-    cfg_out_ready <= (noise32() % 100) >= cfg_stall_pct;
+    cfg_out_ready = (noise32() % 100) >= cfg_stall_pct;
   endtask
 
   always @(posedge cfg_clk) begin
     cfg_cycle = cfg_cycle + 1;
     if (monitors_armed)
       cfg_edge();
+  end
+
+  // Driven after the falling edge, as on the core side
+  always @(negedge cfg_clk) begin
+    #(CFG_PERIOD_NS / 8.0);
+    if (monitors_armed)
+      cfg_drive();
   end
 
   // ------------------------------------------------------------------------
@@ -1411,17 +1442,78 @@ module mbx_tb;
   // Test: same-line order from several cores, and one core's line stream
   // ------------------------------------------------------------------------
 
+  // Values of one round: index 2i and 2i+1 are producer i's two stores,
+  // and the last index is the word's value before the round.
+  localparam int ROUND_VALUES = 9;
+
+  logic [63:0] round_value [ROUND_VALUES];
+  bit          ordered     [ROUND_VALUES][ROUND_VALUES];
+
+  function automatic int round_index(input logic [63:0] data);
+    for (int n = 0; n < ROUND_VALUES; n++)
+      if (round_value[n] == data)
+        return n;
+    return -1;
+  endfunction
+
+  // Every subscriber's sequence of values must fit one order of the round's
+  // stores, in which each producer's first store comes before its second.
+  task automatic check_traces(input int line, input int word, input int parties, input int subscribers [4]);
+    int s;
+    int n;
+    int current;
+    int distinct;
+    int applied [ROUND_VALUES];
+
+    for (int a = 0; a < ROUND_VALUES; a++)
+      for (int b = 0; b < ROUND_VALUES; b++)
+        ordered[a][b] = 1'b0;
+    for (int i = 0; i < parties; i++)
+      ordered[2 * i][2 * i + 1] = 1'b1;
+    for (int i = 0; i < parties * 2; i++)
+      ordered[ROUND_VALUES - 1][i] = 1'b1;
+
+    for (int i = 0; i < parties; i++) begin
+      s        = subscribers[i];
+      distinct = 0;
+      current  = -1;
+      for (int t = 0; t < trace_count[s]; t++) begin
+        n = round_index(trace_value[s][t]);
+        if (n < 0)
+          fail($sformatf("slice %0d line %03h word %0d returned %016h, which no store of the round wrote",
+                         s, line, word, trace_value[s][t]));
+        if (n != current && n >= 0) begin
+          for (int m = 0; m < distinct; m++)
+            if (applied[m] == n)
+              fail($sformatf("slice %0d line %03h word %0d went back to value %0d of the round", s, line, word, n));
+          applied[distinct] = n;
+          distinct++;
+          current = n;
+        end
+      end
+      for (int m = 0; m < distinct; m++)
+        for (int later = m + 1; later < distinct; later++)
+          ordered[applied[m]][applied[later]] = 1'b1;
+    end
+
+    for (int a = 0; a < ROUND_VALUES; a++)
+      for (int b = a + 1; b < ROUND_VALUES; b++)
+        if (ordered[a][b] && ordered[b][a])
+          fail($sformatf("line %03h word %0d: values %0d and %0d were applied in both orders", line, word, a, b));
+  endtask
+
   task automatic test_order();
     int          line;
     int          word;
     int          base;
     int          offset;
-    int          tag;
     int          parties;
     int          rounds;
+    int          stream;
     int          subscribers [4];
     int          producers   [4];
-    logic [63:0] last_value  [4];
+    int          watcher     [4];
+    int          watch_at    [4];
     logic [63:0] seen_value;
     bit          known;
 
@@ -1442,26 +1534,34 @@ module mbx_tb;
       for (int i = 0; i < parties; i++)
         subscribe(subscribers[i], (n == 0) ? 12'h2a3 : (n == 1) ? 12'h6b6 : 12'hd98);
 
-    // four producers, two stores each, to one word in the same cycles
-    tag = 0;
+    // four producers, two stores each, to one word in the same cycles,
+    // while every subscriber loads that word on every cycle
     for (int round = 0; round < rounds; round++) begin
       line = (round % 3 == 0) ? 12'h2a3 : (round % 3 == 1) ? 12'h6b6 : 12'hd98;
       word = (round * 3) % 8;
-      base = cycle + 4;
+      base = cycle + 6;
+      round_value[ROUND_VALUES - 1] = copy[subscribers[0]][find_slot(subscribers[0], line)][word];
       for (int i = 0; i < parties; i++) begin
         offset = (round < 6) ? 0 : below(3);
-        last_value[i] = random64();
-        store_at(producers[i], line, word, random64(), base + offset);
-        store_at(producers[i], line, word, last_value[i], base + offset + 1);
+        round_value[2 * i]     = random64();
+        round_value[2 * i + 1] = random64();
+        store_at(producers[i], line, word, round_value[2 * i], base + offset);
+        store_at(producers[i], line, word, round_value[2 * i + 1], base + offset + 1);
+      end
+      for (int i = 0; i < parties; i++) begin
+        trace_count[subscribers[i]] = 0;
+        for (int t = 0; t < 30; t++)
+          push(subscribers[i], OP_LOAD, line, word, 64'd0, 8'd0, 2'd0, MODE_TRACE, base + t, 1'b0, 0);
       end
       quiesce();
       for (int i = 0; i < parties; i++)
         push(subscribers[i], OP_LOAD, line, word, 64'd0, 8'd0, 2'd0, MODE_CAPTURE, 0, 1'b0, i);
       drain();
+      check_traces(line, word, parties, subscribers);
       seen_value = captured[0];
       known = 1'b0;
       for (int i = 0; i < parties; i++)
-        if (seen_value == last_value[i])
+        if (seen_value == round_value[2 * i + 1])
           known = 1'b1;
       if (!known)
         fail($sformatf("line %03h word %0d holds %016h, which is no producer's last store", line, word, seen_value));
@@ -1473,8 +1573,9 @@ module mbx_tb;
         copy[subscribers[i]][find_slot(subscribers[i], line)][word] = seen_value;
     end
 
-    // core 2 writes all eight words of line 515 in turn, one store per
-    // cycle; its subscribers load the words in reverse order meanwhile
+    // R6: core 2 stores every word of line 515 in turn, one store on every
+    // edge, with no loads. Each subscriber's watch matches one store of the
+    // stream and must wake exactly 13 cycles after it was accepted.
     line = 12'h515;
     subscribe(1, line);
     subscribe(4, line);
@@ -1482,9 +1583,44 @@ module mbx_tb;
     subscribe(2, line);
     for (int word_index = 0; word_index < words; word_index++)
       producer[line][word_index] = 2;
-    base = cycle + 40;
-    for (int k = 0; k < 96; k++)
+    stream = 96;
+    watcher[0]  = 1;
+    watcher[1]  = 4;
+    watcher[2]  = 6;
+    watcher[3]  = 2;
+    watch_at[0] = 19;
+    watch_at[1] = 46;
+    watch_at[2] = 88;
+    watch_at[3] = stream - 1;
+    for (int i = 0; i < 4; i++)
+      arm(watcher[i], line, watch_at[i] % 8, seq_value(line, watch_at[i] % 8, watch_at[i] / 8 + 1), 8'hff, COND_EQ);
+    quiesce();
+    exact_latency   = 1'b1;
+    rsp_slack       = 0;
+    ready_needed[2] = 1'b1;
+    base = cycle + 8;
+    for (int k = 0; k < stream; k++)
       seq_store(2, line, k % 8, base + k, 1'b1);
+    quiesce();
+    ready_needed[2] = 1'b0;
+    exact_latency   = 1'b0;
+    rsp_slack       = 32;
+    if (wakes_measured != 4)
+      fail($sformatf("line stream: %0d wakes measured, 4 expected", wakes_measured));
+    check_all_copies();
+
+    // the same stream with the subscribers loading the words in reverse
+    // order meanwhile; loads may hold the stream back, order must hold
+    line = 12'h51d;
+    subscribe(1, line);
+    subscribe(4, line);
+    subscribe(6, line);
+    subscribe(2, line);
+    for (int word_index = 0; word_index < words; word_index++)
+      producer[line][word_index] = 2;
+    base = cycle + 40;
+    for (int k = 0; k < stream; k++)
+      seq_store(2, line, k % 8, base + k, 1'b0);
     for (int k = 0; k < 150; k++) begin
       push(1, OP_LOAD, line, 7 - (k % 8), 64'd0, 8'd0, 2'd0, MODE_ROUND, base - 10 + k, 1'b0, 0);
       push(4, OP_LOAD, line, 7 - ((k + 3) % 8), 64'd0, 8'd0, 2'd0, MODE_ROUND, base - 10 + k, 1'b0, 0);
@@ -1660,6 +1796,102 @@ module mbx_tb;
     reserved(7, a, 1);
     reserved(0, a, 1);
     quiesce();
+    check_all_copies();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: repeated subscribe to a line already present
+  // ------------------------------------------------------------------------
+
+  task automatic test_resubscribe();
+    int          line;
+    int          slot;
+    int          base;
+    int          crowd [3];
+    logic [63:0] value;
+    logic [63:0] other_value;
+
+    rsp_slack  = 24;
+    wake_limit = WAKE_LATENCY_MAX + 2;
+    line = 12'h4b3;
+    subscribe(6, line);
+    subscribe(1, line);
+    slot = find_slot(6, line);
+
+    // data in every word but one, from several cores
+    for (int word = 0; word < words; word++)
+      if (word != 3)
+        store((word + 2) % CORES, line, word, random64());
+    quiesce();
+
+    // a sleeping watch at each subscriber
+    value       = random64();
+    other_value = random64();
+    arm(6, line, 5, value, 8'hff, COND_EQ);
+    arm(1, line, 2, other_value, 8'hff, COND_EQ);
+    quiesce();
+    if (!watch_armed[6][slot] || !watch_armed[1][find_slot(1, line)])
+      fail("resubscribe: a watch fired at arm time");
+
+    // the repeat answers ok with the same slot and changes nothing
+    subscribe(6, line);
+    subscribe(1, line);
+    status(6, line);
+    status(1, line);
+    for (int word = 0; word < words; word++) begin
+      load(6, line, word);
+      load(1, line, word);
+    end
+    drain();
+    if (find_slot(6, line) != slot)
+      fail("resubscribe: the shadow state moved the line");
+
+    // the watches still sleep and wake exactly once
+    store(4, line, 5, ~value);
+    quiesce();
+    store(4, line, 5, value);
+    quiesce();
+    store(0, line, 5, value);
+    store(3, line, 2, other_value);
+    quiesce();
+    store(5, line, 2, other_value);
+    quiesce();
+
+    // a repeat that meets a matching store in flight: one wake
+    for (int trial = 0; trial < 6; trial++) begin
+      value = random64();
+      arm(6, line, 5, value, 8'hff, COND_EQ);
+      quiesce();
+      cfg_start_shadow(command_word(CMD_SUBSCRIBE, 6, line), 32'hffff_ffff);
+      while (cfg_state != CFG_AWAIT && !cfg_done)
+        @(negedge core_clk);
+      base = cycle + 2 + 3 * trial;
+      store_at(7, line, 5, value, base);
+      cfg_wait();
+      quiesce();
+    end
+
+    // in a full set the repeat still answers ok, and a new line gets full
+    crowd[0] = (1 << 8) | (set_of(line) << 3) | 0;
+    crowd[1] = (2 << 8) | (set_of(line) << 3) | 5;
+    crowd[2] = (7 << 8) | (set_of(line) << 3) | 7;
+    for (int i = 0; i < 3; i++)
+      subscribe(6, crowd[i]);
+    subscribe(6, line);
+    subscribe(6, crowd[1]);
+    subscribe(6, (9 << 8) | (set_of(line) << 3) | 1);
+    for (int word = 0; word < words; word++)
+      load(6, line, word);
+    drain();
+
+    // after an unsubscribe the line comes back at zero
+    unsubscribe(6, line);
+    subscribe(6, line);
+    subscribe(6, line);
+    status(6, line);
+    for (int word = 0; word < words; word++)
+      load(6, line, word);
+    drain();
     check_all_copies();
   endtask
 
@@ -1919,7 +2151,7 @@ module mbx_tb;
     settle_cycles = 48;
     home_lines    = 1;
     line_count    = 12;
-    trials        = 2;
+    trials        = 3;
     caught        = 12'h7a8;
 
     // lines spread over the mask words of every home
@@ -1951,32 +2183,41 @@ module mbx_tb;
       background_traffic(cycle + 4, 600);
       wait_cycles(150 + 37 * trial);
       slot = set_of(caught) * 4;
-      cfg_start(command_word(CMD_SUBSCRIBE, 2, caught), 32'd0, 32'd0);
-      wait_cycles(6 + 10 * trial);
+      if (trial < 2) begin
+        cfg_start(command_word(CMD_SUBSCRIBE, 2, caught), 32'd0, 32'd0);
+        wait_cycles(6 + 10 * trial);
+      end
       core_reset(8);
 
-      // an access in the first cycle after the reset ends
+      // an access in the first cycle after the reset ends, at every core
+      // and, in the last trial, on the configuration stream
       for (int c = 0; c < cores; c++)
         load(c, lines[c], 0);
       arm(0, lines[0], 1, 64'd0, 8'hff, COND_ANY);
+      if (trial == 2) begin
+        cfg_start_shadow(command_word(CMD_STATUS, 1, lines[1]), 32'hffff_ffff);
+        cfg_drive();
+      end
       wait_ready();
       drain();
 
       // the caught command answers fault, or ran after the clear
       cfg_wait();
       answer = cfg_result;
-      $display("trial %0d: subscribe caught by the core reset answered %08h", trial, answer);
-      if (answer != response_word(CMD_SUBSCRIBE, CODE_FAULT, 0, 8'd0, 0) &&
-          answer != response_word(CMD_SUBSCRIBE, CODE_OK, slot, 8'd0, 0))
-        fail($sformatf("subscribe caught by a core reset answered %08h, expected %08h or %08h", answer,
-                       response_word(CMD_SUBSCRIBE, CODE_FAULT, 0, 8'd0, 0),
-                       response_word(CMD_SUBSCRIBE, CODE_OK, slot, 8'd0, 0)));
-      cfg_start(command_word(CMD_STATUS, 2, caught), 32'd0, 32'd0);
-      cfg_wait();
-      if (cfg_result == response_word(CMD_STATUS, CODE_OK, slot, 8'h04, 0))
-        void'(shadow_command(command_word(CMD_SUBSCRIBE, 2, caught)));
-      else if (cfg_result != response_word(CMD_STATUS, CODE_ABSENT, 0, 8'd0, 0))
-        fail($sformatf("status of the line caught by the reset answered %08h", cfg_result));
+      if (trial < 2) begin
+        $display("trial %0d: subscribe caught by the core reset answered %08h", trial, answer);
+        if (answer != response_word(CMD_SUBSCRIBE, CODE_FAULT, 0, 8'd0, 0) &&
+            answer != response_word(CMD_SUBSCRIBE, CODE_OK, slot, 8'd0, 0))
+          fail($sformatf("subscribe caught by a core reset answered %08h, expected %08h or %08h", answer,
+                         response_word(CMD_SUBSCRIBE, CODE_FAULT, 0, 8'd0, 0),
+                         response_word(CMD_SUBSCRIBE, CODE_OK, slot, 8'd0, 0)));
+        cfg_start(command_word(CMD_STATUS, 2, caught), 32'd0, 32'd0);
+        cfg_wait();
+        if (cfg_result == response_word(CMD_STATUS, CODE_OK, slot, 8'h04, 0))
+          void'(shadow_command(command_word(CMD_SUBSCRIBE, 2, caught)));
+        else if (cfg_result != response_word(CMD_STATUS, CODE_ABSENT, 0, 8'd0, 0))
+          fail($sformatf("status of the line caught by the reset answered %08h", cfg_result));
+      end
 
       // everything empty: lines absent, masks and drop counters zero
       for (int i = 0; i < line_count; i++) begin
@@ -2329,18 +2570,20 @@ module mbx_tb;
     wait_ready();
     wait_cycles(4);
 
+    // The review table of the design review names some runs by finding
     case (test_name)
-      "workload":   test_selected = 1;
-      "latency":    test_selected = 2;
-      "order":      test_selected = 3;
-      "watch":      test_selected = 4;
-      "capacity":   test_selected = 5;
-      "loads":      test_selected = 6;
-      "cfg_reset":  test_selected = 7;
-      "core_reset": test_selected = 8;
-      "random":     test_selected = 9;
-      "vectors":    test_selected = 10;
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":                  test_selected = 1;
+      "latency":                   test_selected = 2;
+      "order", "r6_line":          test_selected = 3;
+      "watch", "r1_watch":         test_selected = 4;
+      "capacity", "r2_sets":       test_selected = 5;
+      "loads", "r7_load":          test_selected = 6;
+      "cfg_reset", "r8_cfg_reset": test_selected = 7;
+      "core_reset":                test_selected = 8;
+      "random":                    test_selected = 9;
+      "vectors":                   test_selected = 10;
+      "resubscribe":               test_selected = 11;
+      default:                     fail($sformatf("unknown test %s", test_name));
     endcase
     wait (test_finished);
 
@@ -2364,6 +2607,7 @@ module mbx_tb;
   initial begin wait (test_selected == 8);  test_core_reset(); test_finished = 1'b1; end
   initial begin wait (test_selected == 9);  test_random();     test_finished = 1'b1; end
   initial begin wait (test_selected == 10); test_vectors();    test_finished = 1'b1; end
+  initial begin wait (test_selected == 11); test_resubscribe(); test_finished = 1'b1; end
 
   // time limit in case a clock stops
   initial begin
