@@ -36,9 +36,10 @@ module mbx_fifo #(
   // Occupancy
   // The push of a link receiver is a slice input at the end of a long wire.
   // It writes the storage at once, but it is only registered for the
-  // occupancy, which counts it one cycle later. The entries held are the
-  // fill register (bit i high while more than i entries were counted) and
-  // the entry that arrived at the last edge.
+  // occupancy, which counts it one cycle later, and it reaches no clock gate
+  // enable. The entries held are the fill register (bit i high while more
+  // than i entries were counted) and the entry that arrived at the last
+  // edge. Every user pushes only while the FIFO is not full.
   assign held     = arrived_q ? DEPTH'({fill_q, 1'b1}) : fill_q;
   assign held_low = 2'({1'b0, held});
   assign empty    = !held_low[0];
@@ -66,10 +67,11 @@ module mbx_fifo #(
     logic                 back_pop;
     logic [WIDTH-1:0]     entry_data [BACK_DEPTH];
 
-    // An entry is written whenever the FIFO holds something, even when it
-    // goes straight to the head instead. The write pointer then stays put,
-    // which keeps pop out of the clock gate enables. Like the occupancy, the
-    // pointer takes a push into the entries one cycle late.
+    // The free entry at the write pointer takes the input in every cycle
+    // while the FIFO holds something and is not full, pushed or not, and the
+    // pointer moves on a cycle after a push. Neither push nor pop reaches
+    // the clock gate enables. A push that goes straight to the head also
+    // lands in that entry, where it is never read.
     assign back_open = !empty && !(single && pop);
     assign back_pop  = pop && !empty && !single;
 
@@ -83,7 +85,7 @@ module mbx_fifo #(
 
       mbx_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push && !empty && (write_ptr == PTR_WIDTH'(i))),
+        .enable      (!empty && !held[DEPTH-1] && (write_ptr == PTR_WIDTH'(i))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -115,7 +117,9 @@ module mbx_fifo #(
   end
 
   // Head register
-  assign load_head = pop || (push && empty);
+  // An empty FIFO loads its head in every cycle, so that a word pushed at
+  // any edge is there without the push opening the gate.
+  assign load_head = pop || empty;
 
   mbx_clock_gate u_head_gate (
     .clk         (clk),

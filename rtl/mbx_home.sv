@@ -154,12 +154,12 @@ module mbx_home (
   end
 
   // Multicast credits
-  // A credit is taken at the grant, a cycle before the send, and comes back at
-  // once when the mask turns out to be zero. The grant counts here because
-  // the transmitter's own count would still show the credit of a store whose
-  // mask is being read, so its can_send is left open. As in the link
-  // transmitter, hupd_credit goes straight to a flop and is counted a cycle
-  // later, and the count is a thermometer code.
+  // A credit is taken at the grant, a cycle before the send, and comes back
+  // at once when the mask turns out to be zero. The count is kept here and
+  // not in the transmitter, which would still show the credit of a store
+  // whose mask is being read. As in the link transmitter, hupd_credit goes
+  // straight to a flop and is counted a cycle later, and the count is a
+  // thermometer code.
   assign credits_held = returned_q ? HUPD_CREDITS'({credits_q, 1'b1}) : credits_q;
 
   always_comb begin
@@ -235,7 +235,8 @@ module mbx_home (
   assign release_credit = mask_valid_q && (store_mask == '0);
 
   mbx_link_tx #(
-    .CREDITS (HUPD_CREDITS)
+    .CREDITS    (HUPD_CREDITS),
+    .COUNT_HERE (1'b0)
   ) u_hupd_tx (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -245,7 +246,7 @@ module mbx_home (
     .can_send  (),
     .out_valid (hupd_valid),
     .out_flit  (hupd_flit),
-    .credit    (hupd_credit)
+    .credit    (1'b0)
   );
 
   mbx_clock_gate u_dest_gate (

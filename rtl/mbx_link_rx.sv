@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module mbx_link_rx #(
-  parameter int DEPTH = 4
+  parameter int DEPTH          = 4,
+  parameter bit CHECK_ON_ENTRY = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,12 +19,26 @@ module mbx_link_rx #(
 );
 
   logic        not_empty;
-  logic [79:0] head_flit;
+  logic [79:0] entry_word;
+  logic [79:0] head_word;
   logic        parity_error;
   logic        drop;
   logic        free_entry;
   logic        credit_q;
   logic        parity_drop_q;
+
+  // Parity check
+  // A receiver in the top checks each word as it enters and stores the
+  // result in place of the parity bit, because there the word's way in has
+  // time to spare and its way out runs through arbitration. A slice receiver
+  // checks at the head, so that its input pins stay close to flops.
+  if (CHECK_ON_ENTRY) begin : g_entry_check
+    assign entry_word   = {^in_flit, in_flit[78:0]};
+    assign parity_error = head_word[79];
+  end else begin : g_head_check
+    assign entry_word   = in_flit;
+    assign parity_error = ^head_word;
+  end
 
   mbx_fifo #(
     .WIDTH (80),
@@ -33,20 +48,18 @@ module mbx_link_rx #(
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (in_valid),
-    .push_data (in_flit),
+    .push_data (entry_word),
     .pop       (free_entry),
     .not_empty (not_empty),
     .full      (),
-    .head      (head_flit)
+    .head      (head_word)
   );
 
-  // Parity check at the head
-  assign parity_error = ^head_flit;
   assign drop         = not_empty && parity_error;
   assign free_entry   = pop || drop;
 
   assign head_valid   = not_empty && !parity_error;
-  assign head_payload = head_flit[78:0];
+  assign head_payload = head_word[78:0];
 
   // Credit return and drop pulse
   always_ff @(posedge clk) begin

@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module mbx_link_tx #(
-  parameter int CREDITS = 4
+  parameter int CREDITS    = 4,
+  parameter bit COUNT_HERE = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,31 +17,37 @@ module mbx_link_tx #(
   input  logic        credit
 );
 
-  logic [CREDITS-1:0] credits_q;
-  logic [CREDITS-1:0] credits_held;
-  logic               returned_q;
-  logic               valid_q;
-  logic [79:0]        flit_q;
-  logic               flit_clk;
+  logic        valid_q;
+  logic [79:0] flit_q;
+  logic        flit_clk;
 
   // Credit counter
   // The returned credit is an input at the end of a long wire, so it goes
   // straight to a flop and is counted one cycle later. It can be spent in
   // the cycle after its return all the same, because the credits held are
   // the count (bit i high while more than i were counted) and that flop.
-  assign credits_held = returned_q ? CREDITS'({credits_q, 1'b1}) : credits_q;
+  if (COUNT_HERE) begin : g_count
+    logic [CREDITS-1:0] credits_q;
+    logic [CREDITS-1:0] credits_held;
+    logic               returned_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits_q  <= '1;
-      returned_q <= 1'b0;
-    end else begin
-      credits_q  <= send ? (credits_held >> 1) : credits_held;
-      returned_q <= credit;
+    assign credits_held = returned_q ? CREDITS'({credits_q, 1'b1}) : credits_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits_q  <= '1;
+        returned_q <= 1'b0;
+      end else begin
+        credits_q  <= send ? (credits_held >> 1) : credits_held;
+        returned_q <= credit;
+      end
     end
-  end
 
-  assign can_send = credits_q[0] || returned_q;
+    assign can_send = credits_q[0] || returned_q;
+  end else begin : g_counted_outside
+    // The sender spends its credits before it sends and counts them itself
+    assign can_send = 1'b1;
+  end
 
   // Output register
   always_ff @(posedge clk) begin

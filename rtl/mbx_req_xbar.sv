@@ -30,7 +30,8 @@ module mbx_req_xbar (
   // Producer links in
   for (genvar i = 0; i < 8; i++) begin : g_input
     mbx_link_rx #(
-      .DEPTH (4)
+      .DEPTH          (4),
+      .CHECK_ON_ENTRY (1'b1)
     ) u_rx (
       .clk          (clk),
       .rst_n        (rst_n),

@@ -142,10 +142,12 @@ module mbx_slice #(
   logic [2:0]           cmd_target_q;
   logic [11:0]          cmd_line_q;
   logic [2:0]           cmd_arg_q;
+  logic [2:0]           slice_id_q;
   logic                 command_new;
   logic                 command_clk;
   logic                 busy_q;
   logic                 pending_q;
+  logic                 pipe_pending_q;
   logic [2:0]           pending_op_q;
   logic [11:0]          pending_line_q;
   logic [2:0]           pending_arg_q;
@@ -447,10 +449,17 @@ module mbx_slice #(
     cmd_arg_q    <= cmd_arg;
   end
 
+  // The slice number is tied at the top. It is registered all the same, so
+  // that the target compare starts at flops like the command it is compared
+  // with.
+  always_ff @(posedge clk) begin
+    slice_id_q <= slice_id;
+  end
+
   // One command is in progress at a time, from its capture to its response.
   // Install, remove and lookup go through the line pipeline, so they are
   // ordered with updates and arms. The mask commands go to the home.
-  assign command_new  = cmd_valid_q && (cmd_target_q == slice_id) && !busy_q;
+  assign command_new  = cmd_valid_q && (cmd_target_q == slice_id_q) && !busy_q;
   assign pipe_command = (pending_op_q <= CMD_LOOKUP);
   assign mask_command = (pending_op_q >= CMD_MASK_SET) && (pending_op_q <= CMD_MASK_READ);
 
@@ -467,7 +476,7 @@ module mbx_slice #(
     pending_arg_q  <= cmd_arg_q;
   end
 
-  assign pipe_cmd_valid = pending_q && clear_done_q && pipe_command;
+  assign pipe_cmd_valid = pipe_pending_q && clear_done_q;
   assign mask_issue     = pending_q && clear_done_q && mask_command;
   assign fault_issue    = pending_q && clear_done_q && !pipe_command && !mask_command;
   assign response       = pipe_cmd_done || mask_rsp_valid || fault_issue;
@@ -481,6 +490,19 @@ module mbx_slice #(
       busy_q           <= (busy_q || command_new) && !response;
       pending_q        <= (pending_q || command_new) && !(pipe_cmd_take || mask_issue || fault_issue);
       mask_cmd_valid_q <= mask_issue;
+    end
+  end
+
+  // A command for the line pipeline is decoded at capture into a flop of
+  // its own, because it selects the line of the tag lookup and so starts the
+  // install path through the tags.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_pending_q <= 1'b0;
+    end else if (command_new) begin
+      pipe_pending_q <= (cmd_op_q <= CMD_LOOKUP);
+    end else if (pipe_cmd_take) begin
+      pipe_pending_q <= 1'b0;
     end
   end
 

@@ -37,7 +37,8 @@ module mbx_upd_xbar (
   // Home links in, with the destination mask in a FIFO of its own
   for (genvar i = 0; i < 8; i++) begin : g_input
     mbx_link_rx #(
-      .DEPTH (5)
+      .DEPTH          (5),
+      .CHECK_ON_ENTRY (1'b1)
     ) u_rx (
       .clk          (clk),
       .rst_n        (rst_n),
