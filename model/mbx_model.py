@@ -218,6 +218,8 @@ class Case:
                 target = self.rng.randrange(SLICES)
                 self.command(self.rng.choice([SUBSCRIBE, UNSUBSCRIBE, STATUS]), target, line)
 
+        self.resubscribe(lines)
+
         for line in lines:
             mask = self.model.masks[line]
             outside = [t for t in range(SLICES) if not mask >> t & 1]
@@ -253,6 +255,27 @@ class Case:
                     self.request(core, ARM, line, word, self.arm_value(current, cond, mask), mask, cond)
                 else:
                     self.request(core, RESERVED, self.rng.randrange(4096), self.rng.randrange(8))
+        self.sync()
+
+    def resubscribe(self, lines):
+        """A repeated subscribe keeps the slot, the words and a sleeping watch."""
+        line = lines[-1]
+        target = self.rng.randrange(SLICES)
+        self.command(SUBSCRIBE, target, line)
+        for word in range(8):
+            self.request(word, STORE, line, word, self.rng.getrandbits(64))
+        self.sync()
+        value = self.rng.getrandbits(64)
+        self.request(target, ARM, line, 5, value, 0xFF, EQ)
+        self.sync()
+        self.command(SUBSCRIBE, target, line)
+        self.command(STATUS, target, line)
+        for word in range(8):
+            self.request(target, LOAD, line, word)
+        self.sync()
+        self.request((target + 3) % SLICES, STORE, line, 5, value ^ 1 << 40)
+        self.sync()
+        self.request((target + 4) % SLICES, STORE, line, 5, value)
         self.sync()
 
     def store_value(self, line, word):

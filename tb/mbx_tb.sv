@@ -55,6 +55,7 @@ module mbx_tb;
   localparam int MODE_FILE     = 6;
   localparam int MODE_RACE_ANY = 7;
   localparam int MODE_TRACE    = 8;
+  localparam int MODE_LOOSE    = 9;
 
   // Loop bounds live in variables so that Verilator keeps the loops
   // rolled. Unrolled, each pass inlines its tasks and the model grows
@@ -511,6 +512,8 @@ module mbx_tb;
   int wake_origin  [WAKES];
   bit wake_measure [WAKES];
   int wake_release [WAKES];
+  bit wake_optional [WAKES];
+  int wake_count    [8];
   int wakes_live;
   bit wake_overflow;
 
@@ -518,22 +521,34 @@ module mbx_tb;
   int wake_latency_min;
   int wakes_measured;
 
-  function automatic void expect_wake(input int slice, input int slot, input int first, input int last,
-                                      input bit measure, input int release_key);
+  function automatic void add_wake(input int slice, input int slot, input int first, input int last,
+                                   input bit measure, input int release_key, input bit optional);
     for (int i = 0; i < WAKES; i++)
       if (!wake_live[i]) begin
-        wake_live[i]    = 1'b1;
-        wake_slice[i]   = slice;
-        wake_slot_of[i] = slot;
-        wake_first[i]   = first;
-        wake_last[i]    = last;
-        wake_origin[i]  = first - 1;
-        wake_measure[i] = measure;
-        wake_release[i] = release_key;
+        wake_live[i]     = 1'b1;
+        wake_slice[i]    = slice;
+        wake_slot_of[i]  = slot;
+        wake_first[i]    = first;
+        wake_last[i]     = last;
+        wake_origin[i]   = first - 1;
+        wake_measure[i]  = measure;
+        wake_release[i]  = release_key;
+        wake_optional[i] = optional;
         wakes_live++;
         return;
       end
     wake_overflow = 1'b1;
+  endfunction
+
+  function automatic void expect_wake(input int slice, input int slot, input int first, input int last,
+                                      input bit measure, input int release_key);
+    add_wake(slice, slot, first, last, measure, release_key, 1'b0);
+  endfunction
+
+  // A wake that may come but need not, where the ports cannot tell which
+  // order the line pipeline took
+  function automatic void allow_wake(input int slice, input int slot, input int first, input int last);
+    add_wake(slice, slot, first, last, 1'b0, 0, 1'b1);
   endfunction
 
   function automatic void forget_wakes();
@@ -767,6 +782,8 @@ module mbx_tb;
       OP_ARM: begin
         if (slot < 0) begin
           p_status[c][k] = ST_MISS;
+        end else if (q_mode[c][i] == MODE_LOOSE) begin
+          p_status[c][k] = ST_OK;
         end else if (q_mode[c][i] == MODE_RACE || q_mode[c][i] == MODE_RACE_ANY) begin
           p_status[c][k] = ST_OK;
           expect_wake(c, slot, cycle + 1, cycle + race_window, 1'b0, q_tag[c][i]);
@@ -879,7 +896,11 @@ module mbx_tb;
       fail($sformatf("core %0d op %0d line %03h responded after %0d cycles, bound %0d",
                      c, p_op[c][k], line, latency, response_bound(c, k) - p_time[c][k]));
 
-    if (p_op[c][k] == OP_ARM && (p_mode[c][k] == MODE_RACE || p_mode[c][k] == MODE_RACE_ANY) &&
+    if (p_op[c][k] == OP_ARM && p_mode[c][k] == MODE_LOOSE && p_status[c][k] == ST_OK) begin
+      if (status != ST_OK && status != ST_FIRED)
+        fail($sformatf("core %0d arm of line %03h word %0d: status %0d, expected ok or fired", c, line, word, status));
+      captured[p_tag[c][k] % 256] = status;
+    end else if (p_op[c][k] == OP_ARM && (p_mode[c][k] == MODE_RACE || p_mode[c][k] == MODE_RACE_ANY) &&
         p_status[c][k] == ST_OK) begin
       if (status != ST_OK && !(status == ST_FIRED && p_mode[c][k] == MODE_RACE))
         fail($sformatf("core %0d arm of line %03h word %0d: status %0d, expected ok%s",
@@ -922,10 +943,12 @@ module mbx_tb;
     for (int i = 0; i < WAKES; i++)
       if (wake_live[i] && wake_slice[i] == s && wake_slot_of[i] == slot &&
           wake_first[i] <= cycle && cycle <= wake_last[i])
-        if (best < 0 || wake_last[i] < wake_last[best])
+        if (best < 0 || (wake_optional[best] && !wake_optional[i]) ||
+            (wake_optional[best] == wake_optional[i] && wake_last[i] < wake_last[best]))
           best = i;
     if (best < 0)
       fail($sformatf("unexpected wake at slice %0d slot %0d", s, slot));
+    wake_count[s]++;
     wake_live[best] = 1'b0;
     wakes_live--;
     watch_busy[s][slot] = 1'b0;
@@ -952,9 +975,13 @@ module mbx_tb;
     if (wakes_live == 0)
       return;
     for (int i = 0; i < WAKES; i++)
-      if (wake_live[i] && wake_last[i] < cycle)
-        fail($sformatf("missing wake at slice %0d slot %0d, expected by cycle %0d",
-                       wake_slice[i], wake_slot_of[i], wake_last[i]));
+      if (wake_live[i] && wake_last[i] < cycle) begin
+        if (!wake_optional[i])
+          fail($sformatf("missing wake at slice %0d slot %0d, expected by cycle %0d",
+                         wake_slice[i], wake_slot_of[i], wake_last[i]));
+        wake_live[i] = 1'b0;
+        wakes_live--;
+      end
   endtask
 
   task automatic flush_core_side();
@@ -1204,7 +1231,7 @@ module mbx_tb;
   end
 
   // ------------------------------------------------------------------------
-  // Test helpers
+  // Common test steps
   // ------------------------------------------------------------------------
 
   task automatic wait_cycles(input int n);
@@ -1296,9 +1323,11 @@ module mbx_tb;
   endtask
 
   // Subscribes each line to its home's next two slices, as section 8 of
-  // the interface lays out the sustained workload.
+  // the interface lays out the sustained workload. The line bits above the
+  // home vary with both home and index, so that every link and FIFO bit
+  // carries both values.
   function automatic int workload_line(input int home, input int index);
-    return (index << 8) | ((home * 4 + index) << 3) | home;
+    return (((index * 5 + home * 3) % 16) << 8) | (((home * 4 + index * 9) % 32) << 3) | home;
   endfunction
 
   task automatic subscribe_workload();
@@ -1674,9 +1703,10 @@ module mbx_tb;
     int          last_offset;
     int          a;
     int          b;
+    int          line;
     int          slot;
     int          base;
-    int          tag;
+    int          count;
     logic [63:0] value;
 
     rsp_slack  = 24;
@@ -1760,6 +1790,85 @@ module mbx_tb;
     store_at(0, b, 3, 64'h1, base);
     store_at(1, b, 3, 64'h2, base);
     store_at(2, b, 3, 64'h3, base);
+    quiesce();
+
+    // Line-pipeline model scenarios, on line 0a1 at slice 3 with stores
+    // from core 5. LP-1: an arm six to eleven cycles after a matching store
+    // gives exactly one wake.
+    line = 12'h0a1;
+    subscribe(3, line);
+    slot = find_slot(3, line);
+    for (int offset = 6; offset <= 11; offset++) begin
+      store(5, line, 2, 64'd0);
+      quiesce();
+      base = cycle + 4;
+      store_at(5, line, 2, 64'h1234, base);
+      push(3, OP_ARM, line, 2, 64'h1234, 8'hff, COND_EQ, MODE_RACE, base + offset, 1'b1, 0);
+      quiesce();
+    end
+
+    // LP-2: two matching updates back to back, one wake at edge 13
+    arm(3, line, 2, 64'd0, 8'hff, COND_ANY);
+    quiesce();
+    exact_latency = 1'b1;
+    base = cycle + 4;
+    store_at(5, line, 2, 64'h1, base);
+    store_at(5, line, 2, 64'h2, base + 1);
+    quiesce();
+    exact_latency = 1'b0;
+    load(3, line, 2);
+    drain();
+
+    // LP-3: an arm one cycle or more behind the update to its word reads
+    // the new word and fires
+    for (int offset = 10; offset <= 12; offset++) begin
+      store(5, line, 2, 64'd0);
+      quiesce();
+      base = cycle + 4;
+      store_at(5, line, 2, 64'h1234, base);
+      push(3, OP_ARM, line, 2, 64'h1234, 8'hff, COND_EQ, MODE_EXACT, base + offset, 1'b1, 0);
+      quiesce();
+    end
+
+    // LP-4: an arm on any value and a matching arm right behind it, around
+    // a matching update. Each watch wakes at most once, so there are two
+    // wakes when the update finds the first watch, and then the second arm
+    // must have fired.
+    for (int offset = 7; offset <= 11; offset++) begin
+      store(5, line, 2, 64'd0);
+      quiesce();
+      base  = cycle + 4;
+      count = wake_count[3];
+      store_at(5, line, 2, 64'h55, base);
+      push(3, OP_ARM, line, 2, 64'd0, 8'hff, COND_ANY, MODE_LOOSE, base + offset, 1'b1, 0);
+      push(3, OP_ARM, line, 2, 64'h55, 8'hff, COND_EQ, MODE_LOOSE, base + offset + 1, 1'b1, 1);
+      expect_wake(3, slot, base + 1, base + 40, 1'b0, 0);
+      allow_wake(3, slot, base + 1, base + 40);
+      quiesce();
+      if (captured[0] != ST_OK)
+        fail("LP-4: an arm on any value fired at arm time");
+      if (wake_count[3] - count == 2 && captured[1] != ST_FIRED)
+        fail("LP-4: two wakes, but the second arm did not fire");
+      $display("LP-4 arm at %0d: %0d wakes, second arm status %0d", offset, wake_count[3] - count, captured[1]);
+      watch_armed[3][slot] = 1'b0;
+    end
+
+    // arms and loads back to back at every core fill its response queue,
+    // and ready must hold off what the queues cannot take
+    for (int c = 0; c < cores; c++)
+      subscribe(c, 12'h8e0 | c);
+    base = cycle + 4;
+    for (int c = 0; c < cores; c++)
+      for (int k = 0; k < 12; k++)
+        if (k % 3 == 2)
+          push(c, OP_LOAD, 12'h8e0 | c, k % 8, 64'd0, 8'd0, 2'd0, MODE_EXACT, base + k, 1'b0, 0);
+        else
+          push(c, OP_ARM, 12'h8e0 | c, k % 8, random64() | 64'h1, 8'hff, COND_EQ, MODE_EXACT, base + k, 1'b0, 0);
+    quiesce();
+    for (int c = 0; c < cores; c++) begin
+      store((c + 1) % CORES, 12'h8e0 | c, 3, 64'd5);
+      store((c + 2) % CORES, 12'h8e0 | c, 1, 64'd6);
+    end
     quiesce();
 
     // repeated subscribe keeps the words and the armed watch
@@ -1892,6 +2001,72 @@ module mbx_tb;
     for (int word = 0; word < words; word++)
       load(6, line, word);
     drain();
+
+    // LP-5 of the line-pipeline model: line 0a1 at slice 3, stores from
+    // core 5, the matching store swept around the repeated install
+    line = 12'h0a1;
+    subscribe(3, line);
+    slot = find_slot(3, line);
+    for (int trial = 0; trial < 12; trial++) begin
+      store(5, line, 2, 64'h77);
+      quiesce();
+      arm(3, line, 2, 64'h99, 8'hff, COND_EQ);
+      quiesce();
+      cfg_start_shadow(command_word(CMD_SUBSCRIBE, 3, line), 32'hffff_ffff);
+      while (cfg_state != CFG_AWAIT && !cfg_done)
+        @(negedge core_clk);
+      if (trial == 0) begin
+        cfg_wait();
+        load(3, line, 2);
+        drain();
+      end
+      store_at(5, line, 2, 64'h99, cycle + 2 + 2 * trial);
+      cfg_wait();
+      quiesce();
+    end
+    if (find_slot(3, line) != slot)
+      fail("LP-5: the shadow state moved the line");
+
+    // MSG-1 of the message model: slice 3 leaves and rejoins line 0a1
+    // while a store of its first subscription may still be on its way. A
+    // flood into slice 3 from every other home, home 1 included, holds that
+    // store back after its home has ordered it. The new copy may start
+    // with it, and follows the home's order from there.
+    rsp_slack     = 64;
+    wake_limit    = 400;
+    settle_cycles = 200;
+    for (int home = 0; home < cores; home++)
+      subscribe(3, 12'h700 | (home << 3) | home);
+    store(5, line, 2, 64'd0);
+    quiesce();
+    for (int home = 0; home < cores; home++)
+      if (home != 5)
+        for (int k = 0; k < 800; k++)
+          store(home, 12'h700 | (home << 3) | home, k % 8, random64());
+    wait_cycles(60);
+    for (int trial = 0; trial < 10; trial++) begin
+      store(5, line, 2, 64'haa);
+      wait_cycles(20 + 10 * trial);
+      unsubscribe(3, line);
+      subscribe(3, line);
+      wait_cycles(200);
+      push(3, OP_LOAD, line, 2, 64'd0, 8'd0, 2'd0, MODE_CAPTURE, 0, 1'b0, 0);
+      while (pending_size(3) != 0 || queue_size(3) != 0)
+        @(negedge core_clk);
+      $display("MSG-1 trial %0d: the rejoined copy holds %016h", trial, captured[0]);
+      if (captured[0] != 64'd0 && captured[0] != 64'haa)
+        fail($sformatf("MSG-1: the rejoined copy holds %016h, expected 0 or aa", captured[0]));
+      copy[3][find_slot(3, line)][2] = captured[0];
+      store(5, line, 2, 64'hbb);
+      wait_cycles(200);
+      load(3, line, 2);
+
+      // a store dropped between removal and install is counted
+      cfg_start(command_word(CMD_STATUS, 3, line), 32'd0, 32'd0);
+      cfg_wait();
+      drops[3] = cfg_result[7:0];
+    end
+    quiesce();
     check_all_copies();
   endtask
 
@@ -1902,6 +2077,7 @@ module mbx_tb;
   task automatic test_capacity();
     int line;
     int home;
+    int slice;
     int start;
     int drops_seen;
     int ops;
@@ -1927,7 +2103,17 @@ module mbx_tb;
     subscribe(6, (7 << 8) | (3 << 3) | 1);
     subscribe(6, (1 << 8) | (3 << 3) | 1);
 
-    // every line present and zero
+    // every line present, with its own word in one place; two producers
+    // feed slice 6, so ready may fall meanwhile
+    ready_always = 1'b0;
+    for (int way = 0; way < ways; way++)
+      for (int index = 0; index < sets; index++) begin
+        store(5, (way << 8) | (index << 3) | 5, (index + way) % 8, random64());
+        store((way % 2 == 0) ? 1 : 4, ((way / 2) << 8) | (index << 3) | ((way % 2 == 0) ? 1 : 4), index % 8,
+              random64());
+      end
+    quiesce();
+    ready_always = 1'b1;
     for (int way = 0; way < ways; way++)
       for (int index = 0; index < sets; index++) begin
         push(2, OP_LOAD, (way << 8) | (index << 3) | 5, (index + way) % 8, 64'd0, 8'd0, 2'd0,
@@ -1957,9 +2143,27 @@ module mbx_tb;
       status(s, line);
     unsubscribe(3, line);
     unsubscribe(3, line);
-    unsubscribe(0, line);
-    status(5, line);
     status(3, line);
+    for (int s = 0; s < cores; s++) begin
+      unsubscribe((s + 4) % CORES, line);
+      status((s + 4) % CORES, line);
+      status((s + 5) % CORES, line);
+    end
+
+    // mask words: the neighbours of one subscribed line of each home, one
+    // for each bit of the mask address and the half, keep their own masks.
+    // Slices 2 and 6 are full by now.
+    for (int home = 0; home < cores; home++) begin
+      line  = (((home * 37 + 5) % 256) << 4) | ((home % 2) << 3) | home;
+      slice = (home + 1) % CORES;
+      if (slice == 2 || slice == 6)
+        slice++;
+      subscribe(slice, line);
+      for (int bit_index = 3; bit_index < 12; bit_index++)
+        status((home + 5) % CORES, line ^ (1 << bit_index));
+      status(slice, line);
+    end
+    line = 12'h9e3;
     unsubscribe(2, (3 << 8) | (4 << 3) | 5);
     subscribe(2, (4 << 8) | (4 << 3) | 5);
     status(2, (4 << 8) | (4 << 3) | 5);
@@ -2023,6 +2227,29 @@ module mbx_tb;
           seq_load(c, workload_line(home, (k / 4) % 4), (k % 5 == 0) ? 4 : 0, base + 2 * k + 1 - (c % 2));
         end
       end
+    quiesce();
+    check_all_copies();
+
+    // arms and loads between the stores of the same traffic, some arms back
+    // to back; the line pipeline holds the second arm off, so requests wait
+    // in the core port. The compare value is never stored, so every watch
+    // sleeps.
+    rounds = 300;
+    base   = cycle + 8;
+    base   = base + (base % 2);
+    for (int c = 0; c < cores; c++)
+      for (int k = 0; k < rounds; k++)
+        for (int slot_index = 0; slot_index < 2; slot_index++) begin
+          home = (c + CORES - 1 - (k / 3) % 2) % CORES;
+          // the store slot comes first at even cores, the free slot at odd ones
+          if ((slot_index == 0) == (c % 2 == 0) && k % 5 != 0)
+            seq_store(c, workload_line(c, k % 4), (k * 3) % 8, base + 2 * k + (c % 2), 1'b0);
+          else if (k % 5 == 2)
+            seq_load(c, workload_line(home, k % 4), k % 8, base + 2 * k + slot_index);
+          else if (k % 5 != 4)
+            push(c, OP_ARM, workload_line(home, (k + slot_index) % 4), (k + c + slot_index) % 8,
+                 {32'hffff_0000 | k, random32()}, 8'hff, COND_EQ, MODE_EXACT, base + 2 * k + slot_index, 1'b0, 0);
+        end
     quiesce();
     check_all_copies();
   endtask
@@ -2539,6 +2766,7 @@ module mbx_tb;
       last_rsp[c]     = 0;
       core_up[c]      = 1'b0;
       ready_needed[c] = 1'b0;
+      wake_count[c]   = 0;
     end
     forget_wakes();
     shadow_clear();
