@@ -2,11 +2,12 @@
 -- mbx_messages.m -- store and subscription messages of one line
 -- ==========================================================================
 
--- Left out: core reset, the status command, parity errors, arms and loads.
--- Each producer issues two stores, so the stores end; commands do not.
--- Other lines of the set are fixed at reset (slice 0 holds none to all of
--- its ways with them). A credit returns in the step that frees its entry,
--- because a later return only makes the sender wait longer.
+-- Left out: core reset, configuration reset, the status command, parity
+-- errors, loads and arms. Each producer issues two stores, and a command
+-- starts only while a store is still to be delivered, so every run ends.
+-- Slice 0 starts with none to all of its ways held by other lines of the
+-- set. A credit returns in the step that frees its entry, because a later
+-- return only makes the sender wait longer.
 
 const
   PRODUCERS        : 2;
@@ -21,7 +22,8 @@ const
   MAX_ENTRIES      : 5;
 
   -- Set to true to require a zero copy when no store follows the mask set.
-  -- An update left in flight by an earlier subscription then breaks it.
+  -- An update left in flight by an earlier subscription of the same slice
+  -- then breaks it, so the copy may start with that store.
   STRICT_SUBSCRIBE : false;
 
 type
@@ -150,6 +152,19 @@ begin
   return way_of(s, LINE) < WAYS;
 end;
 
+function other_ways(): count_t;
+var
+  count : count_t;
+begin
+  count := 0;
+  for w: way_t do
+    if tags[0][w] = OTHER then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 -- command bus
 
 procedure send_command(op: op_t; s: slice_t);
@@ -195,65 +210,71 @@ begin
             | (request_in[p].count > 0 & home_credits > 0)
           end)
        | (home_in.count > 0 & multicast_credits > 0)
-       | (exists s: slice_t do
-            update_in[s].count > 0
-            | (update_credits[s] > 0
-               & exists i: index_t do
-                   i < multicast_in.count & multicast_in.entry[i].pending[s]
-                 end)
-          end);
+       | (multicast_in.count > 0
+          & exists s: slice_t do multicast_in.entry[0].pending[s] & update_credits[s] > 0 end)
+       | (exists s: slice_t do update_in[s].count > 0 end);
+end;
+
+function stores_left(): boolean;
+begin
+  return !data_path_empty() | exists p: producer_t do issued[p] < STORES_EACH end;
 end;
 
 -- reset
 
+procedure initialise(others: count_t);
+begin
+  undefine request_in;
+  undefine home_in;
+  undefine multicast_in;
+  undefine update_in;
+  undefine copy;
+  undefine command;
+  undefine response;
+  undefine target;
+  undefine position;
+  undefine since_set;
+  undefine set_at;
+  undefine slot;
+
+  for p: producer_t do
+    issued[p]           := 0;
+    store_credits[p]    := STORE_ENTRIES;
+    request_in[p].count := 0;
+  end;
+
+  home_credits       := HOME_ENTRIES;
+  home_in.count      := 0;
+  multicast_credits  := MCAST_ENTRIES;
+  multicast_in.count := 0;
+
+  for s: slice_t do
+    mask[s]            := false;
+    update_credits[s]  := UPDATE_ENTRIES;
+    update_in[s].count := 0;
+    last_applied[s]    := 0;
+    for w: way_t do
+      tags[s][w] := FREE;
+    end;
+  end;
+
+  -- other lines of the set
+  for w: way_t do
+    if w < others then
+      tags[0][w] := OTHER;
+    end;
+  end;
+
+  step           := IDLE;
+  command.valid  := false;
+  response.valid := false;
+  ordered        := 0;
+end;
+
 ruleset others: 0 .. WAYS do
   startstate
   begin
-    undefine request_in;
-    undefine home_in;
-    undefine multicast_in;
-    undefine update_in;
-    undefine copy;
-    undefine command;
-    undefine response;
-    undefine target;
-    undefine position;
-    undefine since_set;
-    undefine set_at;
-    undefine slot;
-
-    for p: producer_t do
-      issued[p]           := 0;
-      store_credits[p]    := STORE_ENTRIES;
-      request_in[p].count := 0;
-    end;
-
-    home_credits       := HOME_ENTRIES;
-    home_in.count      := 0;
-    multicast_credits  := MCAST_ENTRIES;
-    multicast_in.count := 0;
-
-    for s: slice_t do
-      mask[s]            := false;
-      update_credits[s]  := UPDATE_ENTRIES;
-      update_in[s].count := 0;
-      last_applied[s]    := 0;
-      for w: way_t do
-        tags[s][w] := FREE;
-      end;
-    end;
-
-    -- other lines of the set
-    for w: way_t do
-      if w < others then
-        tags[0][w] := OTHER;
-      end;
-    end;
-
-    step           := IDLE;
-    command.valid  := false;
-    response.valid := false;
-    ordered        := 0;
+    initialise(others);
   end;
 end;
 
@@ -299,7 +320,8 @@ begin
   ordered         := ordered + 1;
   position[value] := ordered;
 
-  -- The credit is taken before the mask is read and kept when no bit is set.
+  -- The grant needs a credit in hand. A store that finds no bit set sends
+  -- nothing and gives its credit back at once.
   if exists s: slice_t do mask[s] end then
     assert "flit sent without a credit" multicast_in.count < MCAST_ENTRIES;
     multicast_in.entry[multicast_in.count].value := value;
@@ -338,26 +360,18 @@ end;
 
 -- update crossbar
 
+-- Only the head entry is served, as in the fanout split. It leaves once its
+-- last subscriber has taken it.
 ruleset s: slice_t do
   rule "update crossbar serves one subscriber"
-    update_credits[s] > 0
-    & exists i: index_t do i < multicast_in.count & multicast_in.entry[i].pending[s] end
+    multicast_in.count > 0 & multicast_in.entry[0].pending[s] & update_credits[s] > 0
   ==>
-  var
-    i : count_t;
   begin
-    -- oldest entry still owed to this subscriber
-    i := 0;
-    while !multicast_in.entry[i].pending[s] do
-      i := i + 1;
-    end;
-    multicast_in.entry[i].pending[s] := false;
-    push(update_in[s], multicast_in.entry[i].value, UPDATE_ENTRIES);
+    multicast_in.entry[0].pending[s] := false;
+    push(update_in[s], multicast_in.entry[0].value, UPDATE_ENTRIES);
     update_credits[s] := update_credits[s] - 1;
 
-    -- free entries served in full
-    while multicast_in.count > 0
-        & !(exists d: slice_t do multicast_in.entry[0].pending[d] end) do
+    if !(exists d: slice_t do multicast_in.entry[0].pending[d] end) then
       pop_multicast(multicast_in);
       multicast_credits := multicast_credits + 1;
     end;
@@ -422,7 +436,7 @@ end;
 
 ruleset s: slice_t do
   rule "sequencer starts a subscribe"
-    step = IDLE
+    step = IDLE & stores_left()
   ==>
   begin
     step   := SUB_INSTALL;
@@ -431,7 +445,7 @@ ruleset s: slice_t do
   end;
 
   rule "sequencer starts an unsubscribe"
-    step = IDLE
+    step = IDLE & stores_left()
   ==>
   begin
     step   := UNSUB_MASK;
@@ -448,6 +462,8 @@ begin
   case SUB_INSTALL:
     assert "unexpected response to install" response.source = FROM_SLICE;
     if response.code = OK then
+      assert "install answered with a slot the line does not hold"
+        tags[target][response.slot] = LINE;
       if !isundefined(slot[target]) then
         assert "repeated subscribe moved the line" response.slot = slot[target];
       end;
@@ -523,11 +539,23 @@ invariant "quiet copy is the last store after the mask set"
            : (copy[s] = 0 | (!STRICT_SUBSCRIBE & position[copy[s]] <= set_at[s])))
     end;
 
+-- end of a run
+
+-- Every store has been delivered and the sequencer is idle. The run starts
+-- again, so that a state with no rule enabled is reported as a deadlock.
+rule "all stores delivered"
+  step = IDLE & !stores_left()
+==>
+begin
+  initialise(other_ways());
+end;
+
 -- progress
 
 invariant "every command has its next message in flight"
   step = IDLE | command.valid | response.valid;
 
-invariant "every store can move until all are delivered"
-  data_path_can_move()
-  | (data_path_empty() & forall p: producer_t do issued[p] = STORES_EACH end);
+-- Commands go on while a store is stuck, so the verifier would not see a
+-- stuck data path as a deadlock. This checks it on its own.
+invariant "a store in flight can always move"
+  stores_left() -> data_path_can_move();
