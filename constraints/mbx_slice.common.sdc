@@ -23,20 +23,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_256x32}]
 
 # --------------------------------------------------------------------------
-# Port budgets
+# core_clk port budgets
 # --------------------------------------------------------------------------
 
-# Link data and command ports are register to pin at the slice edge, and the
-# top gives each wire between a slice and the band a whole cycle. The slice
-# keeps 250 ps of the 1250 ps period for its edge register and the wire to
-# its pin, so 1000 ps lies outside. The link valids, the credits, slice_id and
-# core_rst_n enter logic before their first register (receive FIFO count,
-# credit counter, target compare, reset terms of every register), so they
-# keep 500 ps inside and 750 ps outside. Core ports face the cores, whose
-# budget at the top is 500 ps (560 ps for wake). The top's wire from its port
-# to the slice pin is under 20 um and is given 50 ps, so the slice sees 550 ps
-# and 610 ps.
-
+# The delays are the time outside the slice. The link and command ends sit
+# at the band edge and keep 250 ps of the cycle inside, so the top's wire to
+# the band gets 1000 ps. A core port crosses only the top's margin, which is
+# given 50 ps of the cores' 500 ps (560 ps for wake).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -53,23 +46,31 @@ set wake_outputs [get_ports {wake_valid wake_slot[*]}]
 set_output_delay {*}$outside -max 610 $wake_outputs
 set_output_delay {*}$outside -min 0   $wake_outputs
 
-# Links, commands and reset
-set link_inputs [get_ports {hreq_flit[*] xupd_flit[*] cmd_valid cmd_op[*] cmd_target[*] cmd_line[*] cmd_arg[*]}]
+# Links
+set link_inputs [get_ports {xreq_credit hreq_valid hreq_flit[*] hupd_credit xupd_valid xupd_flit[*]}]
 set_input_delay {*}$outside -max 1000 $link_inputs
 set_input_delay {*}$outside -min 0    $link_inputs
 
-set control_inputs [get_ports {hreq_valid xupd_valid xreq_credit hupd_credit slice_id[*] core_rst_n}]
-set_input_delay {*}$outside -max 750 $control_inputs
-set_input_delay {*}$outside -min 0   $control_inputs
-
-set link_outputs [get_ports {xreq_valid xreq_flit[*] hreq_credit hupd_valid hupd_flit[*] hupd_dest[*] xupd_credit
-                             cmd_rsp_valid cmd_rsp_code[*] cmd_rsp_data[*] cmd_ready}]
+set link_outputs [get_ports {xreq_valid xreq_flit[*] hreq_credit hupd_valid hupd_flit[*] hupd_dest[*] xupd_credit}]
 set_output_delay {*}$outside -max 1000 $link_outputs
 set_output_delay {*}$outside -min 0    $link_outputs
 
+# Commands, slice number and reset
+set command_inputs [get_ports {cmd_valid cmd_op[*] cmd_target[*] cmd_line[*] cmd_arg[*] slice_id[*] core_rst_n}]
+set_input_delay {*}$outside -max 1000 $command_inputs
+set_input_delay {*}$outside -min 0    $command_inputs
+
+set command_outputs [get_ports {cmd_rsp_valid cmd_rsp_code[*] cmd_rsp_data[*] cmd_ready}]
+set_output_delay {*}$outside -max 1000 $command_outputs
+set_output_delay {*}$outside -min 0    $command_outputs
+
 # Test
-# Test ports carry no functional traffic and get their budget in the shift
-# constraints. Zero delay here gives the scan enable tree a whole cycle
-# wherever scan_en is left free.
-set_input_delay  {*}$outside 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+# scan_en fans out to every scan flop and clock gate, so its tree keeps
+# 400 ps inside the slice.
+set_input_delay {*}$outside -max 850 [get_ports scan_en]
+set_input_delay {*}$outside -min 0   [get_ports scan_en]
+
+set_input_delay  {*}$outside -max 1000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]

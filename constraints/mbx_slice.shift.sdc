@@ -38,13 +38,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_256x32}]
 
 # --------------------------------------------------------------------------
-# Port budgets
+# core_clk port budgets
 # --------------------------------------------------------------------------
 
+# The top's 4.0 ns in shift mode is extended by 1.0 ns for its route to the
+# slice pins.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set_input_delay  {*}$outside -max 4000 [all_inputs -no_clocks]
+set_input_delay  {*}$outside -max 5000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

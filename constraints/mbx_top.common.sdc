@@ -16,6 +16,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The 10% derate of the typical-only SRAM views is applied inside the slice,
+# whose own views have slow and fast corners. No top instance has a
+# typical-only view.
+
 # --------------------------------------------------------------------------
 # Port budgets count from the mean register clock arrival
 # --------------------------------------------------------------------------

@@ -7,3 +7,4 @@
 set scan_en_free 1
 
 source constraints/mbx_top.func.sdc
+source constraints/mbx_top.ideal.sdc

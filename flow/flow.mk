@@ -4,17 +4,20 @@
 
 NUM_CORES ?= 4
 
-SLICE_CONFIG     := flow/mbx_slice/config.mk
-SLICE_WORK       := build/mbx_slice
-SLICE_RESULTS    := $(SLICE_WORK)/results/asap7/mbx_slice/base
-SLICE_VIEWS      := $(SLICE_WORK)/views
-SLICE_PLACED_ODB := $(SLICE_RESULTS)/3_place.odb
+SLICE_CONFIG       := flow/mbx_slice/config.mk
+SLICE_WORK         := build/mbx_slice
+SLICE_RESULTS      := $(SLICE_WORK)/results/asap7/mbx_slice/base
+SLICE_VIEWS        := $(SLICE_WORK)/views
+SLICE_PLACED_ODB   := $(SLICE_RESULTS)/3_place.odb
+SLICE_REPAIRED_ODB := $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+SLICE_CTS_ODB      := $(SLICE_RESULTS)/4_cts.odb
 
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract
-.PHONY: slice-check-floorplan slice-check-floorplan-bad slice-image
+.PHONY: slice-synth slice-floorplan slice-place slice-place-repair slice-cts
+.PHONY: slice-abstract slice-place-report slice-cts-report slice-image
+.PHONY: check-floorplan check-floorplan-bad
 
 # --------------------------------------------------------------------------
 # Stages
@@ -31,23 +34,63 @@ slice-synth:
 slice-floorplan: slice-synth
 	$(SLICE_ORFS) floorplan
 
+# Global placement, scan chains, the placement checks, port buffers and
+# detailed placement. This is the CI path.
 slice-place: slice-floorplan
 	$(SLICE_ORFS) place
+
+# Setup repair on the placed slice, for the timing record and the views
+slice-place-repair: slice-place
+	$(SLICE_ORFS) place_repair_timing
+
+slice-cts: slice-place
+	$(SLICE_ORFS) cts
 
 # --------------------------------------------------------------------------
 # Views for the top
 # --------------------------------------------------------------------------
 
 # One corner a session: with several loaded, every view gets the slow
-# corner's clock-to-output.
-slice-abstract: slice-place
+# corner's clock-to-output. Views from a placed database carry the slice's
+# 220 ps share of the insertion budget in place of the tree.
+SLICE_VIEW_ODB     ?= $(SLICE_REPAIRED_ODB)
+SLICE_VIEW_LATENCY ?= 220
+
+slice-abstract: slice-place-repair
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(SLICE_ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_ODB=$(CURDIR)/$(SLICE_PLACED_ODB) VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS) \
-	    || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(CURDIR)/$(SLICE_VIEW_ODB) VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS) \
+	    VIEW_CLOCK_LATENCY=$(SLICE_VIEW_LATENCY) || exit 1; \
 	done
+
+# --------------------------------------------------------------------------
+# Timing reports
+# --------------------------------------------------------------------------
+
+# Timing against the flow constraints, the link and command ends, and a
+# global route for the congestion figures. After the tree the clocks are
+# propagated and its insertion and skew are reported too.
+SLICE_REPORT_ODB ?= $(CURDIR)/$(SLICE_PLACED_ODB)
+SLICE_REPORT_SDC ?= $(CURDIR)/constraints/mbx_slice.flow.sdc
+SLICE_REPORT_DIR ?= $(CURDIR)/$(SLICE_WORK)/place_report
+
+slice-place-report:
+	mkdir -p $(SLICE_REPORT_DIR)
+	set -o pipefail; $(SLICE_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_report.tcl RUN_LOG_NAME_STEM=place_report \
+	  REPORT_ODB=$(SLICE_REPORT_ODB) REPORT_SDC=$(SLICE_REPORT_SDC) REPORT_DIR=$(SLICE_REPORT_DIR) \
+	  REPORT_ROUTE=1 | tee $(SLICE_REPORT_DIR)/place_report.log
+
+SLICE_CTS_REPORT_DIR ?= $(CURDIR)/$(SLICE_WORK)/cts_report
+
+slice-cts-report:
+	mkdir -p $(SLICE_CTS_REPORT_DIR)
+	set -o pipefail; $(SLICE_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_report.tcl RUN_LOG_NAME_STEM=cts_report \
+	  REPORT_ODB=$(CURDIR)/$(SLICE_CTS_ODB) REPORT_SDC=$(SLICE_REPORT_SDC) REPORT_DIR=$(SLICE_CTS_REPORT_DIR) \
+	  REPORT_PROPAGATED=1 REPORT_ROUTE=1 | tee $(SLICE_CTS_REPORT_DIR)/cts_report.log
 
 # --------------------------------------------------------------------------
 # Run record picture
@@ -60,15 +103,18 @@ slice-image:
 # Floorplan check
 # --------------------------------------------------------------------------
 
-slice-check-floorplan: slice-place
+# Run on the placed database that slice-place leaves. A missing database
+# fails the check.
+check-floorplan:
 	openroad -exit -no_splash -python scripts/check_floorplan.py $(SLICE_PLACED_ODB) $(SLICE_CONFIG)
 
 # The planted case must fail, and on each of its faults: a bank turned
 # outward, a macro without halo, a core-port pin on the south edge, a pin
-# and the routing limit on M7, a plain flop and an oversized outline.
+# and the routing limit on M7, a plain flop, an oversized outline and a scan
+# flop left off the chains.
 SLICE_BAD_CASE := tests/cases/slice_bad_floorplan
 
-slice-check-floorplan-bad:
+check-floorplan-bad:
 	mkdir -p $(SLICE_WORK)
 	set -o pipefail; ! openroad -exit -no_splash -python scripts/check_floorplan.py \
 	  $(SLICE_BAD_CASE)/slice.def $(SLICE_BAD_CASE)/config.mk | tee $(SLICE_WORK)/check_floorplan_bad.log
@@ -79,3 +125,4 @@ slice-check-floorplan-bad:
 	grep -q "MAX_ROUTING_LAYER is M7" $(SLICE_WORK)/check_floorplan_bad.log
 	grep -q "is not a scan flop" $(SLICE_WORK)/check_floorplan_bad.log
 	grep -q "outline is oversized" $(SLICE_WORK)/check_floorplan_bad.log
+	grep -q "cmd_arg_q.*is on no chain" $(SLICE_WORK)/check_floorplan_bad.log

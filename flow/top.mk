@@ -10,6 +10,11 @@ TOP_CORES     ?= $(or $(NUM_CORES),4)
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
 
+# The slice's own views once all three exist, else the provisional abstract,
+# as in the top's flow settings
+TOP_SLICE_VIEW_FILES := $(addprefix build/mbx_slice/views/,mbx_slice.lef mbx_slice_slow.lib mbx_slice_fast.lib)
+TOP_SLICE_VIEWS := $(if $(filter 3,$(words $(wildcard $(TOP_SLICE_VIEW_FILES)))),build/mbx_slice/views,$(TOP_WORK)/provisional)
+
 # The platform overwrites DONT_USE_CELLS, so it is set on make's command
 # line. DFFHQx4 has no scan twin. Synthesis also bars LVT and SLVT, which
 # are left to repair.
@@ -19,7 +24,7 @@ TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
            WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
-.PHONY: top-views top-synth top-floorplan top-place top-place-report \
+.PHONY: top-views top-synth top-early top-floorplan top-place top-place-report \
         top-band-check top-pin-map top-pin-map-bad top-image
 
 # --------------------------------------------------------------------------
@@ -31,9 +36,17 @@ top-views:
 # --------------------------------------------------------------------------
 # Flow stages
 # --------------------------------------------------------------------------
+# The last cell count of the statistics includes every submodule. The eight
+# slices are black boxes in it, so the top's own logic is that count less 8.
 top-synth: top-views
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" synth
-	@grep -A40 "Printing statistics" $(TOP_WORK)/reports/asap7/mbx_top/base/synth_stat.txt | grep -i "cells" | head -3
+	@awk '$$NF == "cells" { total = $$1 } END { print "top cells, own logic:", total - 8 }' \
+	    $(TOP_WORK)/reports/asap7/mbx_top/base/synth_stat.txt
+
+# Constraints and exceptions of the synthesized top, timed through the slice views
+top-early: top-synth
+	signoff run signoff/mbx_top.toml --early $(TOP_SYNTH_NETLIST) -D slice_views=$(TOP_SLICE_VIEWS) \
+	    --out build/top_early -j $(TOP_CORES)
 
 top-floorplan: top-synth
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" floorplan
@@ -58,17 +71,24 @@ top-band-check:
 
 # A small picture of the placed top for the run records
 top-image:
-	IMAGE_FILE=$(CURDIR)/$(TOP_WORK)/mbx_top_place.png \
-	    $(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_image.tcl run
+	openroad -exit -no_splash -python flow/scripts/top_image.py $(TOP_PLACED_ODB) runs/mbx_top_place.png
 
 # --------------------------------------------------------------------------
 # A0 pin map and the B0 outline check (rule R4)
 # --------------------------------------------------------------------------
 top-pin-map:
 	$(TOP_ORFS) 2_floorplan.odb.def
-	$(PYTHON) scripts/pin_map.py $(TOP_RESULTS)/2_floorplan.odb.def --out $(TOP_WORK)/pin_map.csv
+	$(PYTHON) scripts/pin_map.py $(TOP_RESULTS)/2_floorplan.odb.def --lef $(TOP_SLICE_VIEWS)/mbx_slice.lef \
+	    --out $(TOP_WORK)/pin_map.csv
 
-# A port 3 um from the B0 east corner must be refused.
+# A port 3 um from the B0 east corner, and a port 3 um from its slice pin in
+# A0 and 15 um in B0, must each be refused.
 top-pin-map-bad:
 	mkdir -p $(TOP_WORK)
-	! $(PYTHON) scripts/pin_map.py tests/cases/pin_map_outside_b0.def --out $(TOP_WORK)/pin_map_bad.csv
+	! $(PYTHON) scripts/pin_map.py tests/cases/pin_map_outside_b0.def --out $(TOP_WORK)/pin_map_bad.csv \
+	    > $(TOP_WORK)/pin_map_bad.log
+	grep -q "core3_wake_slot.6.: north port at x = 473.292" $(TOP_WORK)/pin_map_bad.log
+	! $(PYTHON) scripts/pin_map.py tests/cases/pin_map_off_midway.def --lef tests/cases/pin_map_off_midway.lef \
+	    --out $(TOP_WORK)/pin_map_midway.csv > $(TOP_WORK)/pin_map_midway.log
+	grep -q "core3_req_ready: port at x = 394.296 um.*jog 15.000 um" $(TOP_WORK)/pin_map_midway.log
+	! grep -q "core3_req_valid" $(TOP_WORK)/pin_map_midway.log

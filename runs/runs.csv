@@ -1,3 +1,16 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 mbx_slice_place_1,detailed placement,-72.3,-8999,-3.0,0.16% tiles,not routed,6653,20833
 mbx_slice_place_2,detailed placement,-25.2,-1802,-2.5,0.18% tiles,not routed,6655,20936
+mbx_top_place_1,detailed placement,-3.6,-3.6,-3.5,0,not routed,6457,46084
+mbx_top_place_2,global placement (stopped),-2643.8,-2931457,3.8,not run,not routed,6327,43717
+mbx_slice_place_3,detailed placement,-5.5,-59,0.0,0 (global route),not routed,6645,20870
+mbx_slice_place_4,detailed placement,-124.1,-36746,-5.4,0 (global route),not routed,6759,21588
+mbx_slice_place_5,detailed placement,-55.8,-7177,-0.7,0 (global route),not routed,6768,21457
+mbx_slice_place_5,placement repair,0.0,0,0.7,0 (global route),not routed,6768,21460
+mbx_slice_place_6,detailed placement,-45.6,-5881,-0.9,0 (global route),not routed,6768,21484
+mbx_slice_place_6,placement repair,-4.3,-4.3,0.7,0 (global route),not routed,6769,21489
+mbx_top_place_3,repair after placement (legalization failed),-51.1,-861,not read,not run,not routed,6233,39416
+mbx_slice_place_7,detailed placement,-1.9,-23,-1.7,0 (global route),not routed,6763,21463
+mbx_slice_cts_1,clock tree,-85.8,-1084,-2.0,0 (global route),not routed,7636,29517
+mbx_slice_cts_2,clock tree,-53.9,-286,3.6,0 (global route),not routed,7271,24566
+mbx_slice_cts_3,clock tree,-63.5,-411,5.2,0 (global route),not routed,7277,24805

@@ -320,6 +320,91 @@ def check_scan(block):
         fail("the database has no flops")
 
 
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+CHAINS = 4
+CHAIN_SPREAD = 0.01
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+
+
+def reached_pins(net, pin_name):
+    """Pins of that name, and scan outputs, that a net reaches through buffers."""
+    found, ports = [], []
+    nets, seen = [net], set()
+    while nets:
+        current = nets.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == pin_name:
+                found.append(inst)
+            elif PASS_THROUGH.match(master):
+                output = next((pin for pin in inst.getITerms() if pin.isOutputSignal()), None)
+                if output is not None:
+                    nets.append(output.getNet())
+    return found, ports
+
+
+def check_chains(block):
+    flops = {inst.getName(): inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    on_chain = {}
+    lengths = []
+    for chain in range(CHAINS):
+        scan_in = block.findBTerm(f"scan_in[{chain}]")
+        if scan_in is None or scan_in.getNet() is None:
+            fail(f"scan_in[{chain}] has no net")
+            continue
+        net, length, end = scan_in.getNet(), 0, None
+        while True:
+            successors, ports = reached_pins(net, "SI")
+            if len(successors) + len(ports) != 1:
+                names = [inst.getName() for inst in successors] + ports
+                fail(f"chain {chain} after {length} flops reaches {len(names)} scan inputs or ports: {names[:4]}")
+                break
+            if ports:
+                end = ports[0]
+                break
+            inst = successors[0]
+            if inst.getName() in on_chain:
+                fail(f"chain {chain} reaches {inst.getName()} again, which is on chain {on_chain[inst.getName()]}")
+                break
+            on_chain[inst.getName()] = chain
+            length += 1
+            net = inst.findITerm("QN").getNet()
+        if end is not None and end != f"scan_out[{chain}]":
+            fail(f"chain {chain} ends at {end}, not at scan_out[{chain}]")
+        lengths.append(length)
+    note(f"scan chains of {', '.join(str(length) for length in lengths)} flops")
+    off_chain = sorted(set(flops) - set(on_chain))
+    for name in off_chain[:10]:
+        fail(f"scan flop {name} is on no chain")
+    if len(off_chain) > 10:
+        fail(f"{len(off_chain) - 10} more scan flops are on no chain")
+    if len(lengths) == CHAINS and max(lengths) - min(lengths) > max(1, CHAIN_SPREAD * max(lengths)):
+        fail(f"chains are unbalanced: {lengths}")
+
+    scan_en = block.findBTerm("scan_en")
+    enabled = set()
+    if scan_en is None or scan_en.getNet() is None:
+        fail("scan_en has no net")
+    else:
+        enabled = {inst.getName() for inst in reached_pins(scan_en.getNet(), "SE")[0]}
+    for name in sorted(set(flops) - enabled)[:10]:
+        fail(f"scan flop {name} does not take scan_en")
+    gates = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+    for name in sorted(set(gates) - enabled)[:10]:
+        fail(f"clock gate {name} does not take scan_en as its test enable")
+    note(f"scan_en reaches {len(enabled & set(flops))} scan flops and {len(enabled & set(gates))} of {len(gates)} clock gates")
+
+
 def main():
     db_path = sys.argv[1] if len(sys.argv) > 1 else DEFAULT_DB
     config_path = sys.argv[2] if len(sys.argv) > 2 else DEFAULT_CONFIG
@@ -334,6 +419,7 @@ def main():
     check_pins(block)
     check_layers(block, settings)
     check_scan(block)
+    check_chains(block)
     if findings:
         print(f"FLOORPLAN CHECK FAILED: {len(findings)} findings")
         sys.exit(1)

@@ -6,8 +6,13 @@ include = "signoff/mbx_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The slice views come from the slice's own run. Until they exist the top is
+# checked against the provisional abstract: -D slice_views=build/mbx_top/provisional
+[vars]
+slice_views = "build/mbx_slice/views"
+
 [files]
-synth = "build/mbx_top/results/asap7/mbx_top/base/1_synth.v"
+synth = "build/mbx_top/results/asap7/mbx_top/base/1_2_yosys.v"
 odb   = "build/mbx_top/results/asap7/mbx_top/base/6_final.odb"
 gds   = "build/mbx_top/results/asap7/mbx_top/base/6_final.gds"
 
@@ -18,6 +23,15 @@ sdc  = "constraints/mbx_top.func.sdc"
 [[mode]]
 name = "shift"
 sdc  = "constraints/mbx_top.shift.sdc"
+
+# --------------------------------------------------------------------------
+# Hardened slice and the SRAMs inside it
+# --------------------------------------------------------------------------
+[[macro]]
+name = "mbx_slice"
+lef  = "$slice_views/mbx_slice.lef"
+gds  = "build/mbx_slice/results/asap7/mbx_slice/base/6_final.gds"
+lib  = { slow = "$slice_views/mbx_slice_slow.lib", typical = "$slice_views/mbx_slice_typical.lib", fast = "$slice_views/mbx_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -30,3 +44,12 @@ model = ["sim/fakeram7_128x64.v"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flops become scan flops and join the chains after synthesis"

@@ -75,7 +75,7 @@ export MAX_ROUTING_LAYER = M6
 # --------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/slice_global_place.tcl
 export CHECK_SDC_FILES       = $(MBX_ROOT)/constraints/mbx_slice.flow.sdc \
                                $(MBX_ROOT)/constraints/mbx_slice.func.sdc \
                                $(MBX_ROOT)/constraints/mbx_slice.shift.sdc
@@ -84,8 +84,17 @@ export CHECK_SDC_FILES       = $(MBX_ROOT)/constraints/mbx_slice.flow.sdc \
 # Clock tree and repair
 # --------------------------------------------------------------------------
 
+# The slice tree has 220 ps of insertion at SS with the derate, so it is
+# built from LVT buffers up to BUFx12f.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export PRE_CTS_TCL            = $(SLICE_SCRIPTS)/slice_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_SCRIPTS)/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 20
+
+# Hold is repaired to 6 ps beyond the 10 ps uncertainty, the amount by
+# which hold inside a slice reads worse in flat timing of the block. A
+# margin of 20 ps put buffers on four scan links in five (run mbx_slice_cts_1).
+export HOLD_SLACK_MARGIN      = 6
 export SKIP_REPORT_METRICS   ?= 0

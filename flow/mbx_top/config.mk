@@ -61,11 +61,12 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1250
 # Floorplan
 # --------------------------------------------------------------------------
 
-# Two rows of four 112.32 um slices with a 75.6 um band between them, 10.032
-# um channels, margins of 6 um west, 16 um east and 5.94 um north and south.
-# The core is the die, because the margins carry rows of their own.
-export DIE_AREA  = 0 0 501.376 312.12
-export CORE_AREA = 0 0 501.376 312.12
+# The floorplan script derives the die from the slice outline (two rows of
+# four 113.40 um slices, 10.008 um channels, a 75.87 um band, margins of
+# 6 um west, 16 um east and 5.94 um north and south) and sets it again. This
+# outline is the result, so that the first floorplan starts from it.
+export DIE_AREA  = 0 0 505.624 314.55
+export CORE_AREA = 0 0 505.624 314.55
 
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
 export IO_CONSTRAINTS     = $(TOP_SCRIPTS)/top_pins.tcl
@@ -83,7 +84,19 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # --------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.40
+# The crossbars, nearly all of the top's cells, are held to the middle third
+# of the band, where they fill about 40% of the rows before repair.
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
+# Buffers that timing-driven placement inserts join no region, so the placer
+# spread them over the empty band, up to 150 um from the crossbars they
+# served. Its resizing is only used to weight the nets, and the buffering is
+# left to the repair after placement.
+export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(TOP_SCRIPTS)/top_place_repair.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TOP_SCRIPTS)/top_region_members.tcl
+
+# The detailed improver stops on the crossbar region (DPL-0400, a cell it
+# cannot assign to a row segment), so legalization is the last placement step.
+export ENABLE_DPO             = 0

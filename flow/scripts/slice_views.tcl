@@ -18,7 +18,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # port would be counted into every arc, and port delays and derates belong
 # to the level that reads the model.
 create_clock -name core_clk -period 1250 [get_ports core_clk]
-set_propagated_clock [all_clocks]
+
+# Before the clock tree is built, the slice's share of the insertion budget
+# stands in for the tree, so that the top balances against it.
+if {[info exists ::env(VIEW_CLOCK_LATENCY)] && $::env(VIEW_CLOCK_LATENCY) ne ""} {
+  set_clock_latency $::env(VIEW_CLOCK_LATENCY) [get_clocks core_clk]
+} else {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 write_timing_model -library_name mbx_slice_$corner -cell_name mbx_slice $view_dir/mbx_slice_$corner.lib

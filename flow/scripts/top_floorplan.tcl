@@ -1,21 +1,46 @@
 # ==========================================================================
-# top_floorplan.tcl -- slice placement and rows of the top
+# top_floorplan.tcl -- die, slice placement and rows of the top
 # ==========================================================================
 
-# --------------------------------------------------------------------------
-# Outline
-# --------------------------------------------------------------------------
+set db    [ord::get_db]
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDefUnits]
-set die   [$block getDieArea]
 
-set die_width  [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
+# --------------------------------------------------------------------------
+# Die from the slice outline
+# --------------------------------------------------------------------------
+# The die is built up from the slice outline and the margins of the plan.
+# Heights are whole rows. The channel is the least width of 10 um or more
+# that keeps every slice origin on the M5 grid, so that the slice pins of
+# every column fall on the top's M5 tracks.
+set slice_master [$db findMaster mbx_slice]
+set side_x [expr {[$slice_master getWidth] / double($dbu)}]
+set side_y [expr {[$slice_master getHeight] / double($dbu)}]
 
-set west_margin  6.0
-set south_margin 5.94
-set channel      10.032
-set band         75.6
+set site       [[lindex [$block getRows] 0] getSite]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set m5_pitch   [expr {[[$tech findLayer M5] getPitchX] / double($dbu)}]
+
+set west_margin 6.0
+set east_margin 16.0
+set edge_margin [expr {round(6.0 / $row_height) * $row_height}]
+set band        [expr {round(76.0 / $row_height) * $row_height}]
+set column_pitch [expr {ceil(($side_x + 10.0) / $m5_pitch - 1e-6) * $m5_pitch}]
+set channel      [expr {$column_pitch - $side_x}]
+if {$channel > 12.0} {
+    utl::error FLW 903 "channel of [format %.3f $channel] um is over the 12 um limit"
+}
+
+set die_width  [expr {$west_margin + 3 * $column_pitch + $side_x + $east_margin}]
+set die_height [expr {2 * $edge_margin + 2 * $side_y + $band}]
+set die_box    [list 0 0 [format %.3f $die_width] [format %.3f $die_height]]
+
+initialize_floorplan -die_area $die_box -core_area $die_box -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+puts [format "die %.3f x %.3f um (%.3f), slice %.3f x %.3f um, channel %.3f um, band %.3f um, margins %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $side_x $side_y $channel $band $edge_margin]
 
 # --------------------------------------------------------------------------
 # Scan flops
@@ -32,7 +57,7 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # die edge and every link edge faces the band.
 set slices {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "mbx_slice"} {
+    if {[$inst getMaster] eq $slice_master} {
         lappend slices $inst
     }
 }
@@ -40,20 +65,17 @@ if {[llength $slices] != 8} {
     utl::error FLW 901 "expected 8 mbx_slice instances, found [llength $slices]"
 }
 
-set side [expr {[[[lindex $slices 0] getMaster] getWidth] / double($dbu)}]
-set south_row_y $south_margin
-set band_bottom [expr {$south_row_y + $side}]
+set south_row_y $edge_margin
+set band_bottom [expr {$south_row_y + $side_y}]
 set band_top    [expr {$band_bottom + $band}]
 set north_row_y $band_top
-set north_top   [expr {$north_row_y + $side}]
 
 foreach inst $slices {
     set name [$inst getName]
     if {![regexp {(\d+)$} $name -> index]} {
         utl::error FLW 902 "slice $name has no index in its name"
     }
-    set column [expr {$index % 4}]
-    set x [expr {$west_margin + $column * ($side + $channel)}]
+    set x [expr {$west_margin + ($index % 4) * $column_pitch}]
     if {$index < 4} {
         place_macro -macro_name $name -location [list $x $north_row_y] -orientation R0
     } else {
@@ -70,41 +92,55 @@ foreach inst $slices {
 # --------------------------------------------------------------------------
 # Rows
 # --------------------------------------------------------------------------
-# Top cells go in the band, in the four margins and nowhere else. The
-# channels between slices get no rows, because a row under 14 um beside a
-# hard block gets no tap.
-set first_row   [lindex [$block getRows] 0]
-set site        [$first_row getSite]
-set site_width  [$site getWidth]
-set row_height  [$site getHeight]
-
+# Top cells go in the band and in the north and south margins, where the
+# core ports' buffers sit between their pins and the slice pins. Channels
+# and the margins beside the slices get no rows, because a row under 14 um
+# beside a hard block gets no tap. Rows end at the east edge of the last
+# slice column, so that the band holds the same cells in A0 and B0.
 foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
 
-set east_margin_x [expr {$west_margin + 4 * $side + 3 * $channel}]
-
+set site_width [$site getWidth]
+set rows_east  [expr {$die_width - $east_margin}]
 set regions [list \
-    [list south_margin 0.0            0.0          $die_width   $south_row_y] \
-    [list band         0.0            $band_bottom $die_width   $band_top] \
-    [list north_margin 0.0            $north_top   $die_width   $die_height] \
-    [list west_south   0.0            $south_row_y $west_margin $band_bottom] \
-    [list west_north   0.0            $north_row_y $west_margin $north_top] \
-    [list east_south   $east_margin_x $south_row_y $die_width   $band_bottom] \
-    [list east_north   $east_margin_x $north_row_y $die_width   $north_top]]
+    [list south_margin 0.0 $south_row_y] \
+    [list band         $band_bottom $band_top] \
+    [list north_margin [expr {$north_row_y + $side_y}] $die_height]]
 
 foreach region $regions {
-    lassign $region label x0 y0 x1 y1
-    set x_start [expr {int(ceil(round($x0 * $dbu) / double($site_width))) * $site_width}]
-    set x_end   [expr {int(floor(round($x1 * $dbu) / double($site_width))) * $site_width}]
-    set sites   [expr {($x_end - $x_start) / $site_width}]
-    set first   [expr {int(ceil(round($y0 * $dbu) / double($row_height)))}]
-    set last    [expr {int(floor(round($y1 * $dbu) / double($row_height)))}]
+    lassign $region label y0 y1
+    set sites [expr {int(floor(round($rows_east * $dbu) / double($site_width)))}]
+    set first [expr {int(round($y0 / $row_height))}]
+    set last  [expr {int(round($y1 / $row_height))}]
     for {set row $first} {$row < $last} {incr row} {
         set orient [expr {$row % 2 ? "MX" : "R0"}]
-        odb::dbRow_create $block ${label}_$row $site $x_start [expr {$row * $row_height}] \
+        odb::dbRow_create $block ${label}_$row $site 0 [expr {$row * [$site getHeight]}] \
             $orient HORIZONTAL $sites $site_width
     }
     puts [format "rows %-13s %4d rows of %5d sites" $label [expr {$last - $first}] $sites]
 }
 
+# --------------------------------------------------------------------------
+# Crossbar region
+# --------------------------------------------------------------------------
+# Both crossbars are held to the middle third of the band. Left free, the
+# placer pulled the input FIFOs to their slices and the output registers to
+# theirs, which put the long wire into the arbitration cycle and left the
+# link cycle 0.9 ns spare. Other cells may still enter the region.
+set region [odb::dbRegion_create $block crossbars]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+    [expr {round($rows_east / 3.0 * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+    [expr {round(2.0 * $rows_east / 3.0 * $dbu)}] [expr {round($band_top * $dbu)}]
+set group [odb::dbGroup_create $region crossbars]
+
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match {u_req_xbar/*} [$inst getName]] || [string match {u_upd_xbar/*} [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts [format "crossbar region %.1f to %.1f um, %d cells" \
+    [expr {$rows_east / 3.0}] [expr {2.0 * $rows_east / 3.0}] $members]

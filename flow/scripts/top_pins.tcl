@@ -14,8 +14,10 @@ set stub_width 0.048
 set stub_depth 0.480
 
 # In B0 slice column k moves 6k um west. Each core port sits midway between
-# its slice pin's A0 and B0 positions, so the jog is 3k um in either revision.
+# its slice pin's A0 and B0 positions, so the jog is 3k um in either revision,
+# rounded to the M5 pitch to keep the port on a track.
 set b0_shift_per_column 6.0
+set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitchX] / double($dbu)}]
 
 # --------------------------------------------------------------------------
 # Core ports, north and south edges (rule R4)
@@ -46,7 +48,7 @@ foreach bterm [$block getBTerms] {
     set column [expr {$index % 4}]
     set box    [$slice_pin getBBox]
     set pin_x  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set jog    [expr {$column * $b0_shift_per_column / 2.0}]
+    set jog    [expr {round($column * $b0_shift_per_column / 2.0 / $m5_pitch) * $m5_pitch}]
     set port_x [expr {$pin_x - $jog}]
     set largest_jog [expr {max($largest_jog, $jog)}]
 

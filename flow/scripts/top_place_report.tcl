@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # The placed database is timed against the functional constraints, with
-# scan_en held at 0 as at sign-off.
+# scan_en held at 0 as at sign-off, and the ideal latency of the top's
+# registers that balances them to the slice views.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set placed 3_place.odb
@@ -12,6 +13,7 @@ if {[env_var_exists_and_non_empty PLACED_ODB]} {
 }
 read_db $::env(RESULTS_DIR)/$placed
 read_sdc constraints/mbx_top.func.sdc
+read_sdc constraints/mbx_top.ideal.sdc
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 

@@ -11,8 +11,14 @@ writes its own into build/mbx_slice/views/.
 import argparse
 from pathlib import Path
 
-# Slice outline: 416 rows, and a whole number of M4, M5 and M6 pitches
-SIDE = 112.32
+# Slice outline: 420 rows, as in the slice's own floorplan
+SIDE = 113.40
+
+# Core-port pins run between the two macro columns, within the west 100 um
+COLUMN_WIDTH = 16.72
+CORE_EDGE = 0.27
+NORTH_LOW = CORE_EDGE + COLUMN_WIDTH + 2.0
+NORTH_HIGH = min(SIDE - CORE_EDGE - COLUMN_WIDTH - 2.0, 100.0)
 
 # Pin geometry on M5, the slice's upper vertical signal layer
 M5_OFFSET = 0.012
@@ -26,29 +32,32 @@ STRAP_SPACING = 0.096
 STRAP_PITCH = 5.4
 STRAP_OFFSET = 0.513
 
-# Port table of the slice boundary (name, direction, width)
+# Port table of the slice boundary (name, direction, width), in the order of
+# the slice's own pin plan. None opens a gap of four pin pitches.
 CORE_PORT = [
+    ("wake_valid", "output", 1),
+    ("wake_slot", "output", 7),
     ("req_valid", "input", 1),
     ("req_ready", "output", 1),
     ("req_op", "input", 2),
     ("req_addr", "input", 15),
-    ("req_data", "input", 64),
-    ("req_mask", "input", 8),
     ("req_cond", "input", 2),
+    ("req_mask", "input", 8),
+    ("req_data", "input", 64),
     ("rsp_valid", "output", 1),
     ("rsp_status", "output", 2),
     ("rsp_data", "output", 64),
-    ("wake_valid", "output", 1),
-    ("wake_slot", "output", 7),
 ]
 
 SOUTH_WEST = [
+    ("xupd_valid", "input", 1),
+    ("xupd_flit", "input", 80),
+    ("xupd_credit", "output", 1),
+    None,
     ("xreq_valid", "output", 1),
     ("xreq_flit", "output", 80),
     ("xreq_credit", "input", 1),
-    ("hreq_valid", "input", 1),
-    ("hreq_flit", "input", 80),
-    ("hreq_credit", "output", 1),
+    None,
     ("cmd_valid", "input", 1),
     ("cmd_op", "input", 3),
     ("cmd_target", "input", 3),
@@ -61,24 +70,33 @@ SOUTH_WEST = [
 ]
 
 SOUTH_EAST = [
-    ("hupd_valid", "output", 1),
-    ("hupd_flit", "output", 80),
-    ("hupd_dest", "output", 8),
-    ("hupd_credit", "input", 1),
-    ("xupd_valid", "input", 1),
-    ("xupd_flit", "input", 80),
-    ("xupd_credit", "output", 1),
-    ("slice_id", "input", 3),
     ("core_rst_n", "input", 1),
     ("scan_en", "input", 1),
     ("scan_in", "input", 4),
     ("scan_out", "output", 4),
+    ("slice_id", "input", 3),
+    None,
+    ("hreq_valid", "input", 1),
+    ("hreq_flit", "input", 80),
+    ("hreq_credit", "output", 1),
+    None,
+    ("hupd_valid", "output", 1),
+    ("hupd_dest", "output", 8),
+    ("hupd_flit", "output", 80),
+    ("hupd_credit", "input", 1),
 ]
+
+GAP = 4
 
 CLOCK = ("core_clk", "input", 1)
 
 # Ports without a timing arc: the slice number is tied at the top
 STATIC_INPUTS = {"slice_id"}
+
+# Inputs that pass through logic before their first register keep 500 ps of
+# the cycle inside the slice, which the setup below stands for (less the
+# uncertainty that the top applies itself).
+CONTROL_INPUTS = {"hreq_valid", "xupd_valid", "xreq_credit", "hupd_credit", "core_rst_n"}
 
 # Register timing at the slice edge, from the slice's own register clock
 # pin, per corner: clock-to-output at zero load (ps), its slope (ps/fF),
@@ -86,13 +104,16 @@ STATIC_INPUTS = {"slice_id"}
 CORNERS = {
     "slow": {"voltage": 0.63, "temperature": 100, "process": "ss",
            "clk_q": 95.0, "clk_q_slope": 1.8, "slew": 20.0, "slew_slope": 3.0,
-           "setup": 25.0, "hold": 8.0, "scan_en_setup": 150.0},
+           "setup": 25.0, "hold": 8.0, "scan_en_setup": 150.0,
+           "control_setup": 460.0},
     "typical": {"voltage": 0.70, "temperature": 25, "process": "tt",
                 "clk_q": 65.0, "clk_q_slope": 1.3, "slew": 14.0, "slew_slope": 2.2,
-                "setup": 18.0, "hold": 6.0, "scan_en_setup": 105.0},
+                "setup": 18.0, "hold": 6.0, "scan_en_setup": 105.0,
+                "control_setup": 315.0},
     "fast": {"voltage": 0.77, "temperature": 25, "process": "ff",
            "clk_q": 45.0, "clk_q_slope": 0.9, "slew": 10.0, "slew_slope": 1.5,
-           "setup": 12.0, "hold": 5.0, "scan_en_setup": 75.0},
+           "setup": 12.0, "hold": 5.0, "scan_en_setup": 75.0,
+           "control_setup": 220.0},
 }
 
 INPUT_CAP = 0.6
@@ -101,8 +122,12 @@ LOADS = [1.0, 4.0, 16.0, 64.0]
 
 
 def expand(group):
-    """Yield (bit name, base name, direction, bit index or None) in plan order."""
-    for name, direction, width in group:
+    """Yield (bit name, base name, direction, bit index or None) in plan order, None for a gap."""
+    for port in group:
+        if port is None:
+            yield None
+            continue
+        name, direction, width = port
         if width == 1:
             yield name, name, direction, None
         else:
@@ -118,25 +143,30 @@ def pin_plan():
     """Return [(bit name, direction, use, x, edge)] for every signal pin."""
     pins = []
 
-    # North edge: core port over the west 100 um
+    # North edge: core port between the macro columns
     north = list(expand(CORE_PORT))
-    pitch = 12 * M5_PITCH
-    start = on_track(1.7)
+    tracks = int((NORTH_HIGH - NORTH_LOW) / len(north) / M5_PITCH)
+    pitch = tracks * M5_PITCH
+    start = (NORTH_LOW + NORTH_HIGH - (len(north) - 1) * pitch) / 2
     for index, (bit, _, direction, _) in enumerate(north):
         pins.append((bit, direction, "SIGNAL", on_track(start + index * pitch), "N"))
 
-    # South edge: request links and commands west of the clock, update links east
+    # South edge: clock in the middle, update and store links and commands
+    # west of it, test pins and the home's two links east of it
     pitch = 5 * M5_PITCH
     middle = on_track(SIDE / 2)
-    west = list(expand(SOUTH_WEST))
-    for index, (bit, _, direction, _) in enumerate(west):
-        x = middle - (len(west) - index) * pitch
-        pins.append((bit, direction, "SIGNAL", on_track(x), "S"))
     pins.append((CLOCK[0], "input", "CLOCK", middle, "S"))
+    west = list(expand(SOUTH_WEST))[::-1]
     east = list(expand(SOUTH_EAST))
-    for index, (bit, _, direction, _) in enumerate(east):
-        x = middle + (index + 1) * pitch
-        pins.append((bit, direction, "SIGNAL", on_track(x), "S"))
+    for bits, step in ((west, -pitch), (east, pitch)):
+        x = middle + GAP * step
+        for entry in bits:
+            if entry is None:
+                x += GAP * step
+                continue
+            bit, _, direction, _ = entry
+            pins.append((bit, direction, "SIGNAL", on_track(x), "S"))
+            x += step
     return pins
 
 
@@ -209,7 +239,7 @@ def table(values):
 
 def write_liberty(path, corner):
     c = CORNERS[corner]
-    ports = CORE_PORT + SOUTH_WEST + SOUTH_EAST
+    ports = [port for port in CORE_PORT + SOUTH_WEST + SOUTH_EAST if port is not None]
     widths = sorted({width for _, _, width in ports if width > 1})
     delays = [c["clk_q"] + c["clk_q_slope"] * load for load in LOADS]
     slews = [c["slew"] + c["slew_slope"] * load for load in LOADS]
@@ -275,7 +305,11 @@ def write_liberty(path, corner):
         if direction == "input":
             body.append(f"capacitance : {INPUT_CAP};")
             if name not in STATIC_INPUTS:
-                setup = c["scan_en_setup"] if name == "scan_en" else c["setup"]
+                setup = c["setup"]
+                if name == "scan_en":
+                    setup = c["scan_en_setup"]
+                elif name in CONTROL_INPUTS:
+                    setup = c["control_setup"]
                 for kind, value in (("setup_rising", setup), ("hold_rising", c["hold"])):
                     body += [
                         "timing () {",

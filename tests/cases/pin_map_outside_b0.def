@@ -1,3 +1,6 @@
+# ==========================================================================
+# pin_map_outside_b0.def -- north port 3 um from the B0 east corner
+# ==========================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

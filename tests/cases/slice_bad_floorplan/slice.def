@@ -64,7 +64,7 @@ COMPONENTS 9 ;
     - u_home/u_masks/u_macro fakeram7_256x32 + FIXED ( 76032 8928 ) N ;
     - u_watch/u_values/u_macro fakeram7_128x64 + FIXED ( 270 91488 ) FN + HALO 2000 2000 2000 2000 ;
 END COMPONENTS
-PINS 9 ;
+PINS 12 ;
     - cmd_valid + NET cmd_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -96 ) ( 12 96 )
@@ -101,8 +101,20 @@ PINS 9 ;
       + PORT
         + LAYER M7 ( -12 -96 ) ( 12 96 )
         + FIXED ( 6540 96 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -96 ) ( 12 96 )
+        + FIXED ( 57900 96 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -96 ) ( 12 96 )
+        + FIXED ( 58140 96 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -96 ) ( 12 96 )
+        + FIXED ( 58380 96 ) N ;
 END PINS
-NETS 9 ;
+NETS 12 ;
     - cmd_valid ( PIN cmd_valid ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( cmd_arg_q\[1\]$_DFF_P_ CLK ) ( cmd_arg_q\[0\]$_DFF_P_ CLK ) ( busy_q$_SDFF_PN0_ CLK ) ( u_watch/u_values/u_macro clk ) ( u_home/u_masks/u_macro clk ) ( u_data_banks/g_bank\[3\].u_sram/u_macro clk )
       ( u_data_banks/g_bank\[2\].u_sram/u_macro clk ) ( u_data_banks/g_bank\[1\].u_sram/u_macro clk ) ( u_data_banks/g_bank\[0\].u_sram/u_macro clk ) + USE CLOCK ;
@@ -113,5 +125,8 @@ NETS 9 ;
     - wake_valid ( PIN wake_valid ) + USE SIGNAL ;
     - xreq_valid ( PIN xreq_valid ) + USE SIGNAL ;
     - xupd_valid ( PIN xupd_valid ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( busy_q$_SDFF_PN0_ SE ) ( cmd_arg_q\[0\]$_DFF_P_ SE ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( busy_q$_SDFF_PN0_ SI ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( busy_q$_SDFF_PN0_ QN ) + USE SIGNAL ;
 END NETS
 END DESIGN

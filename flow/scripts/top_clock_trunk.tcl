@@ -1,0 +1,108 @@
+# ==========================================================================
+# top_clock_trunk.tcl -- core_clk trunk and H-tree to the slice clock pins
+# ==========================================================================
+
+# The trunk runs from the core_clk port at the south-west corner north along
+# the west margin to the band's centre line, then east to a root midway
+# between the slice clock pins. An H-tree from the root reaches the eight
+# slice clock pins with equal wire. The top's own registers hang on a tap at
+# the root, which the tree builder balances to the slice registers.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set db    [ord::get_db]
+
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set trunk_step    80.0
+
+proc point_of {box} {
+    upvar dbu dbu
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# One buffer at (x, y) um, driven by the given net, driving a new net
+proc add_clock_buffer {name x y input_net} {
+    global block dbu buffer_master
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block ${name}_out]
+    $output_net setSigType CLOCK
+    [$inst findITerm Y] connect $output_net
+    return $output_net
+}
+
+# --------------------------------------------------------------------------
+# Sinks
+# --------------------------------------------------------------------------
+set port     [$block findBTerm core_clk]
+set port_net [$port getNet]
+lassign [point_of [$port getBBox]] port_x port_y
+
+set slice_pins {}
+set top_sinks  {}
+foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "mbx_slice"} {
+        lappend slice_pins $iterm
+    } else {
+        lappend top_sinks $iterm
+    }
+}
+if {[llength $slice_pins] != 8} {
+    utl::error FLW 950 "core_clk reaches [llength $slice_pins] slice clock pins, not 8"
+}
+
+# Slice clock pins by column, north and south rows
+set columns {}
+set centre_y 0.0
+foreach iterm $slice_pins {
+    lassign [point_of [$iterm getBBox]] x y
+    dict lappend columns [format %.3f $x] $iterm
+    set centre_y [expr {$centre_y + $y / 8.0}]
+}
+set column_xs [lsort -real [dict keys $columns]]
+set root_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2.0}]
+
+foreach iterm [concat $slice_pins $top_sinks] {
+    $iterm disconnect
+}
+
+# --------------------------------------------------------------------------
+# Trunk, north along the west margin and east along the band's centre line
+# --------------------------------------------------------------------------
+set trunk_x 3.0
+set net [add_clock_buffer clk_trunk_0 $trunk_x 2.0 $port_net]
+set net [add_clock_buffer clk_trunk_1 $trunk_x $centre_y $net]
+set trunk_buffers 2
+for {set x [expr {$trunk_x + $trunk_step}]} {$x < $root_x - $trunk_step / 2} {set x [expr {$x + $trunk_step}]} {
+    set net [add_clock_buffer clk_trunk_$trunk_buffers $x $centre_y $net]
+    incr trunk_buffers
+}
+set root_net [add_clock_buffer clk_root $root_x $centre_y $net]
+
+# Tap of the top's own registers
+set tap_net [add_clock_buffer clk_top_tap $root_x [expr {$centre_y - 1.08}] $root_net]
+foreach iterm $top_sinks {
+    $iterm connect $tap_net
+}
+
+# --------------------------------------------------------------------------
+# H-tree, two levels across the columns, then north and south to the pins
+# --------------------------------------------------------------------------
+set west_x [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2.0}]
+set east_x [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2.0}]
+set half_nets [dict create \
+    west [add_clock_buffer clk_h1_west $west_x $centre_y $root_net] \
+    east [add_clock_buffer clk_h1_east $east_x $centre_y $root_net]]
+
+foreach column_x $column_xs index {0 1 2 3} {
+    set half [expr {$index < 2 ? "west" : "east"}]
+    set leaf_net [add_clock_buffer clk_h2_$index $column_x $centre_y [dict get $half_nets $half]]
+    foreach iterm [dict get $columns $column_x] {
+        $iterm connect $leaf_net
+    }
+}
+
+utl::info FLW 951 [format "Clock trunk: root at (%.1f, %.1f) um, %d trunk buffers, 8 slice pins, %d registers on the tap." \
+    $root_x $centre_y $trunk_buffers [llength $top_sinks]]
