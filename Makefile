@@ -4,11 +4,10 @@
 
 SHELL       := /bin/bash
 PYTHON      ?= python3
-CI_CORES    ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci ci-steps $(CI_STEPS) bench lint reset-x model signoff signoff-slice signoff-top early clean
+.PHONY: all lint reset-x reset-x-bad signoff signoff-slice signoff-top clean
 
 all: slice-place top-place
 
@@ -36,37 +35,65 @@ reset-x:
 	vvp -n build/reset_x/sim | tee build/reset_x/sim.log
 	grep -q '^RESET-X PASS' build/reset_x/sim.log
 
+# The check must fail on a copy of the RTL with one reset removed.
+reset-x-bad:
+	rm -rf build/reset_x_bad
+	mkdir -p build/reset_x_bad
+	cp -r rtl build/reset_x_bad/
+	patch -s -d build/reset_x_bad -p1 < tests/cases/reset_x_bad.patch
+	iverilog -g2012 -o build/reset_x_bad/sim -s reset_x_check tests/reset_x_check.sv \
+	    $(addprefix build/reset_x_bad/,$(RTL_FILES)) $(SIM_MODELS)
+	vvp -n build/reset_x_bad/sim > build/reset_x_bad/sim.log || true
+	grep '^RESET-X FAIL' build/reset_x_bad/sim.log
+	grep -q 'req_ready' build/reset_x_bad/sim.log
+
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 
-CI_STEPS := ci-slice-function ci-top-function ci-reset-x ci-slice-place ci-floorplan ci-slice-early ci-top-early
+# .ci/run runs the two streams side by side, so their cores add up to 14.
+CI_FLOW_CORES     ?= 8
+CI_FUNCTION_CORES ?= 6
 
-ci-steps:
-	@echo $(CI_STEPS)
+CI_FLOW_STEPS     := ci-slice-place ci-floorplan ci-floorplan-bad ci-slice-early
+CI_FUNCTION_STEPS := ci-top-function ci-slice-function ci-reset-x ci-reset-x-bad ci-top-early
+CI_STEPS          := $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)
 
-ci: $(CI_STEPS)
+.PHONY: ci ci-flow-steps ci-function-steps $(CI_STEPS)
 
-ci-slice-function:
-	signoff run signoff/mbx_slice.toml -j $(CI_CORES) --only lock,design,bench,mutants --out build/ci/slice_function
+ci-flow-steps:
+	@echo $(CI_FLOW_STEPS)
+
+ci-function-steps:
+	@echo $(CI_FUNCTION_STEPS)
+
+ci:
+	bash .ci/run
 
 ci-top-function:
-	signoff run signoff/mbx_top.toml -j $(CI_CORES) --only lock,design,bench,mutants --out build/ci/top_function
+	signoff run signoff/mbx_top.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,mutants --out build/ci/top_function
+
+ci-slice-function:
+	signoff run signoff/mbx_slice.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,mutants --out build/ci/slice_function
 
 ci-reset-x: reset-x
 
+ci-reset-x-bad: reset-x-bad
+
 ci-slice-place:
-	$(MAKE) slice-place NUM_CORES=$(CI_CORES)
+	$(MAKE) slice-place NUM_CORES=$(CI_FLOW_CORES)
 
 ci-floorplan:
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan NUM_CORES=$(CI_FLOW_CORES)
+
+ci-floorplan-bad:
+	$(MAKE) check-floorplan-bad NUM_CORES=$(CI_FLOW_CORES)
 
 ci-slice-early:
-	signoff run signoff/mbx_slice.toml -j $(CI_CORES) --early $(SLICE_PLACED_ODB) --out build/ci/slice_early
+	signoff run signoff/mbx_slice.toml -j $(CI_FLOW_CORES) --early $(SLICE_PLACED_ODB) --out build/ci/slice_early
 
 ci-top-early:
-	$(MAKE) top-synth NUM_CORES=$(CI_CORES)
-	signoff run signoff/mbx_top.toml -j $(CI_CORES) --early $(TOP_SYNTH_NETLIST) --out build/ci/top_early
+	$(MAKE) top-early TOP_CORES=$(CI_FUNCTION_CORES)
 
 # --------------------------------------------------------------------------
 # Sign-off
