@@ -33,7 +33,7 @@ type
   code_t      : enum { CODE_OK, CODE_FULL, CODE_ABSENT };
   step_t      : enum { IDLE, SUB_INSTALL, SUB_MASK, UNSUB_MASK, UNSUB_REMOVE };
   command_t   : enum { DO_INSTALL, DO_REMOVE, DO_MASK_SET, DO_MASK_CLEAR };
-  start_t     : enum { SET_FREE, SHARED };
+  start_t     : enum { SET_FREE, LINE_BESIDE_OTHER };
 
   store_t : record
     word  : word_t;
@@ -174,7 +174,7 @@ var
   known_slot        : array [boolean] of way_t;
 
 -- --------------------------------------------------------------------------
--- Helpers
+-- Tag lookup and status
 -- --------------------------------------------------------------------------
 
 function masked(value: value_t; mask: value_t): value_t;
@@ -841,7 +841,7 @@ begin
   undefine known_slot;
 
   -- as left by a subscribe, with the other way held by another line
-  if start = SHARED then
+  if start = LINE_BESIDE_OTHER then
     tags[0]           := LINE;
     tags[1]           := OTHER;
     mask_ours         := true;
@@ -883,8 +883,10 @@ ruleset word: word_t; value: value_t do
   end;
 end;
 
+-- A masked-off value bit is stored and compared as zero, so value 0 stands
+-- for both values under a clear mask bit.
 ruleset word: word_t; value: value_t; mask: value_t; cond: cond_t do
-  rule "the core issues an arm"
+  rule "the core sends an arm"
     arms_left > 0 & !arm_request.valid & (mask = 0 -> value = 0)
   ==>
   begin
@@ -897,24 +899,25 @@ ruleset word: word_t; value: value_t; mask: value_t; cond: cond_t do
   end;
 end;
 
+-- In a run with another line in the set, a subscribe is for line B
 rule "the sequencer starts a subscribe"
   commands_left > 0 & step = IDLE
 ==>
 begin
-  step        := SUB_INSTALL;
-  step_line_b := other_ways() > 0;
-  send(DO_INSTALL);
+  step          := SUB_INSTALL;
+  step_line_b   := other_ways() > 0;
   commands_left := commands_left - 1;
+  send(DO_INSTALL);
 end;
 
 rule "the sequencer starts an unsubscribe"
   commands_left > 0 & step = IDLE
 ==>
 begin
-  step        := UNSUB_MASK;
-  step_line_b := false;
-  send(DO_MASK_CLEAR);
+  step          := UNSUB_MASK;
+  step_line_b   := false;
   commands_left := commands_left - 1;
+  send(DO_MASK_CLEAR);
 end;
 
 -- --------------------------------------------------------------------------
@@ -964,7 +967,7 @@ rule "all inputs done"
   !busy() & stores_left = 0 & arms_left = 0 & commands_left = 0
 ==>
 begin
-  initialise(other_ways() > 0 ? SHARED : SET_FREE);
+  initialise(other_ways() > 0 ? LINE_BESIDE_OTHER : SET_FREE);
 end;
 
 -- --------------------------------------------------------------------------
@@ -981,6 +984,9 @@ invariant "a line holds at most one slot"
 invariant "mask bit and tag agree between commands"
   (step = IDLE & !bus_valid) ->
     (mask_ours = present() & mask_b = (way_of(LINE_B) < WAYS));
+
+invariant "mask write-back keeps the other subscriber's bit"
+  mask_other;
 
 invariant "mask matches its reference between commands"
   (step = IDLE & !bus_valid) -> (mask_ours = ref_mask & mask_b = ref_mask_b);

@@ -3,7 +3,7 @@
 -- ==========================================================================
 
 -- Left out: core reset, configuration reset, the status command, parity
--- errors, loads and arms. Each producer issues two stores, and a command
+-- errors, loads and arms. Each producer sends two stores, and a command
 -- starts only while a store is still to be delivered, so every run ends.
 -- Slice 0 starts with none to all of its ways held by other lines of the
 -- set. A credit returns in the step that frees its entry, because a later
@@ -71,7 +71,7 @@ type
 
 var
   -- producers and request path
-  issued            : array [producer_t] of 0 .. STORES_EACH;
+  sent              : array [producer_t] of 0 .. STORES_EACH;
   store_credits     : array [producer_t] of count_t;
   request_in        : array [producer_t] of fifo_t;
   home_credits      : count_t;
@@ -206,7 +206,7 @@ end;
 function data_path_can_move(): boolean;
 begin
   return (exists p: producer_t do
-            (issued[p] < STORES_EACH & store_credits[p] > 0)
+            (sent[p] < STORES_EACH & store_credits[p] > 0)
             | (request_in[p].count > 0 & home_credits > 0)
           end)
        | (home_in.count > 0 & multicast_credits > 0)
@@ -217,7 +217,7 @@ end;
 
 function stores_left(): boolean;
 begin
-  return !data_path_empty() | exists p: producer_t do issued[p] < STORES_EACH end;
+  return !data_path_empty() | exists p: producer_t do sent[p] < STORES_EACH end;
 end;
 
 -- reset
@@ -238,7 +238,7 @@ begin
   undefine slot;
 
   for p: producer_t do
-    issued[p]           := 0;
+    sent[p]             := 0;
     store_credits[p]    := STORE_ENTRIES;
     request_in[p].count := 0;
   end;
@@ -282,12 +282,12 @@ end;
 
 ruleset p: producer_t do
   rule "producer sends a store"
-    issued[p] < STORES_EACH & store_credits[p] > 0
+    sent[p] < STORES_EACH & store_credits[p] > 0
   ==>
   begin
-    push(request_in[p], p * STORES_EACH + issued[p] + 1, STORE_ENTRIES);
+    push(request_in[p], p * STORES_EACH + sent[p] + 1, STORE_ENTRIES);
     store_credits[p] := store_credits[p] - 1;
-    issued[p]        := issued[p] + 1;
+    sent[p]          := sent[p] + 1;
   end;
 end;
 
