@@ -298,12 +298,17 @@ following table.
    One core stores twice to one line               Applied in issue order at every subscriber
    One core stores to two homes                    No order between them
    Load and update to one word in one cycle        The load returns the old or the new word, never a mix
-   Arm and update to one slot in one cycle         Order free; exactly one wake if the update satisfies the
-                                                   condition, either by the arm firing or by the update
+   Arm and update to one slot in one cycle         Order free. If the arm goes first, it replaces any earlier
+                                                   watch and the update is tested against it. If the update
+                                                   goes first, it is tested against the earlier watch and the
+                                                   arm then tests the new word. Each watch wakes at most once
    Arm one cycle ahead of a matching update        Exactly one wake
    Two matching updates back to back               Exactly one wake (the first); the second sees it disarmed
    Subscribe against stores to the line            Stores ordered at the home before the mask bit is set are
-                                                   not delivered; later ones are. The copy starts at zero
+                                                   not delivered; later ones are. The copy starts at zero,
+                                                   except that a slice subscribing again can first apply a
+                                                   store ordered during its earlier subscription. From then
+                                                   on the copy follows the home's order
    Unsubscribe against stores to the line          Updates delivered before the removal are applied; later
                                                    ones are dropped and counted
    Arm against unsubscribe                         After the removal the arm responds miss

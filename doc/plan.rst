@@ -198,12 +198,156 @@ words and the watch unchanged. The outcome of every pair of requests that
 meet on one line, slot or resource is given in *Baikal-MBX interface*,
 section 7.
 
-The rules are model-checked with two Murphi models, run by ``make model``.
-The message model has two producers, one home, two subscribers and one line,
-with subscribe and unsubscribe racing stores over credited links. The
-line-pipeline model has an update, an arm, an install and a remove in flight
-together, with the mask read-modify-write at the home. Both check ownership of
-the slot, data, per-line order and deadlock.
+6.1 Protocol models
+-------------------
+
+The rules of this section are model-checked with two Murphi models in
+``formal/``, which ``make model`` compiles with Rumur and runs. Each verifier
+runs on four threads under a 300 s time limit and an 8 GB virtual memory
+limit. A run fails on a failed assertion or invariant, on a read of an
+undefined value and on a deadlock, and also when it does not finish. The
+target is not part of CI.
+
+The message model (``mbx_messages.m``) has two producers, the home and two
+subscriber slices of one line, with every credited link between them: the
+store links, the home input FIFO, the multicast link and the update links.
+The update crossbar serves only the head of its input and splits the fanout.
+The sequencer runs subscribe and unsubscribe for either slice, as slice
+commands and mask commands, while the stores are in flight. A response that
+the sequencer's step does not expect is an error. Slice 0 starts with none,
+one or both ways of the set held by other lines, so the full set is covered.
+
+The line-pipeline model (``mbx_line_pipe.m``) follows one subscriber slice
+and the home cycle by cycle, as in the RTL of ``mbx_line_pipe``,
+``mbx_tags``, ``mbx_watch`` and ``mbx_home``. It holds the tags of one set,
+the stage L1 pick with its turn flag, the slot and compare registers, the
+armed flags, the word, byte mask and condition of each slot in flops, the
+compare value in the watch macro, the data words, and the mask macro with
+its two-cycle read-modify-write. A second line of the set (line B) is only
+subscribed and unsubscribed, so that the way of the line can pass to line B
+while updates and arms of the line are still in flight. Macro outputs are
+valid only in the cycle after an access, as in the simulation models.
+Updates, arms, installs and removes are in flight together. The stages are
+named as in the RTL: L1 picks an operation and looks up its tag (the slot
+register is loaded at edge 10 of section 3), L2 accesses the data bank and
+the compare value (edge 11), and L3 tests and sets the armed flag and loads
+the wake register (edge 12). The only stalls are the bank stall of a load
+retry, which the model may insert in any cycle with a bank access, and the
+one-cycle hold of stage L1 by a zeroing install. There is no bypass.
+
+The properties and the way each is checked are given in the following table.
+
+.. table:: Checked properties
+
+   ====================== ========= ================================================================
+   Property               Model     Check
+   ====================== ========= ================================================================
+   Slot ownership         both      A line holds at most one way. An install answers with the way
+                                    that holds the line, a repeated subscribe keeps its slot, a
+                                    remove frees the slot of the line, and a full set answers full
+                                    only when the line is absent.
+   Mask and tag           both      Between commands the mask bit is set exactly when the line is
+                                    present.
+   Data                   messages  When no store is in flight, a subscribed copy is the last store
+                                    ordered after its mask bit was set, or zero when there is none.
+   Data                   line pipe A reference applies every operation at once when stage L1 picks
+                                    it. When the pipeline is empty, the words, armed flag, watch
+                                    settings and compare value of the line equal the reference.
+   Per-line order         both      A slice applies the stores of the line in the home's grant order.
+   Mask order             line pipe Every store meets the mask that its grant order gives, and a
+                                    mask write keeps the bits that its command does not change.
+   Wake                   line pipe Every update and arm wakes exactly when the reference does, and
+                                    every arm status matches it.
+   Credits                messages  Credits and queue entries add up on every link.
+   Deadlock               both      A state with no enabled rule (messages) or a clock that changes
+                                    nothing (line pipe) before all inputs are done. The message
+                                    model also checks that a store in flight can always move.
+   ====================== ========= ================================================================
+
+The first line-pipeline run, with three stores, three commands, free link
+and command delays and both values of the other slice's mask bit, was
+stopped by the time limit after 84 million states without an error. The
+model was then cut down to the size in the following table, which also
+gives the results of ``make model``.
+
+.. table:: Model size and results
+
+   ============== ============================================ ============ =========== ======== ========
+   Model          Inputs                                       States       Rules fired Time (s) Peak RSS
+   ============== ============================================ ============ =========== ======== ========
+   messages       2 stores per producer, commands while a      21,536,983   81,504,811  100      1.1 GB
+                  store is in flight
+   line pipeline  2 stores, 2 arms, 2 commands, from a free    39,135,492   105,596,347 158      2.0 GB
+                  set or from the line subscribed beside
+                  another line
+   ============== ============================================ ============ =========== ======== ========
+
+The models leave out the following:
+
+- core reset and configuration reset, the status and lookup commands, and
+  parity errors (both models)
+- loads, except for the bank stall that a load retry causes (line pipeline)
+- two of the four ways, stores and arms to the second line, six of the
+  eight words (words 0 and 4 are kept, one in each half of the zeroing
+  install) and all but one bit of each value, so that a byte mask is one bit
+  (line pipeline)
+- delays on the links and the command bus, which are one cycle in the
+  line-pipeline model and free in the message model
+- a cleared mask bit of the other subscriber, which is always set in the
+  line-pipeline model so that a write-back that drops it fails
+
+Every check of the table above was seen to fail on a changed copy of its
+model. The changes and the first failure that each gave are listed in the
+following table.
+
+.. table:: Failures on changed models
+
+   ================================================= ========================================================
+   Change                                            First failure
+   ================================================= ========================================================
+   Armed flag tested in L2 (the design before R1)    Lost wake of an arm one cycle ahead of a matching update
+   Same, with a check of one wake per arm            One watch woke twice on two back-to-back updates
+   Arm reads the word at its lookup                  Arm status and wake differ behind an update to the word
+   Install does not look the line up                 Line holds two slots
+   Update queue hands over its newest word           Update applied out of the home's order
+   Store granted in the mask write cycle             Store meets another mask than its order gives
+   Mask write-back drops the other bits              Other subscriber's mask bit lost
+   Update writes word 0 whatever its word            Quiet line differs from the reference
+   Zeroing install never finishes                    Deadlock
+   Update crossbar's credit to one slice never given Store in flight cannot move
+   Mask set before install                           Mask bit and tag disagree between commands
+   Update taken from the tail of the slice's FIFO    Update older than one already applied
+   Restart rule removed                              Deadlock at the end of every run
+   Store link credit not returned                    Credits do not add up
+   Zero copy required (``STRICT_SUBSCRIBE`` true)    Copy holds a store ordered before its mask bit was set
+   ================================================= ========================================================
+
+The committed models find no fault in the RTL as designed. Two outcomes
+differed from the first issue of the interface table (*Baikal-MBX
+interface*, section 7), which now states them as follows.
+
+- A slice that unsubscribes and subscribes again while a store of its
+  earlier subscription is still on its way can apply that store to the new
+  copy. The message model shows it when a zero copy is required
+  (``STRICT_SUBSCRIBE``). The copy therefore starts at zero or with such a
+  store, and follows the home's order from then on.
+- An update that stage L1 takes ahead of an arm presented in the same cycle
+  (because an earlier arm has just passed it) is tested against the watch
+  armed before, and the arm then tests the new word, so two wakes can follow,
+  one for each watch. Each watch wakes at most once.
+
+The following were decided in writing the models:
+
+- A wake or arm status is correct when it equals that of the same
+  operations applied one at a time in the order of stage L1. This is the
+  meaning of "exactly once" in the interface table.
+- The watch settings and compare values have no reset and are not cleared
+  by install or remove. This is allowed because the armed flag is reset and
+  is cleared by a zeroing install or a remove in stage L3 before any later
+  operation tests it. The model keeps them unknown from reset and fails if
+  an unknown value reaches a decision.
+- A masked-off value bit is stored and compared as zero, so an arm with a
+  clear mask bit is modelled with value zero only.
 
 7 Memories
 ==========
