@@ -3,21 +3,23 @@
 // ==========================================================================
 
 module mbx_link_tx #(
-  parameter int CREDITS    = 4,
-  parameter bit COUNT_HERE = 1'b1
+  parameter int CREDITS      = 4,
+  parameter bit COUNT_HERE   = 1'b1,
+  parameter int PAYLOAD_BITS = 79
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        send,
-  input  logic [78:0] payload,
-  output logic        can_send,
-  output logic        out_valid,
-  output logic [79:0] out_flit,
-  input  logic        credit
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    send,
+  input  logic [PAYLOAD_BITS-1:0] payload,
+  output logic                    can_send,
+  output logic                    out_valid,
+  output logic [79:0]             out_flit,
+  input  logic                    credit
 );
 
   logic        valid_q;
+  logic [79:0] flit;
   logic [79:0] flit_q;
   logic        flit_clk;
 
@@ -65,8 +67,17 @@ module mbx_link_tx #(
     .gated_clk   (flit_clk)
   );
 
+  // Parity
+  // A crossbar output passes on the parity bit that its receiver checked,
+  // which keeps a parity tree out of the arbitration cycle.
+  if (PAYLOAD_BITS == 80) begin : g_parity_given
+    assign flit = payload;
+  end else begin : g_parity_made
+    assign flit = {^payload, payload};
+  end
+
   always_ff @(posedge flit_clk) begin
-    flit_q <= {^payload, payload};
+    flit_q <= flit;
   end
 
   assign out_valid = valid_q;

@@ -17,7 +17,7 @@ module mbx_req_xbar (
 );
 
   logic [7:0]       head_valid;
-  logic [7:0][78:0] head_payload;
+  logic [7:0][79:0] head_payload;
   logic [7:0]       head_pop;
   logic [7:0][7:0]  head_home;
   logic [7:0][7:0]  request;
@@ -25,13 +25,14 @@ module mbx_req_xbar (
   logic [7:0][7:0]  granted;
   logic [7:0]       send;
   logic [7:0]       can_send;
-  logic [7:0][78:0] send_payload;
+  logic [7:0][79:0] send_payload;
 
   // Producer links in
   for (genvar i = 0; i < 8; i++) begin : g_input
     mbx_link_rx #(
       .DEPTH          (4),
-      .CHECK_ON_ENTRY (1'b1)
+      .CHECK_ON_ENTRY (1'b1),
+      .PAYLOAD_BITS   (80)
     ) u_rx (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -73,11 +74,11 @@ module mbx_req_xbar (
 
   // One-hot AND-OR selection
   for (genvar h = 0; h < 8; h++) begin : g_select
-    logic [7:0][78:0] masked_payload;
-    logic [78:0]      selected_payload;
+    logic [7:0][79:0] masked_payload;
+    logic [79:0]      selected_payload;
 
     for (genvar i = 0; i < 8; i++) begin : g_input
-      assign masked_payload[i] = {79{grant[h][i]}} & head_payload[i];
+      assign masked_payload[i] = {80{grant[h][i]}} & head_payload[i];
     end
 
     always_comb begin
@@ -98,7 +99,8 @@ module mbx_req_xbar (
   // Home links out
   for (genvar h = 0; h < 8; h++) begin : g_output
     mbx_link_tx #(
-      .CREDITS (4)
+      .CREDITS      (4),
+      .PAYLOAD_BITS (80)
     ) u_tx (
       .clk       (clk),
       .rst_n     (rst_n),

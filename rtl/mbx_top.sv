@@ -125,6 +125,7 @@ module mbx_top (
 );
 
   logic              rst_n;
+  logic              top_rst_n;
   logic              cfg_domain_rst_n;
   logic              cfg_rst_at_core_n;
   logic              core_rst_at_cfg_n;
@@ -204,6 +205,14 @@ module mbx_top (
     .rst_pin_n (core_rst_n),
     .rst_n     (core_rst_at_cfg_n)
   );
+
+  // The top's own core-domain logic takes the synchronized reset through
+  // one more register, as each slice does at its edge. Crossbars and slices
+  // are then reset in the same cycles, so that a reset pulse as short as one
+  // edge leaves no word or credit between them.
+  always_ff @(posedge core_clk) begin
+    top_rst_n <= rst_n;
+  end
 
   // Slices
   mbx_slice u_slice0 (
@@ -574,7 +583,7 @@ module mbx_top (
   // Crossbars
   mbx_req_xbar u_req_xbar (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (top_rst_n),
     .scan_en     (scan_en),
     .xreq_valid  (xreq_valid),
     .xreq_flit   (xreq_flit),
@@ -586,7 +595,7 @@ module mbx_top (
 
   mbx_upd_xbar u_upd_xbar (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (top_rst_n),
     .scan_en     (scan_en),
     .hupd_valid  (hupd_valid),
     .hupd_flit   (hupd_flit),
@@ -600,7 +609,7 @@ module mbx_top (
   // Slice command bus
   mbx_cmd_bus u_cmd_bus (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (top_rst_n),
     .scan_en        (scan_en),
     .seq_cmd_valid  (seq_cmd_valid),
     .seq_cmd_op     (seq_cmd_op),
@@ -625,7 +634,7 @@ module mbx_top (
   // Configuration commands
   mbx_cmd_sequencer u_cmd_sequencer (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (top_rst_n),
     .scan_en         (scan_en),
     .cfg_rst_n       (cfg_rst_at_core_n),
     .cmd_request     (crossing_request),

@@ -19,7 +19,7 @@ module mbx_upd_xbar (
 
   logic [7:0]       head_valid;
   logic [7:0]       head_ready;
-  logic [7:0][78:0] head_payload;
+  logic [7:0][79:0] head_payload;
   logic [7:0][7:0]  head_dest;
   logic [7:0]       head_pop;
   logic [7:0]       parity_drop;
@@ -32,13 +32,14 @@ module mbx_upd_xbar (
   logic [7:0][7:0]  grant;
   logic [7:0]       send;
   logic [7:0]       can_send;
-  logic [7:0][78:0] send_payload;
+  logic [7:0][79:0] send_payload;
 
   // Home links in, with the destination mask in a FIFO of its own
   for (genvar i = 0; i < 8; i++) begin : g_input
     mbx_link_rx #(
       .DEPTH          (5),
-      .CHECK_ON_ENTRY (1'b1)
+      .CHECK_ON_ENTRY (1'b1),
+      .PAYLOAD_BITS   (80)
     ) u_rx (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -99,11 +100,11 @@ module mbx_upd_xbar (
 
   // One-hot AND-OR selection
   for (genvar s = 0; s < 8; s++) begin : g_select
-    logic [7:0][78:0] masked_payload;
-    logic [78:0]      selected_payload;
+    logic [7:0][79:0] masked_payload;
+    logic [79:0]      selected_payload;
 
     for (genvar i = 0; i < 8; i++) begin : g_input
-      assign masked_payload[i] = {79{grant[s][i]}} & head_payload[i];
+      assign masked_payload[i] = {80{grant[s][i]}} & head_payload[i];
     end
 
     always_comb begin
@@ -137,7 +138,8 @@ module mbx_upd_xbar (
   // Subscriber links out
   for (genvar s = 0; s < 8; s++) begin : g_output
     mbx_link_tx #(
-      .CREDITS (4)
+      .CREDITS      (4),
+      .PAYLOAD_BITS (80)
     ) u_tx (
       .clk       (clk),
       .rst_n     (rst_n),

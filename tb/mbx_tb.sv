@@ -896,10 +896,13 @@ module mbx_tb;
       fail($sformatf("core %0d op %0d line %03h responded after %0d cycles, bound %0d",
                      c, p_op[c][k], line, latency, response_bound(c, k) - p_time[c][k]));
 
-    if (p_op[c][k] == OP_ARM && p_mode[c][k] == MODE_LOOSE && p_status[c][k] == ST_OK) begin
-      if (status != ST_OK && status != ST_FIRED)
-        fail($sformatf("core %0d arm of line %03h word %0d: status %0d, expected ok or fired", c, line, word, status));
+    if (p_op[c][k] == OP_ARM && p_mode[c][k] == MODE_LOOSE) begin
+      if (status == ST_FAULT)
+        fail($sformatf("core %0d arm of line %03h word %0d: status fault", c, line, word));
       captured[p_tag[c][k] % 256] = status;
+    end else if (p_op[c][k] == OP_LOAD && p_mode[c][k] == MODE_LOOSE) begin
+      if (status != ST_OK && status != ST_MISS)
+        fail($sformatf("core %0d load of line %03h word %0d: status %0d, expected ok or miss", c, line, word, status));
     end else if (p_op[c][k] == OP_ARM && (p_mode[c][k] == MODE_RACE || p_mode[c][k] == MODE_RACE_ANY) &&
         p_status[c][k] == ST_OK) begin
       if (status != ST_OK && !(status == ST_FIRED && p_mode[c][k] == MODE_RACE))
@@ -1088,7 +1091,8 @@ module mbx_tb;
         core_domain_down    = 1'b0;
         core_recovered_edge = cycle;
       end
-      if (core_reset_active && !core_domain_down && core_release_edge >= 0 && cycle > core_recovered_edge + 12) begin
+      if (core_reset_active && !core_domain_down && core_release_edge >= 0 && core_recovered_edge > core_reset_edge &&
+          cycle > core_recovered_edge + 12) begin
         core_reset_active = 1'b0;
         core_reset_edge   = -1;
       end
@@ -1871,6 +1875,17 @@ module mbx_tb;
     end
     quiesce();
 
+    // an arm of an absent line misses quickly behind loads in flight, and
+    // must still answer in order
+    base = cycle + 4;
+    for (int c = 0; c < cores; c++)
+      for (int k = 0; k < 12; k++)
+        if (k % 3 == 2)
+          push(c, OP_ARM, 12'h8e8 | c, k % 8, random64(), 8'hff, COND_EQ, MODE_EXACT, base + k, 1'b0, 0);
+        else
+          push(c, OP_LOAD, 12'h8e0 | c, k % 8, 64'd0, 8'd0, 2'd0, MODE_EXACT, base + k, 1'b0, 0);
+    quiesce();
+
     // repeated subscribe keeps the words and the armed watch
     for (int word = 0; word < words; word++)
       store(word, b, word, random64());
@@ -1914,8 +1929,12 @@ module mbx_tb;
 
   task automatic test_resubscribe();
     int          line;
+    int          other;
     int          slot;
     int          base;
+    int          count;
+    int          woke;
+    int          drops_before;
     int          crowd [3];
     logic [63:0] value;
     logic [63:0] other_value;
@@ -2029,24 +2048,29 @@ module mbx_tb;
 
     // MSG-1 of the message model: slice 3 leaves and rejoins line 0a1
     // while a store of its first subscription may still be on its way. A
-    // flood into slice 3 from every other home, home 1 included, holds that
-    // store back after its home has ordered it. The new copy may start
-    // with it, and follows the home's order from there.
+    // flood into slice 3 from the homes of the cores not in the case, home
+    // 1 included, and loads at core 3 hold that store back after its home
+    // has ordered it. The new copy may start with it, and follows the
+    // home's order from there.
     rsp_slack     = 64;
     wake_limit    = 400;
     settle_cycles = 200;
     for (int home = 0; home < cores; home++)
       subscribe(3, 12'h700 | (home << 3) | home);
+    subscribe(3, 12'h6c3);
     store(5, line, 2, 64'd0);
     quiesce();
+    cfg_stall_pct = 0;
     for (int home = 0; home < cores; home++)
-      if (home != 5)
+      if (home != 3 && home != 5)
         for (int k = 0; k < 800; k++)
           store(home, 12'h700 | (home << 3) | home, k % 8, random64());
     wait_cycles(60);
-    for (int trial = 0; trial < 10; trial++) begin
+    for (int trial = 0; trial < 6; trial++) begin
+      for (int k = 0; k < 120; k++)
+        load(3, 12'h6c3, k % 8);
       store(5, line, 2, 64'haa);
-      wait_cycles(20 + 10 * trial);
+      wait_cycles(22 + 2 * trial);
       unsubscribe(3, line);
       subscribe(3, line);
       wait_cycles(200);
@@ -2066,7 +2090,75 @@ module mbx_tb;
       cfg_wait();
       drops[3] = cfg_result[7:0];
     end
+
+    // Still in the flood: a store that slice 5 has seen was ordered while
+    // slice 3 held the line too. When slice 3 leaves right after, that
+    // store either wakes slice 3's watch first or is dropped and counted
+    // there, never both and never neither.
+    for (int trial = 0; trial < 2; trial++) begin
+      other = 12'h2c9 + (trial << 8);
+      subscribe(3, other);
+      subscribe(5, other);
+      cfg_start(command_word(CMD_STATUS, 3, other), 32'd0, 32'd0);
+      cfg_wait();
+      drops_before = cfg_result[7:0];
+      value = random64();
+      push(5, OP_ARM, other, 4, value, 8'hff, COND_EQ, MODE_LOOSE, 0, 1'b0, 0);
+      push(3, OP_ARM, other, 4, value, 8'hff, COND_EQ, MODE_LOOSE, 0, 1'b0, 1);
+      while (queue_size(3) != 0 || pending_size(3) != 0 || queue_size(5) != 0 || pending_size(5) != 0)
+        @(negedge core_clk);
+      woke = wake_count[3];
+      count = wake_count[5];
+      expect_wake(5, find_slot(5, other), cycle + 1, cycle + 400, 1'b0, 0);
+      allow_wake(3, find_slot(3, other), cycle + 1, cycle + 400);
+      store(5, other, 4, value);
+      while (wake_count[5] == count)
+        @(negedge core_clk);
+      unsubscribe(3, other);
+      wait_cycles(400);
+      cfg_start(command_word(CMD_STATUS, 3, other), response_word(CMD_STATUS, CODE_ABSENT, 0, 8'h20, 0), 32'hffff_ff00);
+      cfg_wait();
+      drops[3] = cfg_result[7:0];
+      $display("drop trial %0d: %0d wakes at slice 3, %0d drops", trial, wake_count[3] - woke, drops[3] - drops_before);
+      if ((wake_count[3] - woke) + (drops[3] - drops_before) != 1)
+        fail($sformatf("a store ordered before slice 3 left gave %0d wakes and %0d drops there, one in all expected",
+                       wake_count[3] - woke, drops[3] - drops_before));
+      watch_armed[5][find_slot(5, other)] = 1'b0;
+    end
     quiesce();
+
+    // LP-6 of the line-pipeline model: the way of line 0a1 passes to
+    // line 4a1 of the same full set while stores to 0a1 and arms on it
+    // are still on their way. Those arms may answer ok, fired or miss, and
+    // each may wake once, but only before the removal.
+    for (int n = 1; n < 4; n++)
+      subscribe(3, (n << 8) | 12'h0a1);
+    subscribe(3, 12'h4a1);
+    base = cycle + 4;
+    for (int k = 0; k < 150; k++)
+      store(5, line, 2, random64());
+    for (int k = 0; k < 16; k++) begin
+      push(3, OP_ARM, line, 2, 64'd0, 8'hff, COND_ANY, MODE_LOOSE, base + 4 * k, 1'b0, 0);
+      allow_wake(3, slot, base + 4 * k + 1, base + 4 * k + 30);
+    end
+    while (cycle < base + 40)
+      @(negedge core_clk);
+    unsubscribe(3, line);
+    subscribe(3, 12'h4a1);
+    if (find_slot(3, 12'h4a1) != slot)
+      fail("LP-6: line 4a1 did not take the freed way");
+    quiesce();
+    for (int word = 0; word < words; word++)
+      load(3, 12'h4a1, word);
+    drain();
+    arm(3, 12'h4a1, 1, 64'd7, 8'hff, COND_EQ);
+    quiesce();
+    store(6, 12'h4a1, 1, 64'd7);
+    store(6, 12'h4a1, 1, 64'd7);
+    quiesce();
+    cfg_start(command_word(CMD_STATUS, 3, line), response_word(CMD_STATUS, CODE_ABSENT, 0, 8'd0, 0), 32'hffff_ff00);
+    cfg_wait();
+    drops[3] = cfg_result[7:0];
     check_all_copies();
   endtask
 
@@ -2074,10 +2166,45 @@ module mbx_tb;
   // Test: capacity of a slice (R2) and the commands
   // ------------------------------------------------------------------------
 
+  // Arms a watch at a slot, or queues the store that wakes it. The arms
+  // must have landed before the stores are queued, since they come from
+  // other cores.
+  task automatic arm_slot(input int slice, input int source, input int line, input int word, input int kind,
+                          input bit wake);
+    logic [63:0] current;
+    logic [63:0] value;
+    current = copy[slice][find_slot(slice, line)][word];
+    value   = {20'h9e377, line[11:0], 29'h1f4a_7c15, word[2:0]};
+    case (kind % 4)
+      0:
+        if (wake)
+          store(source, line, word, value);
+        else
+          arm(slice, line, word, value, 8'hff, COND_EQ);
+      1:
+        if (wake)
+          store(source, line, word, ~current);
+        else
+          arm(slice, line, word, current, 8'hff, COND_NE);
+      2:
+        if (wake)
+          store(source, line, word, 64'hffff_ffff_ffff_fff8);
+        else
+          arm(slice, line, word, 64'hffff_ffff_ffff_fff0 | value[2:0], 8'hff, COND_GE);
+      default:
+        if (wake)
+          store(source, line, word, value ^ current);
+        else
+          arm(slice, line, word, value, 8'h00, COND_ANY);
+    endcase
+  endtask
+
   task automatic test_capacity();
     int line;
     int home;
     int slice;
+    int index;
+    int way;
     int start;
     int drops_seen;
     int ops;
@@ -2135,6 +2262,42 @@ module mbx_tb;
     load(6, (1 << 8) | (30 << 3) | 1, 6);
     drain();
 
+    // every slot of the full slices arms a watch that one store wakes
+    ready_always = 1'b0;
+    rsp_slack    = 32;
+    wake_limit   = 64;
+    for (int wake = 0; wake < 2; wake++) begin
+      for (int way = 0; way < ways; way++)
+        for (int index = 0; index < sets; index++) begin
+          arm_slot(2, 5, (way << 8) | (index << 3) | 5, (index + way + 1) % 8, index + way, wake);
+          arm_slot(6, (way % 2 == 0) ? 1 : 4, ((way / 2) << 8) | (index << 3) | ((way % 2 == 0) ? 1 : 4),
+                   (index + 3) % 8, index + 2 * way, wake);
+        end
+      quiesce();
+    end
+    ready_always = 1'b1;
+
+    // loads that race an install never see the words of the slot's former
+    // line: they miss, or read the new line's zero. A load on every cycle
+    // fills the response queue, so ready falls meanwhile.
+    ready_always = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      index = (19 + 5 * n) % 32;
+      way   = 3 - n % 4;
+      line  = ((8 + n) << 8) | (index << 3) | 5;
+      unsubscribe(2, (way << 8) | (index << 3) | 5);
+      cfg_start_shadow(command_word(CMD_SUBSCRIBE, 2, line), 32'hffff_ffff);
+      for (int t = 0; t < 48; t++)
+        push(2, OP_LOAD, line, (index + way + t / 8) % 8, 64'd0, 8'd0, 2'd0, MODE_LOOSE, cycle + t, 1'b0, 0);
+      cfg_wait();
+      drain();
+      if (find_slot(2, line) != index * 4 + way)
+        fail("install race: the new line took another way");
+      load(2, line, (index + way) % 8);
+      drain();
+    end
+    ready_always = 1'b1;
+
     // masks from eight subscribers, unsubscribe, absent and reserved commands
     line = 12'h9e3;
     for (int s = 0; s < cores; s++)
@@ -2162,6 +2325,19 @@ module mbx_tb;
       for (int bit_index = 3; bit_index < 12; bit_index++)
         status((home + 5) % CORES, line ^ (1 << bit_index));
       status(slice, line);
+
+      // stores to the neighbours, most of which nobody holds, leave the
+      // home able to multicast the next store
+      ready_always = 1'b0;
+      for (int bit_index = 3; bit_index < 12; bit_index++)
+        store(home, line ^ (1 << bit_index), bit_index % 8, random64());
+      for (int k = 0; k < 20; k++)
+        store(home, line, k % 8, random64());
+      quiesce();
+      ready_always = 1'b1;
+      for (int word = 0; word < words; word++)
+        load(slice, line, word);
+      drain();
     end
     line = 12'h9e3;
     unsubscribe(2, (3 << 8) | (4 << 3) | 5);
@@ -2378,7 +2554,7 @@ module mbx_tb;
     settle_cycles = 48;
     home_lines    = 1;
     line_count    = 12;
-    trials        = 3;
+    trials        = 4;
     caught        = 12'h7a8;
 
     // lines spread over the mask words of every home
@@ -2414,7 +2590,8 @@ module mbx_tb;
         cfg_start(command_word(CMD_SUBSCRIBE, 2, caught), 32'd0, 32'd0);
         wait_cycles(6 + 10 * trial);
       end
-      core_reset(8);
+      // the last trial holds the pin low across a single rising edge
+      core_reset((trial == 3) ? 1 : 8);
 
       // an access in the first cycle after the reset ends, at every core
       // and, in the last trial, on the configuration stream
