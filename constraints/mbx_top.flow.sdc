@@ -7,4 +7,9 @@
 set scan_en_free 1
 
 source constraints/mbx_top.func.sdc
-source constraints/mbx_top.ideal.sdc
+
+# Test enable
+# scan_en is held at 0 in the functional mode and shifts at 10 ns, so no
+# sign-off mode times its tree at 1.25 ns. Here it starts at the clock edge,
+# which gives the tree a whole cycle, so that repair spends no effort on it.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]

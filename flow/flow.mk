@@ -9,13 +9,12 @@ SLICE_WORK         := build/mbx_slice
 SLICE_RESULTS      := $(SLICE_WORK)/results/asap7/mbx_slice/base
 SLICE_VIEWS        := $(SLICE_WORK)/views
 SLICE_PLACED_ODB   := $(SLICE_RESULTS)/3_place.odb
-SLICE_REPAIRED_ODB := $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 SLICE_CTS_ODB      := $(SLICE_RESULTS)/4_cts.odb
 
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-place-repair slice-cts
+.PHONY: slice-synth slice-floorplan slice-place slice-cts
 .PHONY: slice-abstract slice-place-report slice-cts-report slice-image
 .PHONY: check-floorplan check-floorplan-bad
 
@@ -34,14 +33,10 @@ slice-synth:
 slice-floorplan: slice-synth
 	$(SLICE_ORFS) floorplan
 
-# Global placement, scan chains, the placement checks, port buffers and
-# detailed placement. This is the CI path.
+# Global placement, scan chains, the placement checks, port buffers, setup
+# repair and detailed placement. This is the CI path.
 slice-place: slice-floorplan
 	$(SLICE_ORFS) place
-
-# Setup repair on the placed slice, for the timing record and the views
-slice-place-repair: slice-place
-	$(SLICE_ORFS) place_repair_timing
 
 slice-cts: slice-place
 	$(SLICE_ORFS) cts
@@ -53,10 +48,10 @@ slice-cts: slice-place
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock-to-output. Views from a placed database carry the slice's
 # 220 ps share of the insertion budget in place of the tree.
-SLICE_VIEW_ODB     ?= $(SLICE_REPAIRED_ODB)
+SLICE_VIEW_ODB     ?= $(SLICE_PLACED_ODB)
 SLICE_VIEW_LATENCY ?= 220
 
-slice-abstract: slice-place-repair
+slice-abstract: slice-place
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(SLICE_ORFS) run \

@@ -50,11 +50,11 @@ top-early: top-synth
 
 top-floorplan: top-synth
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" floorplan
-	$(MAKE) top-pin-map
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-pin-map
 
 top-place: top-floorplan
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" place
-	$(MAKE) top-place-report
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-place-report
 
 # --------------------------------------------------------------------------
 # Placed timing, link paths and band crossing at SS

@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   mbx_slice_cts_2.rst -- slice clock tree with LVT gates and a 6 ps margin
+   mbx_slice_cts_2.rst -- clock tree with LVT gates and 6 ps margin
    ==========================================================================
 
 =================================

@@ -60,7 +60,8 @@ that counts a push one cycle late.
 ``scan_en`` reaches 4,881 scan flops and 330 clock gates through a tree that
 the resizer builds for slew and capacitance, not for delay. Its 400 ps
 inside the slice are met by setup repair on the placed database, which the
-flow now offers as ``slice-place-repair``.
+fifth to eighth runs ran as a step of its own and the ninth run moved into
+the place stage.
 
 The scan chains were not stitched in this run. From the next run on, they
 are stitched by location after global placement (four chains of equal

@@ -54,10 +54,10 @@ support for the region's row segments.
 4 Fix
 =====
 
-A hook before detailed placement (``top_region_members.tcl``) adds every cell
-that lies inside a region to that region's group, 2,477 cells in this run.
-``ENABLE_DPO`` is 0, so legalization and mirroring are the last placement
-steps. The slice engineer's first views appeared during this run (placed
+A hook before detailed placement added every cell that lay inside the
+region to its group, 2,477 cells in this run, which let legalization pass.
+The next run also set ``ENABLE_DPO`` to 0 for the improver. The slice
+engineer's first views appeared during this run (placed
 slice, 220 ps insertion budget as clock latency), so the next run was started
 from synthesis with them, and with the RTL change that moved the receivers'
 parity check to the FIFO entry.

@@ -14,3 +14,12 @@ mbx_slice_place_7,detailed placement,-1.9,-23,-1.7,0 (global route),not routed,6
 mbx_slice_cts_1,clock tree,-85.8,-1084,-2.0,0 (global route),not routed,7636,29517
 mbx_slice_cts_2,clock tree,-53.9,-286,3.6,0 (global route),not routed,7271,24566
 mbx_slice_cts_3,clock tree,-63.5,-411,5.2,0 (global route),not routed,7277,24805
+mbx_slice_place_8,detailed placement,-76.6,-73063,-1.7,0 (global route),not routed,6781,21456
+mbx_slice_place_8,placement repair,0.0,0,0.5,0 (global route),not routed,6786,21482
+mbx_slice_cts_4,clock tree,-3.7,-66,5.9,0 (global route),not routed,7285,24456
+mbx_top_place_4,detailed placement,8.9,0,11.0,0,not routed,6208,39327
+mbx_slice_place_9,detailed placement,0.0,0,-1.5,0 (global route),not routed,6784,21469
+mbx_slice_cts_5,clock tree,-2.7,-2.7,-2.2,0 (global route),not routed,7305,24765
+mbx_top_place_5,detailed placement,-40.4,-709,10.6,not run,not routed,6288,39467
+mbx_slice_place_10,detailed placement,0.0,0,-1.5,0 (global route),not routed,6784,21469
+mbx_slice_cts_6,clock tree,-3.7,-3.7,0.3,0 (global route),not routed,7261,24141

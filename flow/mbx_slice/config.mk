@@ -42,7 +42,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 # --------------------------------------------------------------------------
 
-export VERILOG_FILES           = $(sort $(wildcard $(MBX_ROOT)/rtl/*.sv))
+# The slice's own files, as the design description lists them, so that a
+# change to the top's RTL does not synthesize the slice again.
+SLICE_RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+               $(MBX_ROOT)/designs/mbx_slice.json)
+
+export VERILOG_FILES           = $(addprefix $(MBX_ROOT)/,$(SLICE_RTL))
 export VERILOG_TOP_PARAMS      = LOCAL_LINES 128
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
@@ -76,6 +81,7 @@ export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/slice_global_place.tcl
+export POST_RESIZE_TCL       = $(SLICE_SCRIPTS)/slice_place_repair.tcl
 export CHECK_SDC_FILES       = $(MBX_ROOT)/constraints/mbx_slice.flow.sdc \
                                $(MBX_ROOT)/constraints/mbx_slice.func.sdc \
                                $(MBX_ROOT)/constraints/mbx_slice.shift.sdc

@@ -88,15 +88,13 @@ export MAX_ROUTING_LAYER = M7
 # of the band, where they fill about 40% of the rows before repair.
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
 # Buffers that timing-driven placement inserts join no region, so the placer
 # spread them over the empty band, up to 150 um from the crossbars they
 # served. Its resizing is only used to weight the nets, and the buffering is
 # left to the repair after placement.
 export GPL_KEEP_OVERFLOW      = 0
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_RESIZE_TCL        = $(TOP_SCRIPTS)/top_place_repair.tcl
-export PRE_DETAIL_PLACE_TCL   = $(TOP_SCRIPTS)/top_region_members.tcl
 
-# The detailed improver stops on the crossbar region (DPL-0400, a cell it
-# cannot assign to a row segment), so legalization is the last placement step.
-export ENABLE_DPO             = 0
+export POST_RESIZE_TCL        = $(TOP_SCRIPTS)/top_place_repair.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TOP_SCRIPTS)/top_region_release.tcl

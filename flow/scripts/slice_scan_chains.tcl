@@ -7,6 +7,11 @@
 # north through the west half of its strip and back south through the east
 # half, in bands of two rows, so that both of its ends lie at the south edge
 # with the test pins.
+#
+# The registers behind one clock gate are stitched one after another. A
+# link between two gates' registers takes the skew between their branches,
+# and one in nine such links needed hold buffers, against none of the links
+# behind one gate (run mbx_slice_cts_5).
 
 set block         [ord::get_db_block]
 set chain_count   4
@@ -43,7 +48,7 @@ proc slice_snake {flops band northward} {
   set order {}
   set eastward 1
   foreach key $keys {
-    set row [lsort -integer -index 0 [lsort -index 2 [dict get $bands $key]]]
+    set row [lsort -real -index 0 [lsort -index 2 [dict get $bands $key]]]
     if {!$eastward} {
       set row [lreverse $row]
     }
@@ -53,17 +58,82 @@ proc slice_snake {flops band northward} {
   return $order
 }
 
-set flops [lsort -integer -index 0 [lsort -index 2 $flops]]
-set total [llength $flops]
+# Groups of the registers behind one clock gate, each in its own order.
+# An ungated register is a group of its own.
+set groups {}
+foreach flop $flops {
+  set net  [[[lindex $flop 3] findITerm CLK] getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$net getName]
+    }
+  }
+  dict lappend groups [expr {$gate ne "" ? $gate : [lindex $flop 2]}] $flop
+}
+
+# One group or part of a group: its centre, its name and its flops
+proc slice_part {name flops band} {
+  set x 0
+  set y 0
+  foreach flop $flops {
+    set x [expr {$x + [lindex $flop 0]}]
+    set y [expr {$y + [lindex $flop 1]}]
+  }
+  set count [llength $flops]
+  return [list [expr {$x / $count}] [expr {$y / $count}] $name [slice_snake $flops $band 1]]
+}
+
+proc slice_expand {parts} {
+  set order {}
+  foreach part $parts {
+    lappend order {*}[lindex $part 3]
+  }
+  return $order
+}
+
+# Groups west to east, cut into four chains of equal length. A group at a
+# cut is split between the two chains.
+set parts {}
+dict for {name members} $groups {
+  lappend parts [slice_part $name $members $band]
+}
+set sequence {}
+foreach part [lsort -real -index 0 [lsort -index 2 $parts]] {
+  foreach flop [lindex $part 3] {
+    lappend sequence [list [lindex $part 2] $flop]
+  }
+}
+
+set total [llength $sequence]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last  [expr {($chain + 1) * $total / $chain_count - 1}]
-  set strip [lrange $flops $first $last]
-  set half  [expr {[llength $strip] / 2}]
-  set west  [lrange $strip 0 [expr {$half - 1}]]
-  set east  [lrange $strip $half end]
-  lappend chains [concat [slice_snake $west $band 1] [slice_snake $east $band 0]]
+  set strip {}
+  foreach item [lrange $sequence $first $last] {
+    dict lappend strip [lindex $item 0] [lindex $item 1]
+  }
+  set strip_parts {}
+  dict for {name members} $strip {
+    lappend strip_parts [slice_part $name $members $band]
+  }
+
+  # West half north, east half back south, by the parts' centres
+  set west {}
+  set east {}
+  set count 0
+  set half [expr {($last - $first + 1) / 2}]
+  foreach part [lsort -real -index 0 [lsort -index 2 $strip_parts]] {
+    if {$count < $half} {
+      lappend west $part
+    } else {
+      lappend east $part
+    }
+    incr count [llength [lindex $part 3]]
+  }
+  lappend chains [concat [slice_expand [slice_snake $west $band 1]] \
+                         [slice_expand [slice_snake $east $band 0]]]
 }
 
 # --------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ==========================================================================
-# slice_views.tcl -- abstract LEF and one corner's timing model of the slice
+# slice_views.tcl -- abstract LEF and one corner's timing model
 # ==========================================================================
 
 # Each session loads one corner, since with several loaded every view gets

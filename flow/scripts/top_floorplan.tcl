@@ -101,8 +101,11 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
 
+# The rows along the north and south die edges are left out, so that their
+# outer rails stay inside the die.
 set site_width [$site getWidth]
 set rows_east  [expr {$die_width - $east_margin}]
+set total_rows [expr {int(round($die_height / $row_height))}]
 set regions [list \
     [list south_margin 0.0 $south_row_y] \
     [list band         $band_bottom $band_top] \
@@ -111,8 +114,8 @@ set regions [list \
 foreach region $regions {
     lassign $region label y0 y1
     set sites [expr {int(floor(round($rows_east * $dbu) / double($site_width)))}]
-    set first [expr {int(round($y0 / $row_height))}]
-    set last  [expr {int(round($y1 / $row_height))}]
+    set first [expr {max(1, int(round($y0 / $row_height)))}]
+    set last  [expr {min($total_rows - 1, int(round($y1 / $row_height)))}]
     for {set row $first} {$row < $last} {incr row} {
         set orient [expr {$row % 2 ? "MX" : "R0"}]
         odb::dbRow_create $block ${label}_$row $site 0 [expr {$row * [$site getHeight]}] \

@@ -3,8 +3,9 @@
 # ==========================================================================
 
 # The placed database is timed against the functional constraints, with
-# scan_en held at 0 as at sign-off, and the ideal latency of the top's
-# registers that balances them to the slice views.
+# scan_en held at 0 as at sign-off. The slice views carry the slice's clock
+# insertion as a clock tree path, which the timer leaves out while clocks
+# are ideal, so both ends of a link are timed from an ideal clock.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set placed 3_place.odb
@@ -13,7 +14,6 @@ if {[env_var_exists_and_non_empty PLACED_ODB]} {
 }
 read_db $::env(RESULTS_DIR)/$placed
 read_sdc constraints/mbx_top.func.sdc
-read_sdc constraints/mbx_top.ideal.sdc
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# config.mk -- flow settings with a routing layer above the slice limit
+# config.mk -- flow settings with routing above the slice limit
 # ==========================================================================
 
 export MAX_ROUTING_LAYER = M7
