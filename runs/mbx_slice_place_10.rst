@@ -40,7 +40,26 @@ resources against 18.7%, with no overflow. The floorplan check passed with
 chains of 1,225 and 1,226 flops, and the early sign-off check passed. The
 hold repair after the tree is given with the sixth clock tree run.
 
-3 Figures
+3 CI path
+=========
+
+The CI steps were timed once more from an empty build folder through the
+top-level Makefile, on eight threads with about six other threads busy.
+
+.. code-block:: text
+
+   make slice-place NUM_CORES=8                       323 s
+   make check-floorplan                                 1 s   FLOORPLAN CHECK PASSED
+   make check-floorplan-bad                             1 s   fails as planted
+   signoff run signoff/mbx_slice.toml --early ...      23 s   SIGNOFF PARTIAL, 5 passed
+   total                                              348 s
+
+The slice flow now synthesizes only the files that
+``designs/mbx_slice.json`` lists, and gave the same netlist as from every
+file in ``rtl/``, so a change to the top's RTL no longer rebuilds the
+slice.
+
+4 Figures
 =========
 
 The figures of the ninth and tenth runs are given in the following table.
