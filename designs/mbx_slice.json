@@ -60,7 +60,8 @@
       "+test=cfg_reset",
       "+test=core_reset",
       "+test=random",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=resubscribe"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,14 +8,18 @@ Baikal-MBX design review
 ========================
 
 The plan was reviewed before design work by working concrete cases through
-it and recomputing its budgets. Every finding is listed in the following
-table with its fix and the test or run that covers it. Sections refer to
-*Baikal-MBX plan* and *Baikal-MBX interface*, and the tests are runs of the
-top-level testbench.
+it and recomputing its budgets (R1 to R10). Findings made later in the design
+that changed the architecture or the specification are held to the same form
+(R11 to R16). Every finding is listed in the following table with its fix and
+the test or run that covers it. Sections refer to *Baikal-MBX plan* and
+*Baikal-MBX interface*. A test in ``code`` is a run of the top-level
+testbench, selected by ``+test=``, and a name such as ``mbx_slice_cts_6`` is a
+run of the flow recorded with the design. A row marked open has no covering
+run yet and names the run that will cover it.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 5 38 8 31 18
+   :widths: 5 36 8 28 23
 
    * - ID
      - Failing case
@@ -32,7 +36,9 @@ top-level testbench.
        and an arm writes it. At edge 12 every operation sets or clears the
        armed flop. Each operation reads the state where the one ahead writes
        it, with no bypass (plan, section 6).
-     - Line-pipeline Murphi model, ``+test=r1_watch``
+     - Line-pipeline Murphi model (plan, section 6.1). In ``watch`` an arm
+       at every offset around a matching update, and two matching updates
+       back to back, each give exactly one wake.
    * - R2
      - The set index ``line[4:0]`` repeated the home bits ``line[2:0]``, so
        the lines of one home could use only 4 of the 32 sets. A slice
@@ -41,19 +47,22 @@ top-level testbench.
      - high
      - Set ``line[7:3]`` and tag ``{line[11:8], line[2:0]}``, or set
        ``line[6:3]`` with 64 lines (interface, section 4.1).
-     - ``+test=r2_sets``
+     - In ``capacity`` slice 2 takes 128 lines of home 5 and slice 6 takes
+       128 lines of homes 1 and 4, each answered ok, and a further line of
+       a full set is answered full.
    * - R3
      - Narrowing each slice to 106.5 um for B0 put it at 54.7% after
        synthesis, 37 um2 under 55%. Scan flops (205 um2), hold buffers at the
        macro inputs (120 um2) and taps bring it to about 57%.
      - high
      - B0 keeps the slice outline and layout and takes its strip from the
-       channels (10 to 4 um) and the east margin (16 to 9 um). Utilization
-       counts scan flops and taps, is reported at floorplan and after
-       routing, and the routed A0 slice is held to 55% (plan, sections 11.2
-       and 16).
-     - Utilization script on the placed and the routed slice, B0 top
-       floorplan run
+       channels (10.008 to 4.008 um) and the east margin (16.000 to
+       8.719 um). Utilization counts scan flops and taps, is reported at
+       floorplan and after routing, and the routed A0 slice is held to 55%
+       (plan, sections 11.2 and 16).
+     - The floorplan check reports the placed slice in CI (53.3% in
+       ``mbx_slice_place_10``). The routed slice, which waits for R14, and
+       the B0 top floorplan, which is not yet built, are open.
    * - R4
      - With equal side margins of 11 um, slice 3's A0 core-port pins reached
        x = 477.8 um, beyond the 475 um B0 edge, so those ports could not keep
@@ -63,7 +72,11 @@ top-level testbench.
        west 100 um of the slice edge. Each north and south port sits midway
        between its slice pin's A0 and B0 positions, with a jog of at most
        9 um and at least 5 um inside the B0 corner (plan, section 11.4).
-     - Pin-map script on the A0 floorplan run, then the B0 pin comparison
+     - The pin-map script passed on the A0 floorplans of
+       ``mbx_top_place_4`` to ``mbx_top_place_6``, with the easternmost
+       port 20.4 um inside the B0 edge and a largest jog of 9.024 um, and it
+       fails on its two planted pin maps. The comparison of B0's kept pins
+       with A0's is open and needs the B0 floorplan.
    * - R5
      - Giving the spare 14th cycle to one long link fails because mirrored
        slices share route lengths. A store can cross four lengthened links
@@ -73,8 +86,10 @@ top-level testbench.
      - The spare cycle is margin only. Every link, including the corner
        routes of about 240 um, closes in one cycle, and a link that does not
        is fixed in the floorplan (plan, section 3).
-     - Placed link timing at SS after the first placement,
-       ``+test=latency``
+     - At placement every corner link closed in one cycle at SS, with at
+       least 456 ps to spare over up to 209 um (``mbx_top_place_4``).
+       ``latency`` measures 13 cycles. Link timing of the routed top is
+       open.
    * - R6
      - The home needs a multicast credit before its grant, so that loop is
        5 cycles. With 4 credits, a core storing every word of one line back
@@ -82,7 +97,9 @@ top-level testbench.
      - medium
      - The multicast link FIFO has 5 entries, and every FIFO is sized to its
        own credit loop (plan, section 4).
-     - ``+test=r6_line``
+     - In ``order`` one core stores every word of one line on consecutive
+       edges, and every matching watch wakes exactly 13 cycles after its
+       store. ``workload`` measures 4,000 stores per 1,000 cycles.
    * - R7
      - Line-pipe writes always won the data banks. With one-word doorbells
        at word 0, a load to bank 0 starved under update traffic and blocked
@@ -91,7 +108,9 @@ top-level testbench.
      - A load that loses once wins the next cycle, and the line pipeline
        stalls for that cycle. The throughput window issues no loads
        (interface, section 3.2).
-     - ``+test=r7_load``
+     - In ``loads`` the doorbells at words 0 and 4 keep bank 0 busy with
+       updates, and every load of bank 0 in the free cycles is answered
+       within 5 cycles.
    * - R8
      - A reset of the cfg_clk domain alone during a subscribe returned only
        the handshake to idle. The sequencer went on, and its late response
@@ -102,7 +121,9 @@ top-level testbench.
      - A command that has reached the core domain completes and its
        response is dropped. ``cfg_in_ready`` stays low until the sequencer
        is idle, and install looks the line up first (interface, section 6).
-     - ``+test=r8_cfg_reset``, ``+test=resubscribe``
+     - ``cfg_reset`` resets the configuration domain during a subscribe,
+       sends a status packet in the first cycle after the reset, and repeats
+       the subscribe, which returns the same slot.
    * - R9
      - Insertion to the far slice with RVT tree buffers came to about
        560 ps, about 590 ps with the 5% derate, against 595 ps.
@@ -110,8 +131,11 @@ top-level testbench.
      - Budget of 330 ps in the top and 220 ps in the slice at SS with
        derate, and LVT buffers on wide M6 and M7 wire for the trunk, H-tree
        and slice trees (plan, section 13).
-     - Flat insertion and skew script after the first clock tree at both
-       levels
+     - Open. The unrouted trunk estimate reached the slice clock pins in at
+       most 282.9 ps (``mbx_top_clock_1``), and the slice's tree averages
+       about 233 ps inside the slice (``mbx_slice_cts_6``). Flat insertion
+       and skew are to be measured after the top's clock tree, which is not
+       yet built.
    * - R10
      - A repeated subscribe is the natural recovery after a configuration
        reset has dropped the first response. If install zeroed a line that
@@ -121,9 +145,107 @@ top-level testbench.
      - An install that finds the line present returns its slot with
        success and leaves the words and the watch unchanged (interface,
        section 5.1).
-     - ``+test=resubscribe``
+     - In ``watch`` a repeated subscribe keeps the words and an armed
+       watch. ``resubscribe`` adds a matching store swept around the
+       repeat, but it is not yet in the bench list that sign-off runs.
+   * - R11
+     - The first interface table promised exactly one wake when an arm and
+       an update meet on a slot in one cycle, and a zero copy after every
+       subscribe. The line-pipeline model reached two wakes. An update taken
+       ahead of a second arm woke the earlier watch, and the arm then found
+       the new word and fired. The message model with a zero copy required
+       failed when a slice left and rejoined a line while a store of its
+       first subscription was on its way, because that store landed in the
+       new copy.
+     - medium
+     - The interface states both outcomes. Each watch wakes at most once, so
+       two wakes can follow, and a rejoined copy can start with such a store
+       before it follows the home's order (interface, section 7). The RTL is
+       unchanged.
+     - Both Murphi models (plan, section 6.1). ``watch`` accepts the two
+       wakes, and ``resubscribe`` accepts either copy.
+   * - R12
+     - With the slice's reset register alone, the crossbars and the command
+       units left reset one cycle before the slices. A ``core_rst_n`` pulse
+       low across one rising edge never reset both in the same cycle. The
+       update crossbar took a multicast formed before the reset, slice 1
+       counted a drop (status ``0x32000001`` for ``0x32000000``) and the
+       home's credits came back while the word was still in the crossbar.
+     - high
+     - The crossbars, the command bus and the command sequencer take the
+       synchronized reset through one register of their own, so every
+       core-domain register sees the same reset edges. A request can first
+       be accepted at edge 261 after release, against 270 (plan, section
+       8.2).
+     - The last trial of ``core_reset`` holds the pin low across one rising
+       edge, and then checks that the lines are absent and that their masks
+       and the drop counters are zero.
+   * - R13
+     - A core storing on every edge saw ``req_ready`` fall for two cycles
+       after every four stores (0.67 stores per cycle). Ready counted
+       returned credits one cycle after the link transmitter and asked for a
+       spare credit. Taking the credit out of ready let a store without
+       credit wait in the request queue, and a load behind it answered after
+       6 cycles against its bound of 5.
+     - medium
+     - Ready asks for a credit at the link transmitter in the current
+       cycle. A two-entry store buffer takes a store that finds no credit,
+       so the loads and arms behind it go on, and the store is answered when
+       it enters the buffer (plan, section 3.1).
+     - ``order`` (one store on every edge), ``loads`` (bound of 5 cycles)
+       and ``workload``.
+   * - R14
+     - After the clock tree and hold repair the slice holds 7,261 um2, 57.0%
+       of its core, against the 55% that the routed A0 slice must meet and
+       B0 inherits (``mbx_slice_cts_6``, and 57.2% and 57.4% in
+       ``mbx_slice_cts_4`` and ``mbx_slice_cts_5``). The tree adds about
+       390 um2 of clock buffers and dummy loads.
+     - high
+     - None chosen yet. A core of about 13,250 um2 (an outline of about
+       115.7 um) holds 55% at this stage but moves the top's floorplan. A
+       smaller tree for the 330 gated groups was tried only with larger sink
+       clusters, which did not shrink it (``mbx_slice_cts_3``). The slice is
+       not routed until this is settled.
+     - Open. The utilization of the routed slice, reported by the floorplan
+       check.
+   * - R15
+     - The slice budgets leave an input about 125 ps of logic after the 1.00
+       ns outside. Returned credits passed a full-adder counter (-124 ps,
+       ``mbx_slice_place_4``), link valids the receive FIFO's occupancy
+       adder, ``slice_id`` the command target compare, and ``core_rst_n``
+       was the reset term of about 4,900 registers (-68 ps). After the first
+       clock tree the link valids, which enabled the receive FIFOs' clock
+       gates, missed by up to 86 ps, because a gate's clock is about 100 ps
+       ahead of the registers (``mbx_slice_cts_1``).
+     - medium
+     - Every input reaches a flop through at most two cells, and no input
+       enables a clock gate. ``core_rst_n`` and ``slice_id`` are registered
+       at the slice edge, a returned credit is registered and counted a
+       cycle later, and a FIFO counts a push a cycle after writing it
+       (interface, section 9, and plan, section 14.2).
+     - Every input other than ``scan_en`` meets its budget at placement
+       (``mbx_slice_place_8``). After the tree the link inputs keep at least
+       10.9 ps, and ``scan_en`` misses by 3.7 ps into one clock gate's test
+       enable (``mbx_slice_cts_6``).
+   * - R16
+     - Left free, the placer pulled every crossbar input FIFO and output
+       register to its slice, so the long wire fell in the arbitration
+       cycle. That cycle also held the receiver's parity check, the arbiter,
+       the 8:1 select and the transmitter's new parity, about 26 levels. It
+       missed by 389 ps after global placement and met only with 9.7% SLVT
+       cells (``mbx_top_place_1``).
+     - medium
+     - The crossbars are held to the middle third of the band until global
+       placement ends (plan, section 11.3). Parity is checked as a word
+       enters a crossbar's input FIFO, and the crossbars pass the checked
+       word on without a new parity.
+     - ``mbx_top_place_4`` and ``mbx_top_place_6`` met at placement with
+       8.9 and 3.2 ps to spare and about 5% SLVT cells. In
+       ``mbx_top_place_5`` the transmitter's parity after the select missed
+       by 40.4 ps, and the crossbars now pass the checked parity on
+       instead. Timing after the top's clock tree and routing is open.
 
 The same review found the 13-edge stage count, the alternating-parity
 throughput pattern, the band crossing of about 1,360 wires, the macro sizes
-and clock-to-output, the macro columns (105.6 of 112 um), the 2.0% and 1.0%
-IR split and the 1.25 ns crossing bound sound.
+and clock-to-output, the macro columns (105.6 um of the slice's height), the
+2.0% and 1.0% IR split and the 1.25 ns crossing bound sound.

@@ -134,7 +134,8 @@ load or store response can wait behind it.
 ``coreN_req_ready`` is low while the core domain is in reset and until the
 home's subscriber-mask clear has finished, at most 270 cycles after
 ``core_rst_n`` is released. It is also low while the port's response queue is
-full or the store link has no credit. Under the sustained workload
+full, or while the store link has no credit or a store still waits for one
+in the port's two-entry store buffer. Under the sustained workload
 (section 7) it stays high.
 
 3.4 Wake
@@ -262,8 +263,13 @@ reset clears it.
 ========
 
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and are
-synchronized into their own domains by two flip-flops, so each acts two to
-three cycles of its own clock after the pin changes.
+synchronized into their own domains by two flip-flops. The configuration
+reset acts two to three cycles of ``cfg_clk`` after the pin changes. The
+synchronized core reset is registered once more at each slice's edge and at
+the top's own core-domain units, so it acts three to four cycles of
+``core_clk`` after the pin changes, at the same edge in every register of
+the domain. A reset pulse that spans one rising edge of its clock is
+enough.
 
 A core reset clears every register of the core domain: all local lines
 become absent, every watch is disarmed, every queue, credit and drop counter
@@ -369,7 +375,8 @@ levels at most (a write enable or a credit counter), except ``slice_id``,
    ``cmd_ready``        out   1     High once the mask clear has finished
    ``slice_id``         in    3     Slice number, tied at the top
    ``core_clk``         in    1     Core clock
-   ``core_rst_n``       in    1     Synchronized core reset, active low
+   ``core_rst_n``       in    1     Synchronized core reset, active low,
+                                    registered again inside
    ``scan_en``          in    1     Scan shift enable
    ``scan_in``          in    4     Scan chain inputs
    ``scan_out``         out   4     Scan chain outputs
@@ -397,13 +404,13 @@ sequencer issues one command and waits for its response.
 
 .. table:: Slice commands
 
-   ====== ========== ================================================= ===================
-   cmd_op Name       Action                                            rsp_data
-   ====== ========== ================================================= ===================
-   0      install    Look up, else allocate, zero and disarm (4.1)    slot
-   1      remove     Invalidate and disarm; code absent if not present former slot
-   2      lookup     Look up; code absent if not present               ``{drops, 1'b0, slot}``
-   3      mask_set   Set bit ``cmd_arg`` of the line's mask            mask after
-   4      mask_clear Clear bit ``cmd_arg`` of the line's mask          mask after
-   5      mask_read  Read the line's mask                              mask
-   ====== ========== ================================================= ===================
+   ====== ========== ==================================================== =======================
+   cmd_op Name       Action                                               rsp_data
+   ====== ========== ==================================================== =======================
+   0      install    Look up, else allocate, zero and disarm (4.1)        slot
+   1      remove     Invalidate and disarm; code absent if not present    former slot
+   2      lookup     Look up; code absent if not present                  ``{drops, 1'b0, slot}``
+   3      mask_set   Set bit ``cmd_arg`` of the line's mask               mask after
+   4      mask_clear Clear bit ``cmd_arg`` of the line's mask             mask after
+   5      mask_read  Read the line's mask                                 mask
+   ====== ========== ==================================================== =======================

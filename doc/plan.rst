@@ -35,8 +35,9 @@ The design is made of the units in the following table.
    ================================== ===== ================================================== ===========================
    Module                             Level Function                                           Storage
    ================================== ===== ================================================== ===========================
-   ``mbx_core_port``                  slice Request queue, decode, in-order response queue,    flops
-                                            wake register
+   ``mbx_core_port``                  slice Request register and two-entry queue, decode,      flops
+                                            two-entry store buffer, four-entry in-order
+                                            response queue, wake register
    ``mbx_tags``                       slice 4-way tags in 32 sets, one load lookup and one     128 x 8 flops (tag, valid)
                                             line-pipeline lookup per cycle, install (which
                                             looks the line up first) and remove
@@ -49,7 +50,10 @@ The design is made of the units in the following table.
    ``mbx_home``                       slice Home grant, mask read, multicast former, mask      ``fakeram7_256x32``
                                             read-modify-write for commands, mask clear
                                             after reset
-   ``mbx_link_tx``, ``mbx_link_rx``   both  Credited 80-bit link ends, even parity in bit 79   receiving FIFO
+   ``mbx_link_tx``, ``mbx_link_rx``   both  Credited 80-bit link ends, even parity in bit 79.  receiving FIFO
+                                            In the crossbars the parity is checked as a word
+                                            enters the FIFO and the word is passed on as
+                                            received
    ``mbx_req_xbar``                   top   8x8 request crossbar, one round-robin arbiter      input FIFOs
                                             per home
    ``mbx_upd_xbar``                   top   8x8 update crossbar with fanout splitting, one     input FIFOs
@@ -98,11 +102,35 @@ has a whole cycle. Mirrored slices share their route lengths, so a link that
 took two cycles would cost up to four cycles on one store. Every link,
 including the corner routes of about 240 um from slices 0, 3, 4 and 7, must
 therefore close in one cycle. A link that does not is fixed in the floorplan
-(crossbar position, band height), not in the pipeline.
+(crossbar position, band height), not in the pipeline. In the placed top of
+run ``mbx_top_place_4`` every corner link closed in one cycle, the longest
+(209 um from the ``hupd`` pins of slice 3) with 464 ps to spare.
 
 The testbench measures the latency without contention and prints
 ``FIGURE wake_latency_cycles N``, the largest over all subscribers of all
 stores in the run.
+
+3.1 Core port request path
+--------------------------
+
+An accepted request is held in the request register and dispatched from it
+in the next cycle, or from a two-entry request queue when the head cannot
+leave at once. Every request takes the next entry of a four-entry response
+queue at dispatch, and responses leave that queue in request order.
+
+A store is sent straight into the ``xreq`` link register when the link
+transmitter holds a credit in that cycle. Otherwise it enters a two-entry
+store buffer, which sends in order as credits return, and the store is
+answered when it enters the buffer. Loads and arms behind it are dispatched
+while it waits, which keeps the load bound of *Baikal-MBX interface*,
+section 3.2.
+
+``req_ready`` is registered. It is high for the next edge when the mask clear
+has finished, the request queue and the store buffer will be empty, a
+response entry is free for the request in flight, and the link transmitter
+holds a credit in the current cycle. A credit returned in a cycle can be
+spent in the next, so four credits over the four-cycle loop of section 4 let
+one core store on every edge.
 
 4 Link FIFOs and credit loops
 =============================
@@ -323,7 +351,7 @@ following table.
    ================================================= ========================================================
 
 The committed models find no fault in the RTL as designed. Two outcomes
-differed from the first issue of the interface table (*Baikal-MBX
+differed from the first version of the interface table (*Baikal-MBX
 interface*, section 7), which now states them as follows.
 
 - A slice that unsubscribes and subscribes again while a store of its
@@ -410,9 +438,25 @@ two-flop synchronizer on the request and on the acknowledge.
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
 Each passes through a two-flop synchronizer in its own domain and is then
-synchronous, because ASAP7 scan flops have no asynchronous reset. The
-synchronized core reset is registered again at each slice's edge. The reset of
-one domain alone acts as given in the following table.
+synchronous, because ASAP7 scan flops have no asynchronous reset. Each domain
+also synchronizes the other domain's reset pin, so that the handshake on the
+side that is not reset returns to idle.
+
+The synchronized core reset is registered once more before it reaches any
+core-domain logic. Each slice has this register at its edge, which gives the
+reset net of about 4,900 loads a whole cycle. The top has one register of its
+own for the crossbars, the command bus and the command sequencer, so that
+every core-domain register of the block sees the same reset edges, however
+short the pulse at the pin. Core-domain logic therefore enters and leaves
+reset three to four cycles after the pin changes.
+
+After release each home clears its 256 mask words, one per cycle. Counting as
+edge 0 the first edge that samples ``core_rst_n`` high, a request can first be
+accepted at edge 261, against the limit of 270. The 261 edges are the two
+synchronizer stages, the reset register, the 256 mask writes, the clear-done
+register at the slice edge and the ready register.
+
+The reset of one domain alone acts as given in the following table.
 
 .. table:: Reset of one domain
 
@@ -433,34 +477,79 @@ one domain alone acts as given in the following table.
                                                   domain is lost.
    =============== ============================== ================================ ================================
 
-The handshake on the side that is not reset returns to idle through a
-synchronized copy of the other domain's reset. No port accepts a transfer
-while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset.
 
 9 Sizing
 ========
 
-``LOCAL_LINES`` sets the local lines per slice, 64 to 128, with 128 planned.
-With 128 lines the slot is ``{set[4:0], way[1:0]}``, the set is ``line[7:3]``
-and the tag is ``{line[11:8], line[2:0]}``. The set index leaves out the home
+9.1 Local lines
+---------------
+
+``LOCAL_LINES`` sets the local lines per slice. The specification accepts 64
+to 128 and asks for the value that brings a slice nearest 24,000 cells. With
+128 lines the slot is ``{set[4:0], way[1:0]}``, the set is ``line[7:3]`` and
+the tag is ``{line[11:8], line[2:0]}``. The set index leaves out the home
 bits, so the lines of any one home spread over every set. With 64 lines the
 set is ``line[6:3]``, the tag has 8 bits and the macros are half used. The
-smaller size saves 448 tag flops (128 x 8 - 64 x 9) and 896 watch flops
-(64 x 14) per slice.
+smaller size removes 448 tag flops (128 x 8 - 64 x 9) and 896 watch flops
+(64 x 14) per slice, with the logic around them.
 
-The planned cell counts are given in the following table. The first synthesis
-at 128 lines settles the size, and its counts replace these estimates.
+At 128 lines, the largest value allowed, the slice comes to 19,480 standard
+cells at synthesis and 21,469 instances when placed with its taps (section
+9.2). Both are below 24,000, and 64 lines would take the slice further away,
+so ``LOCAL_LINES`` is 128.
 
-.. table:: Cell counts, planned
+9.2 Cell counts
+---------------
 
-   ================================ ============ ====================
-   Level                            Cells        Sign-off ceiling
-   ================================ ============ ====================
-   ``mbx_slice``                    24,000       48,000
-   ``mbx_top``, own logic           18,000       36,000
-   Unique logic, 24,000 + 18,000    42,000
-   Block, 8 x 24,000 + 18,000       210,000
-   ================================ ============ ====================
+The cell counts are given in the following table with the run that gave
+each. The slice's own RTL did not change between runs
+``mbx_slice_place_9`` and ``mbx_slice_place_10``, which synthesized the same
+netlist.
+
+.. table:: Cell counts
+
+   ====================================== ======== =========== ======================== ========
+   Level                                  Planned  Count       Run                      Ceiling
+   ====================================== ======== =========== ======================== ========
+   ``mbx_slice``, synthesis               24,000   19,480      ``mbx_slice_place_10``   48,000
+   ``mbx_slice``, placed with 1,433 taps           21,469      ``mbx_slice_place_10``
+   and end caps
+   ``mbx_top``, own logic, first          18,000   34,767      ``mbx_top_place_1``      36,000
+   ``mbx_top``, own logic, latest                  33,833      ``mbx_top_place_6``
+   Unique logic                           42,000   53,313
+   Block, 8 slices and the top's logic    210,000  189,673
+   ====================================== ======== =========== ======================== ========
+
+The synthesis counts are standard cells, and the placed count of the slice
+also includes its six macros. The block placed with its
+taps holds 8 x 21,469 + 39,272 = 211,024 instances (runs
+``mbx_slice_place_10`` and ``mbx_top_place_6``).
+
+The top's own logic is nearly twice its estimate, because the estimate left
+out the storage of the crossbars. Of the 7,972 flops of run
+``mbx_top_place_1``, 7,360 hold link words and destination masks, as the
+following table counts.
+Each stored bit also has its write path, the FIFO head select and a share of
+the 8:1 AND-OR selects of the 16 output links, which gives about 4.4 cells
+per flop. The FIFO depths are set by the credit loops of section 4, so the
+storage cannot shrink without losing throughput. The count is 3.4% under its
+ceiling.
+
+.. table:: Storage flops of the top
+
+   ======================================== ================== =======
+   Storage                                  Count              Flops
+   ======================================== ================== =======
+   Request crossbar input FIFOs             8 x 4 x 80 bits    2,560
+   Update crossbar input FIFOs              8 x 5 x 80 bits    3,200
+   Update crossbar destination FIFOs        8 x 5 x 8 bits     320
+   Output link registers, both crossbars    16 x 80 bits       1,280
+   Total                                                       7,360
+   ======================================== ================== =======
+
+Since the crossbars check parity as a word enters the FIFO, each input FIFO
+entry holds one more bit, 72 flops in all.
 
 10 Scan
 =======
@@ -474,11 +563,21 @@ Every register is scanned, and every register group with an enable is behind
    ========= ====== ========== ===========================================
    Level     Chains Clock      Contents
    ========= ====== ========== ===========================================
-   slice     4      core_clk   ``scan_in[3:0]`` to ``scan_out[3:0]``
+   slice     4      core_clk   ``scan_in[3:0]`` to ``scan_out[3:0]``,
+                               1,225 or 1,226 flops each
    top       16     core_clk   Two slice chains each, with a share of the
                                top's core_clk registers
    top       1      cfg_clk    Chain 16, the top's cfg_clk registers
    ========= ====== ========== ===========================================
+
+The slice's chains are stitched after global placement. The flops are cut
+into four strips from west to east, one for each chain, and a chain takes the
+registers behind one clock gate one after another, because links between
+registers of one gate needed no hold buffer after the clock tree of run
+``mbx_slice_cts_5``. In run ``mbx_slice_place_10`` this order left 361 of the
+4,903 scan links between registers of different gates. A top chain holds two
+slice chains, about 2,450 flops together, and a sixteenth of the top's
+core_clk flops, about 500.
 
 No chain ends on the first stage of a synchronizer, so that no scan output is
 taken from a flop that samples an asynchronous signal.
@@ -489,129 +588,178 @@ taken from a flop that samples an asynchronous signal.
 11.1 Die
 --------
 
-The die is built up from its margins, rows and channels as shown in the
-following table, which also gives B0 (section 16).
+The die is built up from the slice outline, the margins, the band and the
+channels. Heights are whole rows of 0.27 um. The channel is the least width of
+10 um or more that puts every slice column on the 48 nm M5 pitch, so that the
+slice pins of every column fall on the top's M5 tracks. The column pitch is
+then 123.408 um (2,571 pitches) in A0 and 117.408 um (2,446 pitches) in B0.
+The dimensions are given in the following table, which also gives B0
+(section 16).
 
 .. table:: Die dimensions (um)
 
-   ====================== ================ ================
-   Dimension              A0               B0
-   ====================== ================ ================
-   West margin            6                6
-   Four slices            4 x 112 = 448    448
-   Three channels         3 x 10 = 30      3 x 4 = 12
-   East margin            16               9
-   Width                  500              475
-   South, north margins   2 x 6 = 12       12
-   Two slice rows         2 x 112 = 224    224
-   Band                   76               76
-   Height                 312              312
-   Area (um2)             156,000          148,200
-   Width / height         1.60             1.52
-   ====================== ================ ================
+   ========================== ========================== ==========================
+   Dimension                  A0                         B0
+   ========================== ========================== ==========================
+   West margin                6.000                      6.000
+   Four slices                4 x 113.400 = 453.600      453.600
+   Three channels             3 x 10.008 = 30.024        3 x 4.008 = 12.024
+   East margin                16.000                     8.719
+   Width                      505.624                    480.343
+   South and north margins    2 x 5.940 = 11.880         11.880
+   Two slice rows             2 x 113.400 = 226.800      226.800
+   Band                       75.870                     75.870
+   Height                     314.550                    314.550
+   Area (um2)                 159,044                    151,092
+   Width / height             1.61                       1.53
+   ========================== ========================== ==========================
 
-The north row holds slices 0 to 3 from west to east at R0, between y = 194
-and 306 um. The south row holds slices 4 to 7 below them, mirrored about the
-x axis (MX), between y = 6 and 118 um. Every slice's core port faces the die
-edge and its link pins face the band. Slices *k* and *k* + 4 have their west
-edge at x = 6 + 122\ *k* um in A0, as given in the following table.
+The margins are 22 rows and the band is 281 rows, 1,165 rows in all. The north
+row holds slices 0 to 3 from west to east at R0, between y = 195.210 and
+308.610 um. The south row holds slices 4 to 7 below them, mirrored about the
+x axis (MX), between y = 5.940 and 119.340 um. Every slice's core port faces
+the die edge and its link pins face the band. The west edges of the slices
+are given in the following table.
 
 .. table:: Slice positions (um)
 
-   ======== ====== ====== ==========
-   Slices   A0 x   B0 x   Shift west
-   ======== ====== ====== ==========
-   0, 4     6      6      0
-   1, 5     128    122    6
-   2, 6     250    238    12
-   3, 7     372    354    18
-   ======== ====== ====== ==========
+   ======== ========== ========== ==========
+   Slices   A0 x       B0 x       Shift west
+   ======== ========== ========== ==========
+   0, 4     6.000      6.000      0
+   1, 5     129.408    123.408    6.000
+   2, 6     252.816    240.816    12.000
+   3, 7     376.224    358.224    18.000
+   ======== ========== ========== ==========
 
-No channel or margin has rows, since a row under 14 um beside a hard block
-gets no tap. The 16 um east margin of A0 is left without rows as well, so that
-the band holds all of the top's cells in both revisions. The channels are
-plain and within the 12 um limit in both revisions.
+Rows are placed in the band and in the north and south margins, where the
+core ports' buffers stand between the port and the slice pin. The row along
+each die edge is left out, so that its outer rail stays inside the die. Rows
+end at the
+east edge of the last slice column (x = 489.624 um in A0 and 471.624 um in B0),
+so that the band holds the same cells in both revisions. The channels and the
+west and east margins have no rows. The channels are plain and within the
+12 um limit in both revisions.
 
 11.2 Slice
 ----------
 
-The slice is 112 um square, sized to 52% utilization. Utilization is the area
-of the standard cells (with scan flops swapped in), taps and macros over the
-slice's area. It is reported at floorplan and after routing, and the routed A0
-slice is held to 55%. The budget at 52% is given in the following table.
+The slice is 113.40 um square, with a core of 418 rows (112.86 um square,
+12,737 um2) inside a margin of one row. Utilization is the area of the
+standard cells (with scan flops swapped in), taps and macros over the core.
+It is reported at floorplan and after routing, and the routed A0 slice is
+held to 55%.
+
+The outline was sized from the first synthesis (run ``mbx_slice_place_1``)
+with the scan flops swapped in, which came to 3,117 um2 of standard cells and taps and 3,521 um2 of macros,
+6,638 um2 in all. At 52% this needs a core of 12,766 um2 (112.99 um square).
+The nearest whole number of rows, 418, gives 52.1%. The budget of the core at
+52% is given in the following table.
 
 .. table:: Slice area at 52%
 
    ================================== ============ =========
    Item                               Area (um2)   Share
    ================================== ============ =========
-   Slice, 112 x 112                   12,544       100%
-   Four ``fakeram_256x64``            2,809.0      22.4%
-   ``fakeram7_128x64``                361.2        2.9%
+   Core, 112.86 x 112.86              12,737.4     100%
+   Four ``fakeram_256x64``            2,809.0      22.1%
+   ``fakeram7_128x64``                361.2        2.8%
    ``fakeram7_256x32``                351.1        2.8%
-   Standard cells and taps            3,001.7      23.9%
-   Total                              6,522.9      52.0%
+   Standard cells and taps            3,102.2      24.4%
+   Total                              6,623.4      52.0%
    ================================== ============ =========
 
-The standard-cell share allows an average of 0.125 um2 for each of the
-24,000 planned cells.
+The standard-cell share allows an average of about 0.145 um2 for each of the
+21,463 placed instances other than the macros, against 0.152 um2 in run
+``mbx_slice_place_10``. The utilization reached at each stage is given in the
+following table.
+
+.. table:: Slice utilization
+
+   ================================== ======================== ============ ===========
+   Stage                              Run                      Area (um2)   Utilization
+   ================================== ======================== ============ ===========
+   Placed, first in this outline      ``mbx_slice_place_2``    6,655        52.2%
+   Placed and repaired                ``mbx_slice_place_10``   6,784        53.3%
+   Clock tree, hold repair            ``mbx_slice_cts_6``      7,261        57.0%
+   Routed                             not run                               limit 55%
+   ================================== ======================== ============ ===========
+
+After the clock tree the slice is over the limit that the routed slice must
+meet, so it has not been routed. The tree adds about 390 um2 of clock buffers
+and dummy loads, and hold repair 60 to 102 um2 (runs ``mbx_slice_cts_4`` to
+``mbx_slice_cts_6``). The way back under 55% is not yet chosen (*Baikal-MBX
+design review*, R14).
 
 The four data macros stand in two columns along the west and east edges with
 their pins facing the centre. The kit's macros have their pins on the west
 side, so the east column is at R0 and the west column is flipped about the y
-axis (MY). The watch macro is at the north end of one column beside the wake
-logic, so that column holds 21.6 + 2 x 42.0 = 105.6 um of the 112 um. The
-mask macro is near the south edge beside the home unit. Between the columns
-112 - 2 x 16.72 = 78.6 um is left for logic. The core port logic is placed
-along the north edge, the link ends along the south edge, and the tags and
-line pipeline between them.
+axis (MY). The watch macro tops the west column beside the wake outputs, so
+that column holds 21.6 + 2 x 42.0 = 105.6 um of the 112.86 um core and leaves
+7.3 um at the south edge for the link registers. The east column holds the
+other two banks, 84.0 um. The mask macro stands 12 um west of the east column
+and 8.64 um (32 rows) above the south edge of the core, beside the home unit.
+Between the columns 112.86 - 2 x 16.72 = 79.42 um is left for logic. The core
+port logic is placed along the north edge, the link ends along the south edge,
+and the tags and line pipeline between them. Every macro has a 2 um halo.
 
-The slice's pins are counted in the following table.
+The slice's signal pins are on M5 and are counted in the following table.
 
 .. table:: Slice pins
 
-   ====== ============================================================ ====
-   Edge   Ports                                                        Pins
-   ====== ============================================================ ====
-   north  Core port requests (92), ready (1), responses (67), wake (8) 168
-   south  ``xreq``, ``hreq``, ``xupd`` (82 each), ``hupd`` (90)        336
+   ====== ============================================================ ==== ================
+   Edge   Ports                                                        Pins x (um)
+   ====== ============================================================ ==== ================
+   north  Core port requests (92), ready (1), responses (67), wake (8) 168  20.60 to 92.75
+   south  ``xupd``, ``xreq``, ``hreq`` (82 each), ``hupd`` (90)        336  6.54 to 101.82
    south  ``cmd_*`` (42), ``slice_id``, ``core_clk``, ``core_rst_n``,  56
           ``scan_en``, ``scan_in``, ``scan_out``
-   ====== ============================================================ ====
+   ====== ============================================================ ==== ================
 
-The core-port pins are spread over the west 100 um of the north edge, a pitch
-of about 0.6 um, and the 392 south-edge pins have a pitch of about 0.29 um.
+The north pins have a pitch of 0.432 um (nine M5 tracks) between the macro
+columns, and stay within the west 100 um of the edge. The 392 south pins
+have a pitch of 0.240 um (five tracks) on tracks clear of the supply straps.
+``core_clk`` is at x = 56.70 um, the middle of the south edge, where the top's
+H-tree ends. The command bus and the store links lie west of it, and the
+test pins and the home's two links east of it.
 
 11.3 Band
 ---------
 
-The band between the rows, 312 - 2 x 6 - 2 x 112 = 76 um high, holds all of
-the top's logic. The crossbars sit in its middle third, the configuration
-decoder and the ``cfg_rst_n`` synchronizer at its east end, and the
-``core_rst_n`` synchronizer and the scan stitching at its west end. At the
-slice's average cell area the top's 18,000 cells need about 2,250 um2, about
-6% of the band's 38,000 um2, so the band's height is set by its wiring.
+The band between the rows, 314.55 - 2 x 5.94 - 2 x 113.40 = 75.87 um high,
+holds the top's logic apart from the core ports' buffers in the margins. The
+crossbars are held to the middle third of the rows (x = 163.2 to 326.4 um in
+A0) until global placement ends, so that the long wires fall in the link
+cycles and not in the arbitration cycle. The configuration decoder and the
+``cfg_rst_n`` synchronizer sit at the band's east end, and the ``core_rst_n``
+synchronizer and the scan stitching at its west end. The band's rows cover
+489.624 x 75.87 = 37,148 um2. The top's cells, those in the margins
+included, came to 6,254 um2 in run ``mbx_top_place_6``, 17% of that, so the
+band's height is set by its wiring.
 
 The wires that cross the band's vertical centre line are counted in the
-following table.
+following table. The four slices west of the line (0, 1, 4 and 5) send every
+south-edge pin except ``core_clk`` towards the centre.
 
 .. table:: Band crossing
 
-   ======================================== ===============================
-   Item                                     Value
-   ======================================== ===============================
-   Slices west of the centre line           4 (0, 1, 4, 5)
-   Links per slice                          4, about 85 wires each
-   Link wires across the centre line        4 x 4 x 85 = 1,360
-   Horizontal tracks, M4 (48 nm pitch)      20.8 per um
-   Horizontal tracks, M6 (64 nm pitch)      15.6 per um
-   Height at full track use                 1,360 / 36 = 38 um
-   Height with three quarters usable        38 / 0.75 = 50 um
-   ======================================== ===============================
+   ============================================= ===============================
+   Item                                          Value
+   ============================================= ===============================
+   Link wires, 4 x (3 x 82 + 90)                 1,344
+   Command, reset, slice number and scan wires   4 x 55 = 220
+   All wires across the centre line              1,564
+   Horizontal tracks, M4 (48 nm pitch)           20.8 per um, 1,580 in the band
+   Horizontal tracks, M6 (64 nm pitch)           15.6 per um, 1,185 in the band
+   Height for the links at full track use        1,344 / 36.4 = 36.9 um
+   Height for all wires at full track use        1,564 / 36.4 = 43.0 um
+   Height for all wires, three quarters usable   43.0 / 0.75 = 57.3 um
+   ============================================= ===============================
 
-The command bus, the reset and the scan stitching add about 140 wires, which
-brings the crossing to about 55 um of the 76 um band. The first placement and
-global route confirm this before the band height is fixed.
+M2 adds 2,107 more horizontal tracks for short wires. In the global route of
+run ``mbx_top_place_6`` 1,924 nets crossed the centre line, which includes
+nets inside the crossbars, without overflow. They took 43.8% of the M2 tracks,
+53.8% of M4 and 24.8% of M6.
 
 11.4 Top pins
 -------------
@@ -630,13 +778,21 @@ The top's ports are placed as given in the following table.
    ``scan_en``, ``scan_in``, ``scan_out``    west                  35
    ========================================= ===================== ===============
 
+``core_clk`` is at x = 1.980 um and ``core_rst_n`` at x = 3.996 um. The
+configuration ports run up the east edge from y = 121.356 um at a pitch of
+1.008 um, and the test ports up the west edge from y = 129.324 um at
+1.536 um, both within the band. North and south ports are on M5, east and
+west ports on M4.
+
 A north or south port is placed midway between its slice pin's A0 and B0
-positions. A slice pin at offset *p* (0 to 100 um) from the west edge of slice
-*k* lies at 6 + 122\ *k* + *p* in A0 and 6 + 116\ *k* + *p* in B0, so its port
-is at 6 + 119\ *k* + *p*. The jog in the margin is 3\ *k*, at most 9 um in
-either revision. The easternmost port is at 6 + 357 + 100 = 463 um, 12 um
-inside the B0 die, which keeps every such port at least 5 um from the B0
-corner.
+positions. A slice pin at offset *p* from the west edge of a slice in column
+*k* lies at 6 + 123.408\ *k* + *p* in A0 and 6 + 117.408\ *k* + *p* in B0, so
+its port lies 3\ *k* um west of the A0 pin, rounded to the M5 pitch. The jogs
+are 0, 3.024, 6.000 and 9.024 um in A0, and at most 9 um in B0. The
+easternmost port belongs to slice 3 at *p* = 92.748 um and lies at
+459.948 um, 20.4 um inside the B0 die. The pin-map script checks both rules
+on every top floorplan, and it passed with a largest jog of 9.024 um in runs
+``mbx_top_place_4`` to ``mbx_top_place_6``.
 
 12 Power grid
 =============
@@ -646,46 +802,50 @@ power only.
 
 .. table:: Power grid
 
-   ====== ========== ===================================================
-   Level  Layers     Use
-   ====== ========== ===================================================
-   slice  M1, M2     Rails on every row
-   slice  M5, M6     Straps, the M6 straps being the supply pins
-   top    M1, M2, M5 Rails and straps in the band, as in a slice
-          and M6
-   top    M7         Straps over the slices, dropping onto their M6 pins
-   top    M8, M9     Mesh fed from the chip's bumps
-   ====== ========== ===================================================
+   ====== ========== ================================== ===================
+   Level  Layers     Use                                Width, pitch (um)
+   ====== ========== ================================== ===================
+   slice  M1, M2     Rails on every row                 0.018, 0.54
+   slice  M5         Straps                             0.120, 5.4
+   slice  M6         Straps, the slice's supply pins    0.288, 5.4
+   top    M1, M2     Rails in the band and margins      0.018, 0.54
+   top    M5, M6     Straps in the band and margins     0.120 and 0.288,
+                                                        10.8
+   top    M7         Straps over the whole die, dropped 0.544, 10.8
+                     onto the slices' M6 pins
+   top    M8, M9     Mesh fed from the chip's bumps     1.600, 21.6
+   ====== ========== ================================== ===================
 
-The drops of the two levels add, so the static limit of 3% per rail is shared
-out as 2.0% for the top and 1.0% for a slice. The macros are counted at
-3.0 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeram7_128x64`` and
-``fakeram7_256x32``.
+The top's M6 straps are half as dense as the slice's, because M4 and M6 carry
+the links across the band. The drops of the two levels add, so the static
+limit of 3% per rail is shared out as 2.0% for the top and 1.0% for a slice.
+The macros are counted at 3.0 mW per ``fakeram_256x64`` and 1.5 mW per
+``fakeram7_128x64`` and ``fakeram7_256x32``, 15.0 mW for each slice.
 
 13 Clock tree
 =============
 
 ``core_clk`` enters at the south-west corner, where the chip's clock spine
 drops. A buffered trunk on M7 and M6 runs north along the west margin to the
-band's centre line and east to a root at the band centre, midway between the
-slice clock pins. An H-tree from the root drives the eight slice clock pins,
-at the middle of each slice's band edge, with equal wire. The route is given
-in the following table for A0.
+band's centre line (y = 157.3 um) and east to a root at the band centre,
+midway between the slice clock pins. An H-tree from the root drives the eight
+slice clock pins with equal wire. The route is given in the following table.
 
-.. table:: Clock route, A0
+.. table:: Clock route
 
-   =================================== ============================ ===========
-   Segment                             From, to                     Length (um)
-   =================================== ============================ ===========
-   Trunk, north                        (3, 0) to (3, 156)           156
-   Trunk, east                         (3, 156) to root (245, 156)  242
-   H-tree, to every slice clock pin    122 + 61 + 38                221
-   Port to slice clock pin                                          about 620
-   =================================== ============================ ===========
+   =================================== ============================ =========== ===========
+   Segment                             From, to (A0)                A0 (um)     B0 (um)
+   =================================== ============================ =========== ===========
+   Trunk, north                        (2, 0) to (3, 157.3)         157         157
+   Trunk, east                         (3, 157.3) to root (247.8)   245         236
+   H-tree, first level                 root to 124.4 and 371.2      123.4       117.4
+   H-tree, second level                to the four columns          61.7        58.7
+   Column to slice clock pins          to y = 195.2 and 119.3       37.9        37.9
+   Port to slice clock pin                                          about 625   about 607
+   =================================== ============================ =========== ===========
 
-The slice clock pins are at x = 62, 184, 306 and 428 um, on y = 194 um for
-the north row and y = 118 um for the south row. The insertion budget at SS
-with the 5% derate is given in the following table.
+The slice clock pins are at x = 62.70, 186.11, 309.52 and 432.92 um in A0. The
+insertion budget at SS with the 5% derate is given in the following table.
 
 .. table:: Insertion budget
 
@@ -700,13 +860,26 @@ with the 5% derate is given in the following table.
    ============================================= ===========
 
 Trunk, H-tree and slice trees use LVT buffers (BUFx12f and smaller) on wide M6
-and M7 wire, because RVT costs about 60 ps more on this path. The top's own
-registers get a tree balanced to the slice registers. Insertion to every
+and M7 wire, because RVT costs about 60 ps more on this path. Every clock gate
+of the slice is swapped to the LVT ICGx2 before its tree is built. The top's
+own registers get a tree balanced to the slice registers. Insertion to every
 register of the block must be at most 595 ps and skew at most 100 ps, both
 measured flat. ``cfg_clk`` has a local tree at the band's east end.
 
+The first estimate of the trunk and H-tree, on a placed top with the wire
+estimated from the placement, reached every slice clock pin in 282.5 to
+282.9 ps (run ``mbx_top_clock_1``). The trunk is not yet a step of the top's
+flow, so the top has no clock tree yet. The slice's own tree came to a mean of
+265 ps and a latest register at 309 ps from the slice's clock port, of which
+about 32 ps are the port driver of the constraints (run ``mbx_slice_cts_6``).
+That is about 233 ps on average inside the slice, over its 220 ps. Flat
+insertion and skew have not been measured.
+
 14 Timing budgets
 =================
+
+14.1 Top
+--------
 
 The top's port budgets are counted from the mean clock arrival at the
 registers and are given in the following table.
@@ -727,33 +900,51 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. Derates
 are 5% on cells and nets and 10% on the macros. Minimum delays at the ports
 are zero.
 
-The slice's own budgets follow from the pipeline. Each link register sits at
-the slice edge, so a slice port path is register to pin with no logic. The
-slice keeps 0.25 ns of the cycle for its clock-to-output or setup and its pin
-buffer, and the top gets the other 1.00 ns for the wire. A core port passes
-through the top with only a short route in the margin, for which 0.05 ns is
-allowed. ``scan_en`` reaches every scan flop and clock gate, so the slice
-keeps 0.40 ns for its tree and the top 0.35 ns for its route from the west
-edge. In shift mode the top's 4.0 ns is extended by 1.0 ns for its route. The
-slice budgets are given in the following table.
-
-.. table:: Slice port budgets
-
-   ================================================ ====== ========== ===========
-   Ports                                            Mode   Input (ns) Output (ns)
-   ================================================ ====== ========== ===========
-   ``req_*`` inputs, ``req_ready``, ``rsp_*``       func   0.55       0.55
-   ``wake_*``                                       func              0.61
-   ``xreq_*``, ``hreq_*``, ``hupd_*``, ``xupd_*``   func   1.00       1.00
-   ``cmd_*``, ``slice_id``, ``core_rst_n``          func   1.00       1.00
-   ``scan_in``, ``scan_out``                        func   1.00       1.00
-   ``scan_en``                                      func   0.85
-   Every port                                       shift  5.0        5.0
-   ================================================ ====== ========== ===========
-
 The configuration crossing and the inputs ``core_rst_n`` and ``cfg_rst_n`` of
 the top are bounded by a ``set_max_delay`` of at most 1.25 ns, with hold cut.
 The design has no other timing exception.
+
+14.2 Slice
+----------
+
+The slice's budgets follow from the pipeline of section 3. Every slice output
+is driven by a flop at the slice edge, and every input reaches a flop through
+at most two cells, except ``scan_en``. A link or command path inside the slice
+is therefore only a register and a pin buffer, and the slice keeps 0.25 ns of
+the 1.25 ns cycle for it. The top gets the other 1.00 ns for the wire between
+the slice pin and the register in the band, which is the whole cycle that
+section 3 gives each wire.
+
+A core port passes through the top only across the margin, from its port to
+the slice pin at most 9 um away, and 0.05 ns is allowed for that route. The
+slice therefore sees the cores' budget plus 0.05 ns outside. ``scan_en`` reaches
+every scan flop and clock gate, so the slice keeps 0.40 ns for its tree, and
+the top's 0.50 ns port budget is extended by 0.35 ns for its route from the
+west edge. In shift mode the top's 4.0 ns is extended by 1.0 ns for its route.
+The slice budgets are given in the following table.
+
+.. table:: Slice port budgets
+
+   ================================================ ====== ================= ==========
+   Ports                                            Mode   Outside (ns)      Inside (ns)
+   ================================================ ====== ================= ==========
+   ``req_*`` inputs, ``req_ready``, ``rsp_*``       func   0.50 + 0.05       0.70
+   ``wake_*``                                       func   0.56 + 0.05       0.64
+   ``xreq_*``, ``hreq_*``, ``hupd_*``, ``xupd_*``   func   1.00              0.25
+   ``cmd_*``, ``slice_id``, ``core_rst_n``          func   1.00              0.25
+   ``scan_in``, ``scan_out``                        func   1.00              0.25
+   ``scan_en``                                      func   0.50 + 0.35       0.40
+   Every port                                       shift  4.0 + 1.0         5.0
+   ================================================ ====== ================= ==========
+
+The outside figures are the input and output delays of the slice's
+constraints and sign-off configuration. After the slice's clock tree the link
+ends keep little margin, because the delays count from the registers' mean
+clock arrival and a link register's clock is later than the mean. In run
+``mbx_slice_cts_6`` the closest were ``xreq_flit`` (register to pin, +4.1 ps)
+and ``xupd_valid`` (pin to register, +10.9 ps). On the top's side every
+corner link had at least 456 ps to spare after placement (run
+``mbx_top_place_4``).
 
 15 Threshold voltages
 =====================
@@ -766,7 +957,8 @@ The libraries are used as given in the following table.
    Library Use                                      Limit
    ======= ======================================== =========================
    RVT     Logic and flops
-   LVT     Clock buffers, timing repair
+   LVT     Clock buffers, clock gates, timing
+           repair
    SLVT    Timing repair                            35% of the cells of each
                                                     slice and of the top
    ======= ======================================== =========================
@@ -775,13 +967,15 @@ The libraries are used as given in the following table.
 =====
 
 For B0 the top gives up a full-height east strip of 5% of its width,
-0.05 x 500 = 25 um, so the die is 475 um wide. The strip comes out of the
-channels, 3 x (10 - 4) = 18 um, and the east margin, 16 - 9 = 7 um. The slice
-keeps its A0 outline and layout, so its utilization is unchanged and stays
-within 55%. Slice *k* moves 6\ *k* um west (section 11.1), and the crossbars
-and the configuration decoder move with the band. The top's north and south
-margins carry the jogs from the unchanged port coordinates to the moved slice
-pins.
+0.05 x 505.624 = 25.281 um, so the die is 480.343 um wide. The strip comes out
+of the channels, 3 x (10.008 - 4.008) = 18.000 um, and the east margin,
+16.000 - 8.719 = 7.281 um. A channel of 4.008 um keeps the column pitch on the
+M5 grid, so every column moves by a whole number of pitches. The slice keeps
+its A0 outline and layout, so its utilization is unchanged. Slice *k* moves
+6\ *k* um west (section 11.1), and the crossbars and the configuration
+decoder move with the band. The top's north and south margins carry the jogs
+from the unchanged port coordinates to the moved slice pins. The die is
+1.53 times as wide as it is high.
 
 North, south and west pins keep their coordinates. East pins keep their order
 and their y coordinates on the new edge. A script compares B0's kept pins
