@@ -18,7 +18,9 @@ session of its own on the placed database of ``mbx_top_place_1`` (same die
 and slice positions as the later runs), and times the clock at the slow
 corner with the functional constraints (BUFx4 port driver, 5% derate) and
 propagated clocks. Clock wire was estimated from the placement at twice the
-M7 width (6.27 ohm/um, 0.176 fF/um).
+M7 width (6.27 ohm/um, 0.176 fF/um). The same script on the placed database
+of ``mbx_top_place_6`` (the slice's own views, same die) gave every arrival
+within 0.1 ps of those below.
 
 The route is given in the following table.
 
@@ -67,3 +69,10 @@ root also drives one tap buffer for the top's own registers, whose tree was
 not built here. Nothing was routed, and the trunk is not yet part of the
 flow's clock tree step, so the figure is an estimate that leaves 47 ps of the
 330 ps budget for routing and the tap's load.
+
+The slice's own tree (``mbx_slice_cts_6``) reaches its registers in at most
+308.6 ps at the slow corner from the slice port, BUFx4 port driver included.
+Added to this trunk the far registers would sit at about 560 ps to 590 ps,
+depending on how much of that driver the real trunk buffer replaces, against
+the target of 595 ps. The margin is thin, so the slice's tree and the trunk
+are best judged together, flat, once both are built.

@@ -110,5 +110,5 @@ period, the placed top misses by 229.8 ps from the ``scan_en`` port to the
 scan enables of the request crossbar's input FIFOs. Repair had seen those
 paths with the 220 ps of capture latency above and stopped at -45.8 ps. The
 sign-off modes do not time them at 1.25 ns (``scan_en`` is 0 in ``func`` and
-the period is 10 ns in ``shift``), and the next placement, without that
-latency (mbx_top_place_5), is meant to repair them.
+the period is 10 ns in ``shift``). The next run, without that latency
+(``mbx_top_place_5``), left them at -57.9 ps.

@@ -23,3 +23,5 @@ mbx_slice_cts_5,clock tree,-2.7,-2.7,-2.2,0 (global route),not routed,7305,24765
 mbx_top_place_5,detailed placement,-40.4,-709,10.6,not run,not routed,6288,39467
 mbx_slice_place_10,detailed placement,0.0,0,-1.5,0 (global route),not routed,6784,21469
 mbx_slice_cts_6,clock tree,-3.7,-3.7,0.3,0 (global route),not routed,7261,24141
+mbx_top_place_6,detailed placement,3.2,0,6.4,0,not routed,6254,39272
+mbx_top_place_7,detailed placement,0.3,0,6.4,0,not routed,6090,38263

@@ -91,9 +91,16 @@ export CHECK_SDC_FILES       = $(MBX_ROOT)/constraints/mbx_slice.flow.sdc \
 # --------------------------------------------------------------------------
 
 # The slice tree has 220 ps of insertion at SS with the derate, so it is
-# built from LVT buffers up to BUFx12f.
+# built from LVT buffers up to BUFx12f. The clock gates drive their flops
+# directly (slice_cts.tcl), and the builder clusters them as macro sinks:
+# 8 gate clock pins (2.1 fF each) within 25 um on one BUFx12f instead of 4
+# within 92 um. Dummy loads are left out, since the gates' subtrees are no
+# longer balanced by cells of the builder.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                                 BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                                -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
+                                -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL            = $(SLICE_SCRIPTS)/slice_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_SCRIPTS)/post_cts.tcl

@@ -9,7 +9,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup is repaired with 10 ps in hand. Detailed placement and a fresh
+# reading of the port budgets took up to 5 ps from a repair to zero, on
+# scan_en into the clock gates' test enables.
+repair_timing_helper -setup_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

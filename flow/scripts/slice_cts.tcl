@@ -1,25 +1,16 @@
 # ==========================================================================
-# slice_cts.tcl -- clock gates and wire estimate for the slice tree
+# slice_cts.tcl -- clock gates split and sized, wire estimate
 # ==========================================================================
 
-# --------------------------------------------------------------------------
-# Clock gates
-# --------------------------------------------------------------------------
+# The tree builder gave every gated clock net a root buffer and two leaf
+# buffers of BUFx12f, however few flops it had. Here every clock gate is
+# split and sized until it drives its own flops directly, and its output
+# net is left out of the builder, so that only the trunk from the port to
+# the gates and to the ungated flops is buffered.
 
-# Nine registers in ten sit behind a clock gate, so the gates set the
-# insertion. The RTL's ICGx1 in RVT takes 37 ps at SS and drives its
-# subtree weakly. Every gate becomes the LVT ICGx2, like the tree buffers,
-# before the tree is built.
-set block     [ord::get_db_block]
-set gate_lvt  [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
-set swapped   0
-foreach inst [$block getInsts] {
-  if {[regexp {^ICGx[0-9]+_ASAP7_75t_R$} [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_lvt
-    incr swapped
-  }
-}
-utl::info FLW 950 "Clock gates: $swapped swapped to ICGx2_ASAP7_75t_L."
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
 
 # --------------------------------------------------------------------------
 # Clock wire
@@ -29,3 +20,169 @@ utl::info FLW 950 "Clock gates: $swapped swapped to ICGx2_ASAP7_75t_L."
 # while the slice tree is routed on M4 to M6. M5's RC is used instead, so
 # that the builder and the repair after it see the wire that will be drawn.
 set_wire_rc -clock -layer M5
+
+# --------------------------------------------------------------------------
+# Clock gate groups
+# --------------------------------------------------------------------------
+
+# An LVT ICGx5 drives 14 flops within a few microns (about 10 fF) in 40 ps
+# at SS. The larger gated nets (FIFO entries, link registers and pipeline
+# stages of 64 to 94 flops over up to 28 x 50 um) are cut into compact
+# groups of at most 14 flops, each driven by a copy of the gate on the same
+# enable and test enable.
+set group_limit 14
+
+proc split_sinks {sinks limit} {
+  set count [llength $sinks]
+  if {$count <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set parts  [expr {($count + $limit - 1) / $limit}]
+  set first  [expr {int(round(double($count) * (($parts + 1) / 2) / $parts))}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $first end] $limit]]
+}
+
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set size [llength $group]
+  return [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICGx* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set copies 0
+foreach gate $gates {
+  set net   [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $group_limit} {
+    continue
+  }
+
+  # The group nearest the gate stays on it
+  lassign [$gate getLocation] gate_x gate_y
+  set groups  [split_sinks $sinks $group_limit]
+  set nearest 0
+  set best    -1
+  set index   0
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best    $distance
+      set nearest $index
+    }
+    incr index
+  }
+
+  set part 0
+  set index 0
+  foreach group $groups {
+    if {$index == $nearest} {
+      incr index
+      continue
+    }
+    incr index
+    incr part
+    set copy     [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_part$part"]
+    $copy_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[group_centre $group]
+    $copy setPlacementStatus PLACED
+    lappend gates $copy
+    incr copies
+  }
+}
+utl::info FLW 951 "Clock gates: $copies copies added for groups of up to $group_limit flops."
+
+# --------------------------------------------------------------------------
+# Clock gate sizes
+# --------------------------------------------------------------------------
+
+# The RTL's ICGx1 in RVT takes 42 ps at SS on 5 fF and 68 ps on 10 fF.
+# Every gate becomes the LVT gate of the smallest drive that holds its own
+# delay to about 32 to 42 ps at SS. The load is the flops' clock pins and
+# the net's wire on M5, estimated from the group's bounding box.
+set wire_cap [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e9}]
+set pin_caps {}
+set sizes    {}
+foreach gate $gates {
+  set net   [[$gate findITerm GCLK] getNet]
+  set load  0.0
+  set count 0
+  lassign [$gate getLocation] gate_x gate_y
+  set xs [list $gate_x]
+  set ys [list $gate_y]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $pin_caps $key]} {
+      dict set pin_caps $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    set load [expr {$load + [dict get $pin_caps $key]}]
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    incr count
+  }
+  set width  [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+  set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set length [expr {max($width + $height, 0.75 * sqrt(($count + 1) * $width * $height))}]
+  set load   [expr {$load + $length * $wire_cap}]
+
+  if {$load <= 6.0} {
+    set drive x3
+  } elseif {$load <= 9.0} {
+    set drive x4
+  } else {
+    set drive x5
+  }
+  $gate swapMaster [$db findMaster ICG${drive}_ASAP7_75t_L]
+  dict incr sizes ICG$drive
+}
+utl::info FLW 952 "Clock gates: [llength $gates] sized in LVT ($sizes)."
+
+# --------------------------------------------------------------------------
+# Gated nets
+# --------------------------------------------------------------------------
+
+foreach gate $gates {
+  cts::set_skip_clock_nets [[$gate findITerm GCLK] getNet]
+}

@@ -130,7 +130,8 @@ foreach region $regions {
 # Both crossbars are held to the middle third of the band. Left free, the
 # placer pulled the input FIFOs to their slices and the output registers to
 # theirs, which put the long wire into the arbitration cycle and left the
-# link cycle 0.9 ns spare. Other cells may still enter the region.
+# link cycle 0.9 ns spare. Other cells may still enter the region, which is
+# released again before legalization.
 set region [odb::dbRegion_create $block crossbars]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \
