@@ -56,7 +56,7 @@ CI_FLOW_CORES     ?= 8
 CI_FUNCTION_CORES ?= 6
 
 CI_FLOW_STEPS     := ci-slice-place ci-floorplan ci-floorplan-bad ci-slice-early
-CI_FUNCTION_STEPS := ci-top-function ci-slice-function ci-reset-x ci-reset-x-bad ci-top-early
+CI_FUNCTION_STEPS := ci-top-function ci-slice-function ci-reset-x ci-reset-x-bad ci-pin-map-bad ci-top-early
 CI_STEPS          := $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)
 
 .PHONY: ci ci-flow-steps ci-function-steps $(CI_STEPS)
@@ -79,6 +79,9 @@ ci-slice-function:
 ci-reset-x: reset-x
 
 ci-reset-x-bad: reset-x-bad
+
+ci-pin-map-bad:
+	$(MAKE) top-pin-map-bad
 
 ci-slice-place:
 	$(MAKE) slice-place NUM_CORES=$(CI_FLOW_CORES)
