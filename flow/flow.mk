@@ -14,7 +14,7 @@ SLICE_CTS_ODB      := $(SLICE_RESULTS)/4_cts.odb
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route
 .PHONY: slice-abstract slice-place-report slice-cts-report slice-image
 .PHONY: check-floorplan check-floorplan-bad
 
@@ -40,6 +40,12 @@ slice-place: slice-floorplan
 
 slice-cts: slice-place
 	$(SLICE_ORFS) cts
+
+slice-grt: slice-cts
+	$(SLICE_ORFS) grt
+
+slice-route: slice-grt
+	$(SLICE_ORFS) route
 
 # --------------------------------------------------------------------------
 # Views for the top

@@ -25,3 +25,10 @@ mbx_slice_place_10,detailed placement,0.0,0,-1.5,0 (global route),not routed,678
 mbx_slice_cts_6,clock tree,-3.7,-3.7,0.3,0 (global route),not routed,7261,24141
 mbx_top_place_6,detailed placement,3.2,0,6.4,0,not routed,6254,39272
 mbx_top_place_7,detailed placement,0.3,0,6.4,0,not routed,6090,38263
+mbx_slice_cts_7,clock tree (gates in 4s within 92 um),-3.9,-94,6.1,0 (global route),not routed,6933,22583
+mbx_slice_cts_7,clock tree (gates in 8s within 25 um),-4.9,-57,6.2,0 (global route),not routed,6913,22448
+mbx_slice_cts_8,clock tree (SRAMs on leaf feed),0.0,0,5.5,0 (global route),not routed,6944,22857
+mbx_slice_cts_8,clock tree (SRAMs on upper feed),0.0,0,6.0,0 (global route),not routed,6940,22795
+mbx_slice_cts_9,detailed placement,0.0,0,-0.2,0 (global route),not routed,6781,21482
+mbx_slice_cts_9,clock tree,0.0,0,6.2,0 (global route),not routed,6905,22383
+mbx_slice_cts_9,global route,-30.0,-1429,6.0,0,not routed,6910,22434

@@ -92,10 +92,10 @@ export CHECK_SDC_FILES       = $(MBX_ROOT)/constraints/mbx_slice.flow.sdc \
 
 # The slice tree has 220 ps of insertion at SS with the derate, so it is
 # built from LVT buffers up to BUFx12f. The clock gates drive their flops
-# directly (slice_cts.tcl), and the builder clusters them as macro sinks:
-# 8 gate clock pins (2.1 fF each) within 25 um on one BUFx12f instead of 4
-# within 92 um. Dummy loads are left out, since the gates' subtrees are no
-# longer balanced by cells of the builder.
+# directly (slice_cts.tcl), and the builder takes the gates as macro sinks.
+# Each BUFx12f at that level drives 8 gate clock pins (2.1 fF each) within
+# 25 um instead of 4 within 92 um. Dummy loads are left out, since they
+# took 67 um2 in run mbx_slice_cts_4.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                                 BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
