@@ -30,7 +30,7 @@ watch setting.
 The builder sizes its sink buffer for a wire as long as the core's side,
 which gives BUFx12f on every leaf. The cluster settings of the third run
 and ``CTS_BUF_DISTANCE`` act on the sink clusters and the trunk, not on
-these branches. The RTL's ICGx1 in RVT is weak as well (68 ps on 10 fF at
+these branches. The RTL's ICGx1 in RVT is weak as well (88 ps on 10 fF at
 SS), so the gates could not simply take the buffers' place.
 
 2 Fix

@@ -32,3 +32,7 @@ mbx_slice_cts_8,clock tree (SRAMs on upper feed),0.0,0,6.0,0 (global route),not 
 mbx_slice_cts_9,detailed placement,0.0,0,-0.2,0 (global route),not routed,6781,21482
 mbx_slice_cts_9,clock tree,0.0,0,6.2,0 (global route),not routed,6905,22383
 mbx_slice_cts_9,global route,-30.0,-1429,6.0,0,not routed,6910,22434
+mbx_slice_route_1,detailed route,-30.6,-1801,0.6,0,3,6910,22434
+mbx_slice_cts_10,clock tree,0.0,0,6.2,0 (global route),not routed,6954,22722
+mbx_slice_cts_10,global route,0.0,0,6.0,0,not routed,6957,22764
+mbx_slice_route_2,detailed route,-5.8,-37,-0.5,0,3,6957,22764

@@ -134,7 +134,7 @@ utl::info FLW 951 "Clock gates: $copies copies added for groups of up to $group_
 # Clock gate sizes
 # --------------------------------------------------------------------------
 
-# The RTL's ICGx1 in RVT takes 42 ps at SS on 5 fF and 68 ps on 10 fF.
+# The RTL's ICGx1 in RVT takes 56 ps at SS on 5 fF and 88 ps on 10 fF.
 # Every gate becomes the LVT gate of the smallest drive that holds its own
 # delay to about 32 to 42 ps at SS. The load is the flops' clock pins and
 # the net's wire on M5, estimated from the group's bounding box.
