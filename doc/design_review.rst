@@ -61,8 +61,9 @@ run yet and names the run that will cover it.
        floorplan and after routing, and the routed A0 slice is held to 55%
        (plan, sections 11.2 and 16).
      - The floorplan check reports the placed slice in CI (53.3% in
-       ``mbx_slice_place_10``). The routed slice, which waits for R14, and
-       the B0 top floorplan, which is not yet built, are open.
+       ``mbx_slice_place_10``). The first routed trial came to 54.6%
+       (``mbx_slice_route_2``); the own check of the routed slice and the
+       B0 top floorplan, which is not yet built, are open.
    * - R4
      - With equal side margins of 11 um, slice 3's A0 core-port pins reached
        x = 477.8 um, beyond the 475 um B0 edge, so those ports could not keep
@@ -133,7 +134,8 @@ run yet and names the run that will cover it.
        and slice trees (plan, section 13).
      - Open. The unrouted trunk estimate reached the slice clock pins in at
        most 282.9 ps (``mbx_top_clock_1``), and the slice's tree averages
-       about 233 ps inside the slice (``mbx_slice_cts_6``). Flat insertion
+       about 171 ps inside the slice, 207 ps from its port with 36 ps of
+       skew (``mbx_slice_cts_9``). Flat insertion
        and skew are to be measured after the top's clock tree, which is not
        yet built.
    * - R10
@@ -201,13 +203,15 @@ run yet and names the run that will cover it.
        ``mbx_slice_cts_4`` and ``mbx_slice_cts_5``). The tree adds about
        390 um2 of clock buffers and dummy loads.
      - high
-     - None chosen yet. A core of about 13,250 um2 (an outline of about
-       115.7 um) holds 55% at this stage but moves the top's floorplan. A
-       smaller tree for the 330 gated groups was tried only with larger sink
-       clusters, which did not shrink it (``mbx_slice_cts_3``). The slice is
-       not routed until this is settled.
-     - Open. The utilization of the routed slice, reported by the floorplan
-       check.
+     - The tree builder gave each of the 330 gated nets a root and two
+       leaf buffers. Gated nets are now left to their own clock gates,
+       split into copies of at most 14 flops and sized in LVT, and only the
+       path to the gates is buffered. The tree and repairs add 123 um2
+       instead of 477 um2, and the slice comes to 54.2% after the tree
+       (``mbx_slice_cts_9``) and 54.6% in the first routed trial
+       (``mbx_slice_route_2``).
+     - ``mbx_slice_cts_9``, ``mbx_slice_route_2``. The own check of the
+       routed slice is open.
    * - R15
      - The slice budgets leave an input about 125 ps of logic after the 1.00
        ns outside. Returned credits passed a full-adder counter (-124 ps,

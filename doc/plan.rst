@@ -681,15 +681,19 @@ following table.
    ================================== ======================== ============ ===========
    Placed, first in this outline      ``mbx_slice_place_2``    6,655        52.2%
    Placed and repaired                ``mbx_slice_place_10``   6,784        53.3%
-   Clock tree, hold repair            ``mbx_slice_cts_6``      7,261        57.0%
-   Routed                             not run                               limit 55%
+   Clock tree, first structure        ``mbx_slice_cts_6``      7,261        57.0%
+   Clock tree, gates split and sized  ``mbx_slice_cts_9``      6,905        54.2%
+   Routed, trial                      ``mbx_slice_route_2``    6,957        54.6%
    ================================== ======================== ============ ===========
 
-After the clock tree the slice is over the limit that the routed slice must
-meet, so it has not been routed. The tree adds about 390 um2 of clock buffers
-and dummy loads, and hold repair 60 to 102 um2 (runs ``mbx_slice_cts_4`` to
-``mbx_slice_cts_6``). The way back under 55% is not yet chosen (*Baikal-MBX
-design review*, R14).
+The first tree added about 390 um2 of clock buffers and dummy loads, because
+the tree builder gave each of the 330 gated nets a root and two leaf buffers
+of its own. The slice's tree now leaves the gated nets to their clock gates:
+gates of more than 14 flops are split into copies that each drive a compact
+group, every gate is sized in LVT (ICGx3 to ICGx5) for its load, and only the
+path from the clock port to the gates is buffered. The tree and its repairs
+then add 123 um2 and the slice stays under 55% (*Baikal-MBX design review*,
+R14).
 
 The four data macros stand in two columns along the west and east edges with
 their pins facing the centre. The kit's macros have their pins on the west
@@ -861,7 +865,7 @@ insertion budget at SS with the 5% derate is given in the following table.
 
 Trunk, H-tree and slice trees use LVT buffers (BUFx12f and smaller) on wide M6
 and M7 wire, because RVT costs about 60 ps more on this path. Every clock gate
-of the slice is swapped to the LVT ICGx2 before its tree is built. The top's
+of the slice is sized in LVT for its load before the tree is built. The top's
 own registers get a tree balanced to the slice registers. Insertion to every
 register of the block must be at most 595 ps and skew at most 100 ps, both
 measured flat. ``cfg_clk`` has a local tree at the band's east end.
@@ -869,11 +873,15 @@ measured flat. ``cfg_clk`` has a local tree at the band's east end.
 The first estimate of the trunk and H-tree, on a placed top with the wire
 estimated from the placement, reached every slice clock pin in 282.5 to
 282.9 ps (run ``mbx_top_clock_1``). The trunk is not yet a step of the top's
-flow, so the top has no clock tree yet. The slice's own tree came to a mean of
-265 ps and a latest register at 309 ps from the slice's clock port, of which
-about 32 ps are the port driver of the constraints (run ``mbx_slice_cts_6``).
-That is about 233 ps on average inside the slice, over its 220 ps. Flat
-insertion and skew have not been measured.
+flow, so the top has no clock tree yet. The slice's own tree reaches its registers
+in 189 to 225 ps from the slice's clock port at SS, 207 ps on average, with
+36 ps of skew (21 ps at FF). The port driver of the constraints takes 36.5 ps
+of it, so the tree inside the slice averages about 171 ps against its 220 ps
+(run ``mbx_slice_cts_9``). The macros' clock pins stay behind their clock
+gates, about one gate delay ahead of the registers, because hanging them on
+the register tree added about 290 hold buffers and raised the skew to 51 to
+61 ps (run ``mbx_slice_cts_8``). Flat insertion and skew have not been
+measured.
 
 14 Timing budgets
 =================
