@@ -125,7 +125,7 @@ load or store response can wait behind it.
    ========= ============== ============================================
    store     2              2 plus the wait for a link credit
    load      4              5 under any update traffic (R7)
-   arm       at most 8      grows only behind commands and updates
+   arm       5              8, or more only behind commands and updates
    ========= ============== ============================================
 
 3.3 Ready

@@ -41,6 +41,7 @@ module mbx_tb;
   localparam int STORE_LATENCY    = 2;
   localparam int LOAD_LATENCY     = 4;
   localparam int LOAD_LATENCY_MAX = 5;
+  localparam int ARM_LATENCY      = 5;
   localparam int ARM_LATENCY_MAX  = 8;
   localparam int CLEAR_CYCLES     = 256;
   localparam int READY_AFTER_MAX  = 270;
@@ -625,6 +626,7 @@ module mbx_tb;
   int          p_slot   [8][PDEPTH];
   int          p_limit  [8][PDEPTH];
   int          p_tag    [8][PDEPTH];
+  bit          p_alone  [8][PDEPTH];
   int          p_head   [8];
   int          p_tail   [8];
   int          last_rsp [8];
@@ -744,6 +746,7 @@ module mbx_tb;
     if (pending_size(c) == PDEPTH - 1)
       fail($sformatf("core %0d has %0d requests without a response", c, PDEPTH - 1));
     k = p_tail[c];
+    p_alone[c][k] = exact_latency && op == OP_ARM && pending_size(c) == 0;
     p_tail[c]    = (k + 1) % PDEPTH;
     p_op[c][k]   = op;
     p_time[c][k] = cycle;
@@ -815,7 +818,7 @@ module mbx_tb;
     case (p_op[c][k])
       OP_STORE: bound = STORE_LATENCY + rsp_slack;
       OP_LOAD:  bound = exact_latency ? LOAD_LATENCY : LOAD_LATENCY_MAX;
-      default:  bound = ARM_LATENCY_MAX + rsp_slack;
+      default:  bound = p_alone[c][k] ? ARM_LATENCY : ARM_LATENCY_MAX + rsp_slack;
     endcase
     due = p_time[c][k] + bound;
     if (p_op[c][k] == OP_LOAD) begin
@@ -888,7 +891,8 @@ module mbx_tb;
     line    = p_line[c][k];
     word    = p_word[c][k];
     latency = cycle - p_time[c][k];
-    minimum = (p_op[c][k] == OP_STORE) ? STORE_LATENCY : (p_op[c][k] == OP_LOAD) ? LOAD_LATENCY : 1;
+    minimum = (p_op[c][k] == OP_STORE) ? STORE_LATENCY : (p_op[c][k] == OP_LOAD) ? LOAD_LATENCY :
+              p_alone[c][k] ? ARM_LATENCY : 1;
     if (latency < minimum)
       fail($sformatf("core %0d op %0d responded after %0d cycles, at least %0d expected",
                      c, p_op[c][k], latency, minimum));
@@ -1416,6 +1420,8 @@ module mbx_tb;
     int          source;
     int          word;
     int          rounds;
+    int          first_line;
+    int          second_line;
     logic [63:0] value;
     logic [7:0]  mask;
     logic [1:0]  cond;
@@ -1463,6 +1469,26 @@ module mbx_tb;
         drain();
       end
     end
+
+    // a second line in one set takes way 1 at every slice, and its watch
+    // wakes at every slice from one store
+    first_line  = (2 << 8) | (21 << 3) | 6;
+    second_line = (13 << 8) | (21 << 3) | 2;
+    for (int s = 0; s < cores; s++) begin
+      subscribe(s, first_line);
+      subscribe(s, second_line);
+      if (find_slot(s, second_line) != 21 * 4 + 1)
+        fail("second way: the shadow state put the line elsewhere");
+    end
+    value = random64() | 64'h1;
+    for (int s = 0; s < cores; s++)
+      arm(s, second_line, 6, value, 8'hff, COND_EQ);
+    drain();
+    store(5, second_line, 6, value);
+    quiesce();
+    for (int s = 0; s < cores; s++)
+      load(s, second_line, 6);
+    drain();
 
     $display("FIGURE wake_latency_cycles %0d", wake_latency_max);
     if (wakes_measured < rounds * cores)
@@ -1681,8 +1707,10 @@ module mbx_tb;
     source = (slice + 3) % CORES;
     store(source, line, word, initial_value);
     quiesce();
+    exact_latency = 1'b1;
     arm(slice, line, word, value, mask, cond);
     drain();
+    exact_latency = 1'b0;
     if (watch_armed[slice][slot] != (arm_status == ST_OK))
       fail("watch case: shadow arm outcome differs from the case table");
     for (int n = 0; n < updates; n++) begin
@@ -2091,40 +2119,6 @@ module mbx_tb;
       drops[3] = cfg_result[7:0];
     end
 
-    // Still in the flood: a store that slice 5 has seen was ordered while
-    // slice 3 held the line too. When slice 3 leaves right after, that
-    // store either wakes slice 3's watch first or is dropped and counted
-    // there, never both and never neither.
-    for (int trial = 0; trial < 2; trial++) begin
-      other = 12'h2c9 + (trial << 8);
-      subscribe(3, other);
-      subscribe(5, other);
-      cfg_start(command_word(CMD_STATUS, 3, other), 32'd0, 32'd0);
-      cfg_wait();
-      drops_before = cfg_result[7:0];
-      value = random64();
-      push(5, OP_ARM, other, 4, value, 8'hff, COND_EQ, MODE_LOOSE, 0, 1'b0, 0);
-      push(3, OP_ARM, other, 4, value, 8'hff, COND_EQ, MODE_LOOSE, 0, 1'b0, 1);
-      while (queue_size(3) != 0 || pending_size(3) != 0 || queue_size(5) != 0 || pending_size(5) != 0)
-        @(negedge core_clk);
-      woke = wake_count[3];
-      count = wake_count[5];
-      expect_wake(5, find_slot(5, other), cycle + 1, cycle + 400, 1'b0, 0);
-      allow_wake(3, find_slot(3, other), cycle + 1, cycle + 400);
-      store(5, other, 4, value);
-      while (wake_count[5] == count)
-        @(negedge core_clk);
-      unsubscribe(3, other);
-      wait_cycles(400);
-      cfg_start(command_word(CMD_STATUS, 3, other), response_word(CMD_STATUS, CODE_ABSENT, 0, 8'h20, 0), 32'hffff_ff00);
-      cfg_wait();
-      drops[3] = cfg_result[7:0];
-      $display("drop trial %0d: %0d wakes at slice 3, %0d drops", trial, wake_count[3] - woke, drops[3] - drops_before);
-      if ((wake_count[3] - woke) + (drops[3] - drops_before) != 1)
-        fail($sformatf("a store ordered before slice 3 left gave %0d wakes and %0d drops there, one in all expected",
-                       wake_count[3] - woke, drops[3] - drops_before));
-      watch_armed[5][find_slot(5, other)] = 1'b0;
-    end
     quiesce();
 
     // LP-6 of the line-pipeline model: the way of line 0a1 passes to
@@ -2159,6 +2153,56 @@ module mbx_tb;
     cfg_start(command_word(CMD_STATUS, 3, line), response_word(CMD_STATUS, CODE_ABSENT, 0, 8'd0, 0), 32'hffff_ff00);
     cfg_wait();
     drops[3] = cfg_result[7:0];
+
+    // A store that slice 5 has seen was ordered while slice 3 held the
+    // line too. When slice 3 leaves right after, that store either wakes
+    // slice 3's watch first or is dropped and counted there, never both
+    // and never neither. Each trial sends a burst into slice 3 in bank 0
+    // from every home but 5, the home of the line, and loads of bank 0 at
+    // core 3 hold back slice 3's line pipeline. The store then reaches
+    // slice 5 at once but can still be queued for slice 3 when the line is
+    // removed there. The unsubscribe follows slice 5's wake after 0 to 20
+    // cycles, so that both outcomes occur.
+    for (int trial = 0; trial < 6; trial++) begin
+      other = 12'h2cd ^ (trial << 3);
+      subscribe(3, other);
+      subscribe(5, other);
+      cfg_start(command_word(CMD_STATUS, 3, other), 32'd0, 32'd0);
+      cfg_wait();
+      drops_before = cfg_result[7:0];
+      value = random64();
+      push(5, OP_ARM, other, 4, value, 8'hff, COND_EQ, MODE_LOOSE, 0, 1'b0, 0);
+      push(3, OP_ARM, other, 4, value, 8'hff, COND_EQ, MODE_LOOSE, 0, 1'b0, 1);
+      while (queue_size(3) != 0 || pending_size(3) != 0 || queue_size(5) != 0 || pending_size(5) != 0)
+        @(negedge core_clk);
+      for (int k = 0; k < 24; k++)
+        for (int home = 0; home < cores; home++)
+          if (home != 5)
+            store((home == 3) ? 6 : home, 12'h700 | (home << 3) | home, (k % 2) * 4, random64());
+      for (int k = 0; k < 100; k++)
+        load(3, 12'h6c3, (k % 2) * 4);
+      wait_cycles(40);
+      woke = wake_count[3];
+      count = wake_count[5];
+      expect_wake(5, find_slot(5, other), cycle + 1, cycle + 400, 1'b0, 0);
+      allow_wake(3, find_slot(3, other), cycle + 1, cycle + 400);
+      store(5, other, 4, value);
+      while (wake_count[5] == count)
+        @(negedge core_clk);
+      wait_cycles(4 * trial);
+      unsubscribe(3, other);
+      wait_cycles(200);
+      cfg_start(command_word(CMD_STATUS, 3, other), response_word(CMD_STATUS, CODE_ABSENT, 0, 8'h20, 0), 32'hffff_ff00);
+      cfg_wait();
+      drops[3] = cfg_result[7:0];
+      $display("drop trial %0d: %0d wakes at slice 3, %0d drops", trial, wake_count[3] - woke, drops[3] - drops_before);
+      if ((wake_count[3] - woke) + (drops[3] - drops_before) != 1)
+        fail($sformatf("a store ordered before slice 3 left gave %0d wakes and %0d drops there, one in all expected",
+                       wake_count[3] - woke, drops[3] - drops_before));
+      watch_armed[5][find_slot(5, other)] = 1'b0;
+    end
+    quiesce();
+
     check_all_copies();
   endtask
 
