@@ -53,8 +53,8 @@ edges of the band, select logic in the middle). The long wire therefore lay
 in the arbitration cycle and not in the link cycle, which kept 0.9 ns spare.
 That cycle also holds about 26 levels of logic: the receiver's parity check
 of the FIFO head feeds the request, then come the arbiter, the 8:1 select and
-the transmitter's new parity of the selected word. The logic depth was
-reported to the RTL owner.
+the transmitter's new parity of the selected word. The RTL was changed to
+check parity as a word enters the FIFO and to pass the checked bit through.
 
 4 Fix
 =====

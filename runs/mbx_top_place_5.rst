@@ -49,8 +49,8 @@ repair's effort. The functional paths were left at -40.4 ps with 1,307 SLVT
 cells, against 2,057 in the fourth run, where the extra latency had hidden
 those scan enable paths. No sign-off mode times ``scan_en`` at 1.25 ns: it is
 0 in ``func`` and the period is 10 ns in ``shift``. The worst functional path
-is the transmitter's parity regeneration after the 8:1 select, which the RTL
-owner had already been told of.
+is the transmitter's parity regeneration after the 8:1 select, the cause
+found in the first run.
 
 4 Fix
 =====
