@@ -25,7 +25,10 @@ estimates.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`.
+Each figure names the run that made it. Runs are recorded in `runs/`. The
+RTL of every flow run named here is that of commit a38254a, the last RTL
+change; each run's scripts are those of the commit that added its record.
+The bench and mutant figures come from the CI run of commit a326a86.
 
 The targets of the specification are given below against the measured
 results. Runs are named as in `runs/runs.csv`; the bench figures come from
