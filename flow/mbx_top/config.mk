@@ -132,6 +132,11 @@ export TOP_SLICE_INSERTION   ?= 177
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 10
 
+# Slew is repaired to 75% of the limit after placement and after global
+# route. Routed wire read up to 451 ps on crossbar nets that had met 320 ps
+# at global route (3,393 pins over, run mbx_top_route_3).
+export SLEW_MARGIN            = 25
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------

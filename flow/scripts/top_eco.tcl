@@ -91,7 +91,13 @@ dict for {name master} $masters {
         lappend locked $inst
     }
 }
+# New and resized cells keep a site clear on either side. The first ECO run
+# stopped in detailed route on a flop's scan input without an access point
+# (DRT-1231, run mbx_top_eco_1), a pin-access failure that abutting ECO
+# cells can cause.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -122,10 +122,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # pairs at the offset, so the offset is taken modulo the pitch. The drop
 # analysis feeds a slice at the middle of each M6 pin, so the current of a
 # whole pin passes the nearest V6 arrays. The halo keeps the band's M5 to
-# M7 straps 0.5 um from the slice's edge pins. Rails follow the rows, which
-# stop short of the slices.
+# M7 straps 0.5 um from the slices' side edges and 0.3 um from their band
+# edges. Rails follow the rows, which stop two rows short of the slices. A
+# band strap cut 0.5 um from a band edge ended 17 nm short of the first
+# row's outer rail, so that rail had no via in the band and was fed only
+# from the margins (VSS drop 2.15% beside slice 4, run mbx_top_signoff_2);
+# at 0.3 um each strap reaches that rail and the strap still ends over
+# 0.5 um from the slice pins.
 define_pdn_grid -name slice -macro -cells mbx_slice -voltage_domains CORE \
-    -halo {0.5 0.5 0.5 0.5}
+    -halo {0.5 0.3 0.5 0.3}
 
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.352 -pitch $mesh_pitch \
     -offset [expr {fmod($slice_width / 2 - 0.448, $mesh_pitch)}] -starts_with GROUND

@@ -9,8 +9,11 @@ set die   [$block getDieArea]
 set die_width  [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# Pin stubs: M5 on the north and south edges, M4 on the east and west edges
-set stub_width 0.048
+# Pin stubs: M5 on the north and south edges, M4 on the east and west edges.
+# They are drawn at the 24 nm minimum width, as the slice's pins are: the
+# deck forbids a width that is an even multiple of the minimum, and 48 nm
+# stubs gave 1,240 M5.W.3 and 14 M4.W.3 markers (run mbx_top_signoff_2).
+set stub_width 0.024
 set stub_depth 0.480
 
 # In B0 slice column k moves 6k um west. Each core port sits midway between

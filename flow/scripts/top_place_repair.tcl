@@ -11,6 +11,12 @@ source [file join [file dirname [info script]] top_scan_enable_nets.tcl]
 scan_enable_hold_tree 1
 
 # --------------------------------------------------------------------------
+# Test port wires
+# --------------------------------------------------------------------------
+source [file join [file dirname [info script]] top_test_port_buffers.tcl]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
 # Setup
 # --------------------------------------------------------------------------
 # The crossbar's arbitration paths are long in logic, and repair_design
