@@ -617,6 +617,14 @@ core_clk flops, about 500.
 No chain ends on the first stage of a synchronizer, so that no scan output is
 taken from a flop that samples an asynchronous signal.
 
+The test ports are on the west edge, while the chains of the eastern slices
+start and end at those slices' band edges, up to 443 um away. The slice's
+timing model has no arc at its scan pins in the functional mode, so the top's
+repair does not see these wires, and flat timing read 510 ps on the
+unbuffered wire from ``scan_in[6]`` to slice 3 (run ``check_final_2``). After
+placement, every test-port wire longer than 120 um gets a repeater
+(``BUFx4f``) at every 120 um along its path.
+
 11 Floorplan
 ============
 
@@ -821,7 +829,8 @@ The top's ports are placed as given in the following table.
 configuration ports run up the east edge from y = 121.356 um at a pitch of
 1.008 um, and the test ports up the west edge from y = 129.324 um at
 1.536 um, both within the band. North and south ports are on M5, east and
-west ports on M4.
+west ports on M4. Every port is a 24 nm by 480 nm stub, the minimum width,
+because the deck forbids a width that is an even multiple of the minimum.
 
 A north or south port is placed midway between its slice pin's A0 and B0
 positions. A slice pin at offset *p* from the west edge of a slice in column
@@ -860,9 +869,12 @@ The top's M6 straps are half as dense as the slice's, because M4 and M6 carry
 the links across the band. Over each slice the top draws its own M7 pairs at
 the slice's pin pitch, so that every M6 pin row of a slice meets an M7 strap
 of its rail every 5.4 um, and the M8 pairs are set at the offset that puts
-each M8 strap nearest to the slice pins of its rail. The band's straps and
-rails stop 0.5 um short of the slices, and the rows two rows short, so that
-no top shape lies beside a slice pin. The drops of the two levels add, so the
+each M8 strap nearest to the slice pins of its rail. The band's straps stop
+0.5 um short of the slices' side edges and 0.3 um short of their band
+edges, and the rows and rails two rows short, so that no top shape lies
+beside a slice pin. With 0.5 um at the band edges the straps ended 17 nm
+short of the first row's outer rail, which then had no via in the band
+(VSS drop 2.15% beside slice 4, run ``mbx_top_signoff_2``). The drops of the two levels add, so the
 static limit of 3% per rail is shared out as 2.0% for the top and 1.0% for a
 slice. The macros are counted at 3.0 mW per ``fakeram_256x64`` and 1.5 mW per
 ``fakeram7_128x64`` and ``fakeram7_256x32``, 15.0 mW for each slice.

@@ -123,6 +123,105 @@ foreach net [$block getNets] {
 utl::info FLW 970 "ECO: $touched nets lose their wires and are routed again."
 
 # --------------------------------------------------------------------------
+# Margin straps over port stubs
+# --------------------------------------------------------------------------
+# Where a port stub on the south or north edge lies under the end of a
+# margin M5 strap, the strap's via to the M6 edge strap stands 72 nm past
+# the stub, and the router's access to the stub breaks the end-of-line and
+# spacing rules there (21 markers in run mbx_top_route_4). Such a strap end
+# is cut back to its first rail via at least 0.3 um past the stub, and the
+# vias below that point are taken out. The edge strap stays fed by the
+# other straps.
+set die        [$block getDieArea]
+set clearance  [expr {round(0.3 * [$block getDefUnits])}]
+set cut_straps 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            if {[[$pin_box getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            if {[$pin_box yMin] == [$die yMin]} {
+                set side south
+                set stub_end [$pin_box yMax]
+            } elseif {[$pin_box yMax] == [$die yMax]} {
+                set side north
+                set stub_end [$pin_box yMin]
+            } else {
+                continue
+            }
+            foreach net_name {VDD VSS} {
+                foreach swire [[$block findNet $net_name] getSWires] {
+                    set boxes [$swire getWires]
+                    foreach box $boxes {
+                        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+                            continue
+                        }
+                        if {[$box xMin] >= [$pin_box xMax] || [$box xMax] <= [$pin_box xMin]} {
+                            continue
+                        }
+                        if {$side eq "south"} {
+                            set gap [expr {[$box yMin] - $stub_end}]
+                        } else {
+                            set gap [expr {$stub_end - [$box yMax]}]
+                        }
+                        if {$gap < 0 || $gap >= $clearance} {
+                            continue
+                        }
+
+                        # First rail via of the strap beyond the clearance
+                        set cut ""
+                        foreach via $boxes {
+                            if {![$via isVia] || ![string match VIA45* [[$via getBlockVia] getName]]} {
+                                continue
+                            }
+                            if {[$via xMin] < [$box xMin] || [$via xMax] > [$box xMax]} {
+                                continue
+                            }
+                            if {$side eq "south" && [$via yMin] >= $stub_end + $clearance} {
+                                if {$cut eq "" || [$via yMin] < $cut} {
+                                    set cut [$via yMin]
+                                }
+                            } elseif {$side eq "north" && [$via yMax] <= $stub_end - $clearance} {
+                                if {$cut eq "" || [$via yMax] > $cut} {
+                                    set cut [$via yMax]
+                                }
+                            }
+                        }
+                        if {$cut eq ""} {
+                            utl::warn FLW 975 "ECO: no rail via on the $net_name strap over [$bterm getName], strap kept."
+                            continue
+                        }
+
+                        # Vias between the strap end and the cut
+                        foreach via $boxes {
+                            if {![$via isVia] || [$via xMax] <= [$box xMin] || [$via xMin] >= [$box xMax]} {
+                                continue
+                            }
+                            if {($side eq "south" && [$via yMax] <= $cut && [$via yMin] >= [$box yMin]) ||
+                                ($side eq "north" && [$via yMin] >= $cut && [$via yMax] <= [$box yMax])} {
+                                odb::dbSBox_destroy $via
+                            }
+                        }
+                        if {$side eq "south"} {
+                            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $cut \
+                                [$box xMax] [$box yMax] [$box getWireShapeType]
+                        } else {
+                            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] \
+                                [$box xMax] $cut [$box getWireShapeType]
+                        }
+                        odb::dbSBox_destroy $box
+                        incr cut_straps
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+utl::info FLW 976 "ECO: $cut_straps margin strap ends cut back from port stubs."
+
+# --------------------------------------------------------------------------
 # Nets with router markers
 # --------------------------------------------------------------------------
 # The flow's router stops with a few markers left, among them the wide
