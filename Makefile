@@ -141,6 +141,7 @@ signoff-slice:
 signoff-top: signoff-slice
 	$(MAKE) top-layout TOP_CORES=$(SIGNOFF_CORES)
 	$(MAKE) top-eco TOP_CORES=$(SIGNOFF_CORES)
+	$(MAKE) top-eco2 TOP_CORES=$(SIGNOFF_CORES)
 	signoff run signoff/mbx_top.toml -j $(SIGNOFF_CORES)
 
 # B0 is the same flow on its own floorplan, judged against the top's limits,
@@ -148,6 +149,7 @@ signoff-top: signoff-slice
 signoff-top-b0: signoff-slice
 	$(MAKE) top-b0-layout TOP_CORES=$(SIGNOFF_CORES)
 	$(MAKE) top-b0-eco TOP_CORES=$(SIGNOFF_CORES)
+	$(MAKE) top-b0-eco2 TOP_CORES=$(SIGNOFF_CORES)
 	signoff run signoff/mbx_top_b0.toml -j $(SIGNOFF_CORES)
 	$(MAKE) pin-compare
 

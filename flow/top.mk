@@ -26,7 +26,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 
 .PHONY: top-views top-synth top-early top-floorplan top-place top-place-report \
         top-band-check top-pin-map top-pin-map-bad top-image \
-        top-cts top-grt top-route top-final top-eco top-layout top-clock-report top-route-image
+        top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-markers top-eco-finish top-eco2 top-eco2-repair top-layout top-clock-report top-route-image
 
 # --------------------------------------------------------------------------
 # Provisional slice abstract, until the slice flow writes its own views
@@ -80,15 +80,49 @@ TOP_ECO_VARIANT := eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/mbx_top/$(TOP_ECO_VARIANT)
 
 top-eco:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-repair
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-markers
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-finish
+
+top-eco-repair:
 	mkdir -p $(TOP_ECO_RESULTS)
 	set -o pipefail; $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
 	  ECO_SOURCE_DRC=$(abspath $(TOP_WORK)/reports/asap7/mbx_top/base/5_route_drc.rpt) \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) ECO_SETUP_MARGIN=5
+
+# Nets that the ECO route left marked are routed again on the ECO database.
+top-eco-markers:
+	set -o pipefail; $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_markers.tcl RUN_LOG_NAME_STEM=eco_markers \
+	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS))
+
+top-eco-finish:
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
+
+# A second round of the same repair on the first round's final database.
+# Routing the repaired nets again moves the slack by up to 12 ps, and the
+# trunk nets that the markers step puts back on the default rule move the
+# slices' clock arrival (run mbx_top_eco_2), so the second round repairs
+# that database, on its own extraction, into a variant of its own.
+TOP_ECO2_VARIANT := eco2
+TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/mbx_top/$(TOP_ECO2_VARIANT)
+
+top-eco2:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco2-repair
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-markers TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-finish TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
+
+top-eco2-repair:
+	mkdir -p $(TOP_ECO2_RESULTS)
+	set -o pipefail; $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO2_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
+	  ECO_SOURCE_DRC=$(abspath $(TOP_ECO_RESULTS)/final_route_drc.rpt) \
+	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO2_RESULTS)) ECO_SETUP_MARGIN=10
 
 # The whole top from synthesis to GDS
 top-layout: top-place

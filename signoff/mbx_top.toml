@@ -10,11 +10,12 @@ patience = 4
 # checked against the provisional abstract: -D slice_views=build/mbx_top/provisional
 [vars]
 slice_views = "build/mbx_slice/views"
+eco_variant = "eco2"           # second ECO round; -D eco_variant=eco judges the first
 
 [files]
 synth = "build/mbx_top/results/asap7/mbx_top/base/1_2_yosys.v"
-odb   = "build/mbx_top/results/asap7/mbx_top/eco/6_final.odb"
-gds   = "build/mbx_top/results/asap7/mbx_top/eco/6_final.gds"
+odb   = "build/mbx_top/results/asap7/mbx_top/$eco_variant/6_final.odb"
+gds   = "build/mbx_top/results/asap7/mbx_top/$eco_variant/6_final.gds"
 
 [[mode]]
 name = "func"

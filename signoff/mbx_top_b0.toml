@@ -11,11 +11,12 @@ patience = 4
 # The slices are A0's, with the same views and GDS.
 [vars]
 slice_views = "build/mbx_slice/views"
+eco_variant = "eco2"           # second ECO round; -D eco_variant=eco judges the first
 
 [files]
 synth = "build/mbx_top_b0/results/asap7/mbx_top/base/1_2_yosys.v"
-odb   = "build/mbx_top_b0/results/asap7/mbx_top/eco/6_final.odb"
-gds   = "build/mbx_top_b0/results/asap7/mbx_top/eco/6_final.gds"
+odb   = "build/mbx_top_b0/results/asap7/mbx_top/$eco_variant/6_final.odb"
+gds   = "build/mbx_top_b0/results/asap7/mbx_top/$eco_variant/6_final.gds"
 
 [[mode]]
 name = "func"

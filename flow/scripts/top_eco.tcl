@@ -8,6 +8,7 @@
 # final report and GDS steps make its 6_final files.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] top_eco_route.tcl]
 
 set eco_dir $::env(ECO_RESULTS_DIR)
 file mkdir $eco_dir
@@ -224,40 +225,9 @@ utl::info FLW 976 "ECO: $cut_straps margin strap ends cut back from port stubs."
 # --------------------------------------------------------------------------
 # Nets with router markers
 # --------------------------------------------------------------------------
-# The flow's router stops with a few markers left, among them the wide
-# trunk beside the grid's M4 via pads. Every signal net named in its last
-# report is routed again, and a trunk net among them goes back to the
-# default rule, which costs the slice pins a few ps on that segment only.
-set marked {}
-set report [open $::env(ECO_SOURCE_DRC)]
-foreach line [split [read $report] "\n"] {
-    if {[regexp {srcs:(.*)$} $line -> sources]} {
-        foreach source [regexp -all -inline {net:(\S+)} $sources] {
-            if {[string match net:* $source]} {
-                continue
-            }
-            if {$source ni $marked} {
-                lappend marked $source
-            }
-        }
-    }
-}
-close $report
-set rerouted 0
-foreach name $marked {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        utl::info FLW 972 "ECO: $name goes back to the default wire rule."
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
+# The flow's router stops with a few markers left. Every signal net named
+# in its last report is routed again.
+set rerouted [eco_unroute_nets [eco_marked_nets $::env(ECO_SOURCE_DRC)]]
 utl::info FLW 971 "ECO: $rerouted nets with router markers are routed again."
 
 global_route -end_incremental -congestion_report_file $eco_dir/congestion_eco.rpt
@@ -265,39 +235,7 @@ global_route -end_incremental -congestion_report_file $eco_dir/congestion_eco.rp
 # --------------------------------------------------------------------------
 # Detailed route, fill
 # --------------------------------------------------------------------------
-# The router can stop on a pin of a net whose access point a repaired
-# neighbour has taken (DRT-1231). That net loses its wires too and the route
-# runs again, up to five times. The pin is read from this run's log, since
-# the error carries only its number.
-proc eco_route {eco_dir} {
-    detailed_route -output_drc $eco_dir/eco_route_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -verbose 1
-}
-set log_file [file join $::env(LOG_DIR) eco.log]
-for {set attempt 1} {[catch {eco_route $eco_dir} message]} {incr attempt} {
-    set stream [open $log_file]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    if {$attempt > 5 || ![llength $pins]} {
-        error $message
-    }
-    set pin   [lindex $pins end]
-    set slash [string last / $pin]
-    set name  [string range $pin 0 [expr {$slash - 1}]]
-    set inst  [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-        error $message
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 973 "ECO: [$net getName] at $pin has no access point, routed again (attempt $attempt)."
-}
+eco_detailed_route $eco_dir/eco_route_drc.rpt [file join $::env(LOG_DIR) eco.log]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
