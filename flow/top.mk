@@ -26,7 +26,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 
 .PHONY: top-views top-synth top-early top-floorplan top-place top-place-report \
         top-band-check top-pin-map top-pin-map-bad top-image \
-        top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-markers top-eco-finish top-eco2 top-eco2-repair top-layout top-clock-report top-route-image
+        top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-markers top-eco-finish top-eco-opens top-eco2 top-eco2-repair top-layout top-clock-report top-route-image
 
 # --------------------------------------------------------------------------
 # Provisional slice abstract, until the slice flow writes its own views
@@ -83,9 +83,11 @@ top-eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-repair
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-markers
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-opens
 
 top-eco-repair:
 	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/final_route_drc.rpt $(TOP_ECO_RESULTS)/open_nets.txt
 	set -o pipefail; $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
@@ -103,6 +105,24 @@ top-eco-finish:
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
 
+# The router does not report a net left open. The final report's SPEF shows
+# one as a driver with partly annotated loads, and such nets are routed
+# again once, after which none may be left.
+TOP_ECO_OPENS = $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+                RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_opens.tcl RUN_LOG_NAME_STEM=eco_opens \
+                ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS))
+
+top-eco-opens:
+	set -o pipefail; $(TOP_ECO_OPENS)
+	if [ -s $(TOP_ECO_RESULTS)/open_nets.txt ]; then \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-markers TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) && \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-finish TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) && \
+	  $(TOP_ECO_OPENS) && \
+	  if [ -s $(TOP_ECO_RESULTS)/open_nets.txt ]; then \
+	    echo "ECO opens: still open after a second route:"; cat $(TOP_ECO_RESULTS)/open_nets.txt; exit 1; \
+	  fi; \
+	fi
+
 # A second round of the same repair on the first round's final database.
 # Routing the repaired nets again moves the slack by up to 12 ps, and the
 # trunk nets that the markers step puts back on the default rule move the
@@ -115,9 +135,11 @@ top-eco2:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco2-repair
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-markers TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-finish TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-opens TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 
 top-eco2-repair:
 	mkdir -p $(TOP_ECO2_RESULTS)
+	rm -f $(TOP_ECO2_RESULTS)/final_route_drc.rpt $(TOP_ECO2_RESULTS)/open_nets.txt
 	set -o pipefail; $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO2_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
@@ -163,8 +185,12 @@ top-band-check:
 top-image:
 	openroad -exit -no_splash -python flow/scripts/top_image.py $(TOP_PLACED_ODB) runs/mbx_top_place.png
 
+# The newest ECO round's database when one exists
+TOP_IMAGE_ODB ?= $(firstword $(wildcard $(TOP_WORK)/results/asap7/mbx_top/eco2/6_final.odb \
+                   $(TOP_WORK)/results/asap7/mbx_top/eco/6_final.odb) $(TOP_RESULTS)/6_final.odb)
+
 top-route-image:
-	openroad -exit -no_splash -python flow/scripts/top_image.py $(TOP_RESULTS)/6_final.odb runs/mbx_top_route.png
+	openroad -exit -no_splash -python flow/scripts/top_image.py $(TOP_IMAGE_ODB) runs/mbx_top_route.png
 
 # --------------------------------------------------------------------------
 # A0 pin map and the B0 outline check (rule R4)

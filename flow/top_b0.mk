@@ -15,7 +15,7 @@ TOP_B0_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_B0_CONFIG) \
               WORK_HOME=$(TOP_B0_WORK) NUM_CORES=$(TOP_CORES)
 
 .PHONY: top-b0-synth top-b0-early top-b0-floorplan top-b0-place top-b0-place-report top-b0-pin-map \
-        top-b0-cts top-b0-grt top-b0-route top-b0-final top-b0-eco top-b0-eco-repair top-b0-eco-markers top-b0-eco-finish top-b0-eco2 top-b0-eco2-repair top-b0-layout top-b0-clock-report \
+        top-b0-cts top-b0-grt top-b0-route top-b0-final top-b0-eco top-b0-eco-repair top-b0-eco-markers top-b0-eco-finish top-b0-eco-opens top-b0-eco2 top-b0-eco2-repair top-b0-layout top-b0-clock-report \
         top-b0-image top-b0-power-sources pin-compare pin-compare-bad
 
 # --------------------------------------------------------------------------
@@ -59,9 +59,11 @@ top-b0-eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-repair
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-markers
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-opens
 
 top-b0-eco-repair:
 	mkdir -p $(TOP_B0_ECO_RESULTS)
+	rm -f $(TOP_B0_ECO_RESULTS)/final_route_drc.rpt $(TOP_B0_ECO_RESULTS)/open_nets.txt
 	set -o pipefail; $(TOP_B0_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE_ODB=$(abspath $(TOP_B0_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_B0_RESULTS)/6_final.spef) \
@@ -78,6 +80,21 @@ top-b0-eco-finish:
 	$(TOP_B0_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_B0_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
 
+TOP_B0_ECO_OPENS = $(TOP_B0_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+                   RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_opens.tcl RUN_LOG_NAME_STEM=eco_opens \
+                   ECO_RESULTS_DIR=$(abspath $(TOP_B0_ECO_RESULTS))
+
+top-b0-eco-opens:
+	set -o pipefail; $(TOP_B0_ECO_OPENS)
+	if [ -s $(TOP_B0_ECO_RESULTS)/open_nets.txt ]; then \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-markers TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) && \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-finish TOP_ECO_VARIANT=$(TOP_ECO_VARIANT) && \
+	  $(TOP_B0_ECO_OPENS) && \
+	  if [ -s $(TOP_B0_ECO_RESULTS)/open_nets.txt ]; then \
+	    echo "ECO opens: still open after a second route:"; cat $(TOP_B0_ECO_RESULTS)/open_nets.txt; exit 1; \
+	  fi; \
+	fi
+
 # Second repair round, as for A0 (top-eco2)
 TOP_B0_ECO2_RESULTS := $(TOP_B0_WORK)/results/asap7/mbx_top/$(TOP_ECO2_VARIANT)
 
@@ -85,9 +102,11 @@ top-b0-eco2:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco2-repair
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-markers TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-finish TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-opens TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 
 top-b0-eco2-repair:
 	mkdir -p $(TOP_B0_ECO2_RESULTS)
+	rm -f $(TOP_B0_ECO2_RESULTS)/final_route_drc.rpt $(TOP_B0_ECO2_RESULTS)/open_nets.txt
 	set -o pipefail; $(TOP_B0_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO2_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE_ODB=$(abspath $(TOP_B0_ECO_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_B0_ECO_RESULTS)/6_final.spef) \

@@ -14,10 +14,24 @@ source [file join [file dirname [info script]] top_eco_route.tcl]
 set eco_dir $::env(ECO_RESULTS_DIR)
 read_db $eco_dir/6_1_fill.odb
 
-set report   $eco_dir/eco_route_drc.rpt
+# A later run of this step starts from the last router report, and also
+# routes again the nets that the open check listed.
+set report $eco_dir/eco_route_drc.rpt
+if {[file exists $eco_dir/final_route_drc.rpt]} {
+    set report $eco_dir/final_route_drc.rpt
+}
+set opens {}
+if {[file exists $eco_dir/open_nets.txt]} {
+    set stream [open $eco_dir/open_nets.txt]
+    set opens [split [string trim [read $stream]]]
+    close $stream
+}
 set log_file [file join $::env(LOG_DIR) eco_markers.log]
 for {set round 1} {$round <= 2} {incr round} {
     set names [eco_marked_nets $report]
+    if {$round == 1} {
+        set names [lsort -unique [concat $names $opens]]
+    }
     if {![llength $names]} {
         break
     }
@@ -36,4 +50,6 @@ if {$round == 1} {
 }
 
 # The router's last report, which a further ECO round reads
-file copy -force $report $eco_dir/final_route_drc.rpt
+if {$report ne "$eco_dir/final_route_drc.rpt"} {
+    file copy -force $report $eco_dir/final_route_drc.rpt
+}
