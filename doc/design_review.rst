@@ -255,12 +255,15 @@ run yet and names the run that will cover it.
        8.9 and 3.2 ps to spare and about 5% SLVT cells. In
        ``mbx_top_place_5`` the transmitter's parity after the select missed
        by 40.4 ps, and the crossbars now pass the checked parity on
-       instead. Open. The first routed result is ``mbx_top_signoff_1``, on
+       instead. The first routed result is ``mbx_top_signoff_1``, on
        ``mbx_top_route_2`` without an ECO round: setup -47.6 ps at SS on
        120 endpoints, all in the crossbars' arbitration cycle (credit
        return and FIFO head into an input FIFO's head clock-gate enable),
-       and hold -10.5 ps at FF on core-port inputs into slice 5. The
-       closure run, with the top's ECO stage, is pending.
+       and hold -10.5 ps at FF on core-port inputs into slice 5. After
+       two ECO rounds the routed top meets setup by 9.7 ps at SS and hold
+       by 7.6 ps at FF in every mode (``mbx_top_signoff_4``), and flat
+       timing across both levels meets too (``check_final_3``). Closed
+       for A0. Open for B0, whose sign-off has not run.
 
 The same review found the 13-edge stage count, the alternating-parity
 throughput pattern, the band crossing of about 1,360 wires, the macro sizes

@@ -18,10 +18,25 @@ B0 is 25.281 um narrower at the east edge. The slice is the same in both
 revisions. The function is specified in *Baikal-MBX plan*, and the ports and
 registers in *Baikal-MBX interface*.
 
-Neither revision is signed off. The A0 slice is open on three routing
-markers, the A0 top fails timing, slew, IR drop, routing and DRC (run
-``mbx_top_signoff_1``), and B0 has not been routed. Every view in these notes
-is therefore a working view of the best routed database, not a release.
+The sign-off state of each level is given in the following table.
+
+.. table:: Sign-off state
+
+   ================ ================================= =========================
+   Level            Verdict                           Run
+   ================ ================================= =========================
+   ``mbx_slice``    SIGNOFF PASS                      ``mbx_slice_signoff_5``
+   ``mbx_top`` A0   not signed off (routing)         ``mbx_top_signoff_4``
+   ``mbx_top`` B0   not signed off (not judged)      ``mbx_top_b0_route_2``
+   ================ ================================= =========================
+
+The A0 top passes timing in every mode and corner, slew, IR drop, LVS and
+the other checks of run ``mbx_top_signoff_4``, and misses on three M4
+spacing markers between two clock trunk nets. Flat skew misses by 3.6 ps at
+SS (run ``check_final_3``). B0 is routed and its kept pins match A0's, but
+its second ECO round and its sign-off have not run. Every view in these
+notes is therefore a working view of the best routed database, not a
+release.
 
 2 Outline and pins
 ==================
@@ -53,9 +68,10 @@ uses over its whole outline, so the chip routes nothing over the block.
 --------
 
 The top's signal pins are placed on the edges given in the following table.
-Positions are pin centres in the A0 layout of run ``mbx_top_route_2``.
+Positions are pin centres. Every pin is a stub 24 nm wide and 480 nm deep
+at the die edge.
 
-.. table:: Top pin edges, A0
+.. table:: Top pin edges
 
    ========================================= ====== ===== ===== ==================================
    Ports                                     Edge   Layer Pins  Position (um)
@@ -67,16 +83,16 @@ Positions are pin centres in the A0 layout of run ``mbx_top_route_2``.
    ``scan_en``, ``scan_in``, ``scan_out``    west   M4    35    y = 129.324 to 181.548
    ========================================= ====== ===== ===== ==================================
 
-The easternmost core port lies 20.4 um inside the B0 east edge. In B0 the north,
-south and west pins keep their A0 coordinates, and the east pins keep their
-order and y coordinates on the new east edge at x = 480.343 um. The slice
-has 168 signal pins on its north edge and 392 on its south edge, all on M5.
+The positions are the same in both revisions, except that the east pins
+stand on the B0 east edge at x = 480.343 um. The easternmost core port lies
+20.4 um inside that edge. The slice has 168 signal pins on its north edge
+and 392 on its south edge, all on M5.
 
 The pin maps list every signal pin with its direction, layer, box and edge,
 ordered along each edge. The views targets write them from the routed
-databases (section 7). The A0 map of run ``mbx_top_route_2`` is also kept
-in ``doc/pins_a0.csv``. The B0 map will be written in the same form once B0
-is routed, and the comparison of its kept pins with A0 has not been run.
+databases (section 7), and copies are kept as ``doc/pins_a0.csv`` and
+``doc/pins_b0.csv``. The comparison of B0's kept pins with A0's is given in
+section 9.
 
 3 Clocks and resets
 ===================
@@ -113,26 +129,25 @@ until then.
 ``core_clk`` must reach every register of the block within 595 ps of the
 port, with at most 100 ps of skew, so that the block balances with the
 cores' port registers. The insertion measured flat over both routed levels
-is given in the following table, with the mean arrival at the top's own
-registers, from which the port budgets of section 4 count.
+is given in the following table.
 
 .. table:: core_clk insertion, A0
 
    ============================================ ============== ============== ====================
    Item                                         SS (ps)        FF (ps)        Run
    ============================================ ============== ============== ====================
-   Insertion to all 47,366 register and SRAM    449.0 to 541.4 302.2 to 350.4 ``check_final_1``
+   Insertion to all 47,366 register and SRAM    458.1 to 561.7 320.4 to 394.9 ``check_final_3``
    clock pins, slices included
-   Skew over the same pins                      92.4           48.2           ``check_final_1``
-   Mean arrival at the top's registers          472.5          304.5          ``mbx_top_signoff_1``
-   Slice tree, mean from the slice clock pin    189.4                         ``mbx_slice_signoff_2``
-   with a port driver
-   Slice tree, skew                             38.1                          ``mbx_slice_signoff_2``
+   Skew over the same pins                      103.6          74.5           ``check_final_3``
+   Slice tree, mean from the slice clock pin    188.1                         ``mbx_slice_signoff_5``
+   Slice tree, skew                             40.9                          ``mbx_slice_signoff_5``
    ============================================ ============== ============== ====================
 
-The mean arrival at TT is 364.4 ps, and the port skew over the registers
-on port paths is 31.1 ps (run ``mbx_top_signoff_1``). The flat figures read
-the top's single extraction at both corners. B0's insertion is open.
+The skew at SS is 3.6 ps over the limit. Before the ECO rounds it was
+92.8 ps (run ``check_final_2``). The ECO routes put some trunk and H-tree
+nets back on the default wire rule, which reach the slices later than the
+tree was balanced for. The flat figures read the top's single extraction at
+both corners. B0's insertion has not been measured on a routed B0.
 
 4 Port budgets
 ==============
@@ -157,17 +172,17 @@ loaded with 4 fF. Minimum delays are zero.
 
 ``core_rst_n`` and ``cfg_rst_n`` have no budget and are bounded by 1.25 ns to
 their synchronizers, with hold cut. ``scan_en`` is held low in functional
-mode and high in shift mode. In run ``mbx_top_signoff_1`` the core-port
-inputs into slice 5 missed hold by 10.5 ps at FF with the minimum input
-delay of zero, so the input budgets are not yet met.
+mode and high in shift mode. In run ``mbx_top_signoff_4`` every port budget is met at every
+corner, and flat timing across both levels meets them too (run
+``check_final_3``, hold +7.6 ps at FF).
 
 5 Power
 =======
 
-The block's grid ends in an M8 and M9 mesh (1.6 um straps at a pitch of
-21.6 um) over the whole die, which the chip connects to its bumps. The top's
-M7 straps (0.544 um at 10.8 um) drop onto the slices' M6 supply straps. The
-supply nets are ``VDD`` and ``VSS``.
+The block's grid ends in an M8 and M9 mesh of 1.7 um straps at a pitch of
+5.4 um over the whole die, which the chip connects to its bumps. Over each
+slice the top draws M7 pairs (0.544 um at 5.4 um) that drop onto the
+slice's M6 supply straps. The supply nets are ``VDD`` and ``VSS``.
 
 The static drop limit of 3% per rail is shared out as 2.0% for the top and
 1.0% for a slice, because the drops of the two levels add. The feed points
@@ -178,22 +193,21 @@ and the drops measured at each level are given in the following table.
    ============= ================================================ ====== ======= ======= =======================
    Level         Feed points                                      Limit  VDD     VSS     Run
    ============= ================================================ ====== ======= ======= =======================
-   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   3.79%   3.58%   ``mbx_top_signoff_1``
-                 M9 straps (540 points on VDD, 530 on VSS)
-   ``mbx_slice`` Crossings of the top's M7 straps with the        1.0%   0.72%   0.59%   ``mbx_slice_signoff_2``
-                 slice's M6 straps (210 points a rail)
-   Block         Sum of the two levels                            3.0%   4.51%   4.17%
+   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   1.50%   1.39%   ``mbx_top_signoff_4``
+                 M9 straps (1,620 points on VDD, 1,566 on VSS)
+   ``mbx_slice`` Crossings of the top's M7 straps with the        1.0%   0.59%   0.50%   ``mbx_slice_signoff_5``
+                 slice's M6 straps (441 points a rail)
+   Block         Sum of the two levels                            3.0%   2.09%   1.89%
    ============= ================================================ ====== ======= ======= =======================
 
-The top's drop peaks inside the south slices (``u_slice6`` and
-``u_slice7``), so the top's grid must carry more current to the slices'
-pins before hand-off. The feed points are kept in
-``signoff/mbx_top.power.toml`` and ``signoff/mbx_slice.power.toml`` and are
-generated from the floorplans by ``make power-sources``. On the sign-off
-workload at TT the block draws 270.0 mW and each slice 32.8 mW (runs
-``mbx_top_signoff_1`` and ``mbx_slice_signoff_2``). B0's bumps stand on its
-own M9 straps, and its feed points are generated in the same way into
-``signoff/mbx_top_b0.power.toml``. B0's drops are open.
+The drops are taken against the 0.70 V supply that the sign-off analysis
+uses.
+
+The feed points are kept in ``signoff/mbx_top.power.toml``,
+``signoff/mbx_top_b0.power.toml`` and ``signoff/mbx_slice.power.toml`` and
+are generated from the floorplans by ``make power-sources`` and
+``make top-b0-power-sources``. On the sign-off workload at TT each slice draws 32.8 mW (run
+``mbx_slice_signoff_5``). B0's drops have not been measured.
 
 6 Scan
 ======
@@ -215,11 +229,12 @@ shift at 100 MHz.
    ========= ====== ========== =================================================== ==============
 
 The chains hold 47,381 flops in all, and no chain ends on the first stage of
-a synchronizer. All 17 chains of the routed top shift
-without a mismatch in the gate-level shift simulation (runs
-``scan_shift_top_2`` and ``check_final_1``). The scan flops (``SDFH``) have
-only an inverted output, so the data is inverted at every flop of a chain,
-and the chip's test patterns must follow the netlist.
+a synchronizer. The test-port wires to the eastern slices carry a repeater
+every 120 um. All 17 chains of the routed A0 top shift without a mismatch
+in the gate-level shift simulation (run ``check_final_3``), and the slice's
+four chains in its own (run ``check_final_2``). The scan flops (``SDFH``) have only an inverted
+output, so the data is inverted at every flop of a chain, and the chip's
+test patterns must follow the netlist.
 
 7 Views
 =======
@@ -241,7 +256,8 @@ The views are built from the routed databases by the Makefile into
                       its flow results                                  ``VIEWS_TOP_SOURCE``
    ``views-top-b0``   The B0 top, chosen in the same way                ``VIEWS_B0_VARIANT``,
                                                                         ``VIEWS_B0_SOURCE``
-   ``views``          All three, the slice first                        As above
+   ``views``          All three, the slice first, and the pin map        As above
+                      copies in ``doc/``
    ================== ================================================= ================================
 
 A top's models time the slice instances by the slice's own models, so
@@ -283,7 +299,7 @@ files of a level hold the same parasitics.
 
 The slice's abstract has its supply pins on its M6 straps, where the top's
 M7 straps meet them. The top's grid defines supply pins only where its
-straps reach the die edge, so the views session makes pins of the 24 M9
+straps reach the die edge, so the views session makes pins of the M9
 straps of each supply net before it writes the abstract. The database is
 not changed.
 
@@ -295,24 +311,12 @@ netlist times the budgets of section 4 as the block's sign-off does.
 7.3 Runs
 --------
 
-The views were built from the final slice of run ``mbx_slice_route_4`` and
-the routed A0 top of run ``mbx_top_route_2`` (run ``views_1``). The
-clock-to-output of one core-port output in the top's models is given in the
-following table, as a check that each corner's model is its own.
-
-.. table:: Top model, ``core0_rsp_valid`` clock-to-output at the smallest load
-
-   ========== ==========
-   Corner     Delay (ps)
-   ========== ==========
-   slow       660.0
-   typical    497.6
-   fast       407.7
-   ========== ==========
-
-The slice's models are those that the slice's own view target writes from
-``6_final.spef``, byte for byte. The B0 target has been run only on the A0
-database, under a scratch name. B0's views are open until B0 is routed.
+The slice's views were rebuilt from the signed-off slice of run
+``mbx_slice_route_6`` (run ``views_2``); its abstract and its three
+models are byte for byte those that the tops read in
+``build/mbx_slice/views``. The top targets were tested on the A0 top of
+run ``mbx_top_route_2`` (run ``views_1``) and have not yet been run on the
+present A0 or on a routed B0.
 
 8 Estimates
 ===========
@@ -321,7 +325,7 @@ The 48 SRAMs have only a typical view, which every corner uses, and the
 slice's constraints derate it by 10%. The following figures rest on those
 views or on the slice's abstract, and are estimates:
 
-- the slice's slack, and the flat slack of the block (run ``check_final_1``)
+- the slice's slack, and the flat slack of the block
 - the top's slack in its own sign-off, which times each slice by its
   Liberty model
 - the insertion and skew of section 3.2, which include the SRAMs' clock pins
@@ -351,8 +355,13 @@ including the slice and its views, is the same.
    Sign-off configuration             ``mbx_top``       ``mbx_top_b0``
    ================================== ================= =================
 
-B0's netlists are proved equivalent to the frozen RTL, and a script compares
-B0's kept pins with A0's. Both are open until B0 is routed.
+B0 is routed from the same scripts (run ``mbx_top_b0_route_2``). The pin
+comparison script reads the routed A0 and B0 databases and passes: every
+north, south and west pin has the same name, layer and box to the database
+unit, the east pins keep their order and y coordinates, and no pin was added
+or lost. It refuses its bad cases (one pin moved by one database unit, two
+east pins swapped). B0's equivalence is proved by its own sign-off
+configuration, which has not yet run on the routed B0.
 
 10 Open items
 =============
@@ -360,15 +369,9 @@ B0's kept pins with A0's. Both are open until B0 is routed.
 The following items are open at hand-off. Each miss is also listed in
 ``signoff/pending`` with its figure.
 
-- The top misses setup by 47.6 ps at SS and hold by 10.5 ps at FF, breaks
-  the slew limit on 3,775 pins of the ``scan_en`` tree, and has 71 routing
-  markers and 1,188 DRC markers (run ``mbx_top_signoff_1``). Its ECO stage
-  has not run.
-- The top's IR drop is 3.79% against its 2.0%.
-- The slice has three M4 spacing markers at SRAM read pins.
-- B0 has not been routed, so its views, pin map, pin comparison, IR drop and
-  sign-off are open.
+- A0 routing: three M4 spacing markers between ``clk_h1_west_out`` and
+  ``clk_trunk_1_out`` (run ``mbx_top_signoff_4``).
+- A0 flat skew: 103.6 ps at SS against 100 ps (run ``check_final_3``).
+- B0: second ECO round, sign-off, own checks and views.
 - The top's grid has no supply pins on its M9 straps. The views session adds
   them for the abstract, and the grid script should define them itself.
-- The slice's view target reads one SPEF for all corners, so ``views-slice``
-  runs it once for each corner's SPEF and keeps that corner's model.

@@ -52,6 +52,18 @@ Worst drop, flow's own         45.3 mV           46.5 mV
 analysis
 ============================== ================= ====================
 
+The pin comparison was run again on the routed databases, A0's of run
+``mbx_top_route_4`` and of its ECO round ``mbx_top_eco_3`` against B0's,
+and passed both times, and ``make pin-compare-bad`` still refused its bad
+cases.
+
+.. code-block:: text
+
+   PIN COMPARE PASS: north, south and west pins equal to the database unit, east pins in A0 order and y on the B0 edge, none added or lost
+
+After the route, B0's first ECO round ran (repair, route and markers
+step). Its second round, open-net check and sign-off have not run.
+
 3 Runtime
 =========
 

@@ -62,3 +62,10 @@ mbx_top_b0_route_1,global route,20.4,0,10.0,0,not routed,,
 mbx_top_signoff_2,sign-off FAIL (23 pass),-26.4,-235.7,-2.8,0,2,6474,38590
 check_final_2,own checks on the rebuilt levels,-61.5,,-4.8,,,,
 mbx_top_eco_1,ECO repair (route not finished),5.9,0,10.0,,,,
+mbx_top_route_4,detailed route and final report,-33.9,-267.2,-7.0,0,21,,43639
+mbx_top_b0_route_2,detailed route and final report,-26.0,,,0,21,,43612
+mbx_top_eco_2,ECO round 1 with markers step,-6.6,-12.7,-19.1,,0 (router); 1 open net,,43979
+mbx_top_eco_3,ECO round 2 and open-net reroute,9.7,0,9.7,,0,,44756
+mbx_top_signoff_3,sign-off stopped after 25 checks (open net),,,,,,,
+mbx_top_signoff_4,sign-off FAIL (28 pass; routing),9.7,0,7.6,0,3,6726,41068
+check_final_3,own checks on run mbx_top_eco_3,9.7,,7.6,,,,

@@ -16,26 +16,24 @@ decoder and the command bus).
 ## Status
 
 The RTL is frozen at commit a38254a (doc/plan.rst, section 18). Each figure
-below names the run that made it; the runs of this closure round were made
-from committed scripts (the slice from commit a1fa268, the top's route from
-commit cfa4993), are recorded in
-`runs/` and listed in `runs/runs.csv`, and sign-off figures are the
-command's own (`runs/signoff.csv`).
+below names the run that made it. The runs of this round were made from
+committed scripts (the slice from commit a1fa268, the A0 and B0 tops from
+commit 3120622 with the ECO steps of commits 1a34c2f to eca81f0), are
+recorded in `runs/` and listed in `runs/runs.csv`, and sign-off figures are
+the command's own (`runs/signoff.csv`).
 
-- **mbx_slice: SIGNOFF PASS** (run `mbx_slice_signoff_5`, 27 checks). The
-  rebuilt slice leaves a 48 nm gap under every stacked SRAM, which cleared
-  the three M4 markers at the SRAMs' `rd_out[0]` pins.
-- **mbx_top: not signed off.** The A0 top was rebuilt with the closure
-  scripts (run `mbx_top_route_3`) and judged on the flow's routed database
-  (run `mbx_top_signoff_2`): timing, slew, IR drop on VSS and two routing
-  markers remain open, and the top's ECO stage, which takes the timing,
-  slew and marker classes, had not been judged by sign-off when this was
-  written.
-- **mbx_top_b0: not signed off.** B0 is floorplanned, placed, given its
-  tree and globally routed from the same scripts (run `mbx_top_b0_route_1`:
-  setup +20.4 ps, hold +10.0 ps, no overflow), and its pin comparison
-  passes on the floorplans (`mbx_top_b0_place_1`); its detailed route and
-  sign-off have not run.
+- **mbx_slice: SIGNOFF PASS** (run `mbx_slice_signoff_5`, 27 checks). B0
+  uses the same slice.
+- **mbx_top (A0): not signed off.** The rebuilt top after two ECO rounds
+  and an open-net reroute (run `mbx_top_eco_3`) was judged in run
+  `mbx_top_signoff_4`: timing in every mode and corner, slew, IR drop,
+  LVS, parasitics and the other checks pass; routing fails on three M4
+  spacing markers between two clock trunk nets, while DRC passes on the 327 of 1,632 windows that the command samples, with no marker in a rule that stock blocks meet. Verdict SIGNOFF FAIL, 28 checks passed. Flat timing, SLVT,
+  utilization and the top's scan shift pass, and flat skew misses by
+  3.6 ps at SS (check_final_3).
+- **mbx_top_b0: not signed off.** B0 is routed (run `mbx_top_b0_route_2`),
+  and its pin comparison passes on the routed tops. Its first ECO round
+  ran; its second round and its sign-off have not run.
 
 The design is therefore not signed off. Figures that rest on the fakeram
 macros use their typical-only views with a 10% derate and are estimates.
@@ -45,30 +43,28 @@ macros use their typical-only views with a 10% derate and are estimates.
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | mbx_slice_signoff_5 |
-| Clock, SS 0.63 V 100 C, top | 1.25 ns | setup -26.4 ps on 29 endpoints (FIFO fill into a head clock gate's enable), hold -2.8 ps at FF on 15 (scan links inside the crossbars), before the ECO stage | mbx_top_signoff_2 |
-| Top, ECO stage on the routed database | 1.25 ns | repaired to setup +5.9 ps, hold +10.0 ps on the flow's extraction, then routed again; not yet judged by sign-off | mbx_top_eco_1 |
-| Clock across the hierarchy (flat) | 1.25 ns | func SS setup -61.5 ps (an unbuffered scan_in wire to slice 3), func FF hold -3.2 ps and shift FF hold -4.8 ps (core-port inputs), shift SS met; before the ECO stage | check_final_2 |
+| Clock, SS 0.63 V 100 C, top | 1.25 ns | setup +9.7 ps (SS), hold +7.6 ps (FF), func and shift, extracted, after two ECO rounds | mbx_top_signoff_4 |
+| Clock across the hierarchy (flat) | 1.25 ns | func SS setup +9.7 ps, hold +28.5 ps; func FF hold +7.6 ps; shift SS and FF met (hold +44.0 and +10.3 ps) | check_final_3 |
 | Stores per 1,000 cycles, sustained | 4000 or more | 4000 | bench run `workload` |
 | Store-to-wake latency, uncontended | 14 cycles or less | 13 | bench run `latency` |
-| Core port input and output delay | 500 ps | constrained in func; no core-port endpoint misses in the top's sign-off | mbx_top_signoff_2 |
-| Wake output delay | 560 ps | constrained in func, met | mbx_top_signoff_2 |
-| Configuration stream delay | 1.25 ns | constrained in func, met | mbx_top_signoff_2 |
-| Every link in one cycle (R5) | 1.25 ns | met at both levels (no failing endpoint is a link path) | mbx_slice_signoff_5, mbx_top_signoff_2 |
-| core_clk insertion, block | 595 ps or less | 462.3 to 555.1 ps at SS over 47,366 register and SRAM clock pins, slices included (306.5 to 369.4 ps at FF) | check_final_2 |
-| core_clk skew, block | 100 ps or less | 92.8 ps at SS, 62.9 ps at FF | check_final_2 |
+| Core port input and output delay | 500 ps | constrained in func, met | mbx_top_signoff_4 |
+| Wake output delay | 560 ps | constrained in func, met | mbx_top_signoff_4 |
+| Configuration stream delay | 1.25 ns | constrained in func, met | mbx_top_signoff_4 |
+| core_clk insertion, block | 595 ps or less | 458.1 to 561.7 ps at SS over 47,366 register and SRAM clock pins, slices included (320.4 to 394.9 ps at FF) | check_final_3 |
+| core_clk skew, block | 100 ps or less | **103.6 ps at SS (miss)**, 74.5 ps at FF; 92.8 ps before the ECO rounds | check_final_3, check_final_2 |
 | Slice tree | 220 ps budget | 188.1 ps mean at SS from the slice pin, skew 40.9 ps | mbx_slice_signoff_5 |
-| Top clock slew | 60 ps | met (the far synchronizer has its own buffer) | mbx_top_signoff_2 |
-| SLVT share | 35% or less per level | slice 0.3%, top 1.3% (taps left out) | check_final_2 |
+| Top slew | 320 ps | no pin over | mbx_top_signoff_4 |
+| SLVT share | 35% or less per level | slice 0.3%, top 2.0% | check_final_3 |
 | Slice utilization | 52% at start, 55% or less routed | 53.2% placed, 54.7% routed | mbx_slice_route_5, mbx_slice_signoff_5 |
-| Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | mbx_top_route_3, mbx_top_b0_place_1 |
-| Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | mbx_top_signoff_2 |
-| B0 outline | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes, east pins in order | mbx_top_b0_place_1 |
+| Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | mbx_top_route_4, mbx_top_b0_route_2 |
+| Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | mbx_top_signoff_4 |
+| B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes to the database unit, east pins in order (routed tops) | mbx_top_b0_route_2 |
 | Static IR drop, slice | 1.0% | 0.59% (4.1 mV), fed at the top's M7 crossings | mbx_slice_signoff_5 |
-| Static IR drop, top | 2.0% | VDD passes; VSS 2.15% at a band cell beside slice 4's edge (first grid: 3.79%) | mbx_top_signoff_2 |
-| Power, workload at TT | none | slice 32.8 mW; block about 270 mW | mbx_slice_signoff_5, mbx_top_signoff_1 |
+| Static IR drop, top | 2.0% | VDD 1.50% (10.5 mV), VSS 1.39% (9.8 mV) of 0.70 V (2.15% on VSS before the band strap fix, run mbx_top_signoff_2) | mbx_top_signoff_4 |
+| Power, workload at TT | none | slice 32.8 mW; block 270.4 mW, of which 262.5 mW in the slices | mbx_slice_signoff_5, mbx_top_signoff_4 |
 | Slice cells | about 24,000 (estimate) | 19,480 at synthesis, 22,854 routed with taps; `LOCAL_LINES` = 128 | mbx_slice_route_6 |
-| Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 42,278 routed | mbx_top_route_3 |
-| Scan | full scan, chains flushed | slice 4 chains and top 17 chains (47,381 flops) shift clean | check_final_2 |
+| Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 44,756 instances after the ECO rounds | mbx_top_eco_3 |
+| Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean (check_final_3); slice 4 chains (check_final_2) | check_final_3, check_final_2 |
 | Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | CI, mbx_slice_signoff_5 |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 | CI |
 
@@ -76,34 +72,22 @@ macros use their typical-only views with a 10% derate and are estimates.
 
 Each is also listed in `signoff/pending` with its figure and cause.
 
-- Top timing on the flow's routed database: setup -26.4 ps (29 endpoints,
-  a FIFO's fill count into its head clock gate's enable, which is judged
-  against the gate's clock, one gate delay ahead of the registers) and hold
-  -2.8 ps at FF on 15 scan links. The ECO stage repairs both on the routed
-  database (`mbx_top_eco_1`); its sign-off has not run.
-- Top slew: 3,393 pins over 320 ps at SS on crossbar logic nets (the scan
-  enable tree itself now meets the limit). The ECO stage's slew repair
-  buffered 430 nets; not yet judged.
-- Top IR drop on VSS: 2.15% against 2.0%, at a cell in the band's first
-  row beside a slice, where the band's straps stop 0.5 um short of the
-  slice. The grid over the slices itself is well inside the limit.
-- Top routing: two M4 spacing markers between the wide trunk net
-  `clk_root_out` and the grid's VSS via pads. The ECO stage routes that net
-  again on the default rule; not yet judged.
-- Flat timing fails (check_final_2): `scan_in[6]` reaches slice 3's first
-  chain flop over an unbuffered 450 um wire (-61.5 ps at SS in func, where
-  the slice's view has no arc for it), and core-port inputs miss hold by
-  3.2 to 4.8 ps at FF. Flat insertion, skew, SLVT, utilization and both scan
-  shift simulations pass.
-- Top DRC: 1,240 M5.W.3 and 14 M4.W.3 markers at the port stubs on the die
-  edges, which the pin script draws 48 nm wide, twice the minimum width.
-- The top's ECO stage first stopped on a pin without an access point
-  (DRT-1231); it now reroutes that net and tries again, and its second run
-  had not finished when this was written.
-- B0: detailed route, ECO, sign-off, its own checks and the pin comparison
-  of the routed tops have not run.
+- A0 routing: three M4 spacing markers between `clk_h1_west_out` and
+  `clk_trunk_1_out` near (81, 157.4) um. The first ECO round's router
+  ripped up trunk nets around the repaired cells and left eight markers on
+  them and one H-tree branch open; the markers step and the open-net check
+  routed those nets again on the default rule, and the west branch now runs
+  beside the wide trunk segment. The router's own report shows no marker
+  there; only the sign-off's check does. The fix planned next is to hold
+  the trunk nets out of every ECO route.
+- Flat skew 103.6 ps at SS against 100 ps: the same trunk nets on the
+  default rule reach the slices later than the tree was balanced for.
+- B0: the second ECO round, the open-net check, its sign-off and its own
+  checks have not run. Its views have not been built from a routed B0.
+- Release 1.0 (one clean `make signoff` of all three levels) has not run.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -152,7 +136,8 @@ A clean run on this machine took about 15 minutes, with the sign-off run of the 
 | `make model` | Murphi models of the message protocol and the line pipeline |
 | `make slice-synth` ... `slice-route`, `slice-eco`, `slice-final` | Slice flow stages, each from the saved database of the stage before; the ECO stage repairs the routed slice and routes it again |
 | `make slice-abstract` | Slice LEF abstract and Liberty views from the final slice, one corner a session |
-| `make top-synth` ... `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | Top flow stages |
+| `make top-synth` ... `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | Top flow stages |
+| `make top-eco`, `top-eco2` | The two ECO rounds on the routed top, each a repair, a second route of the nets that the route left marked, the final report and GDS, and an open-net check |
 | `make check-floorplan`, `top-pin-map` | Floorplan and scan-plan check of the placed slice, A0 pin map with the R4 rule |
 | `make check-own`, `scan-shift-slice`, `scan-shift-top` | Own checks: flat timing, flat insertion and skew, SLVT share, utilization and channels, scan shift simulation |
 | `make power-sources` | Supply feed points of both levels for IR drop |
