@@ -33,7 +33,8 @@ the command's own (`runs/signoff.csv`).
   3.6 ps at SS (check_final_3).
 - **mbx_top_b0: not signed off.** B0 is routed (run `mbx_top_b0_route_2`),
   and its pin comparison passes on the routed tops. Its first ECO round
-  ran; its second round and its sign-off have not run.
+  stopped in the markers step, where the router could not connect a trunk
+  net again (DRT-0206, run `mbx_top_b0_eco_1`); its sign-off has not run.
 
 The design is therefore not signed off. Figures that rest on the fakeram
 macros use their typical-only views with a 10% derate and are estimates.
@@ -82,8 +83,9 @@ Each is also listed in `signoff/pending` with its figure and cause.
   the trunk nets out of every ECO route.
 - Flat skew 103.6 ps at SS against 100 ps: the same trunk nets on the
   default rule reach the slices later than the tree was balanced for.
-- B0: the second ECO round, the open-net check, its sign-off and its own
-  checks have not run. Its views have not been built from a routed B0.
+- B0: the first ECO round stopped on the same trunk nets (DRT-0206 on
+  `clk_trunk_3_out` in the markers step, run `mbx_top_b0_eco_1`), so its
+  ECO rounds, sign-off, own checks and views are open.
 - Release 1.0 (one clean `make signoff` of all three levels) has not run.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
