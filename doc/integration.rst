@@ -34,7 +34,8 @@ The A0 top passes timing in every mode and corner, slew, IR drop, LVS and
 the other checks of run ``mbx_top_signoff_4``, and misses on three M4
 spacing markers between two clock trunk nets. Flat skew misses by 3.6 ps at
 SS (run ``check_final_3``). B0 is routed and its kept pins match A0's, but
-its second ECO round and its sign-off have not run. Every view in these
+its first ECO round stopped on a trunk net (run ``mbx_top_b0_eco_1``) and its
+sign-off has not run. Every view in these
 notes is therefore a working view of the best routed database, not a
 release.
 
@@ -372,6 +373,7 @@ The following items are open at hand-off. Each miss is also listed in
 - A0 routing: three M4 spacing markers between ``clk_h1_west_out`` and
   ``clk_trunk_1_out`` (run ``mbx_top_signoff_4``).
 - A0 flat skew: 103.6 ps at SS against 100 ps (run ``check_final_3``).
-- B0: second ECO round, sign-off, own checks and views.
+- B0: ECO rounds (the first stopped on a trunk net, run
+  ``mbx_top_b0_eco_1``), sign-off, own checks and views.
 - The top's grid has no supply pins on its M9 straps. The views session adds
   them for the abstract, and the grid script should define them itself.
