@@ -16,6 +16,7 @@ file mkdir $eco_dir
 read_db $::env(ECO_SOURCE_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
+eco_hold_clock_nets
 
 # --------------------------------------------------------------------------
 # Constraints and extracted parasitics
