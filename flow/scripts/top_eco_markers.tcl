@@ -40,7 +40,7 @@ for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     set count [eco_unroute_nets $names $open_names]
     if {$count == 0} {
-        utl::info FLW 981 "ECO markers, round $round: every marked net is a held trunk net."
+        utl::info FLW 985 "ECO markers, round $round: every marked net is a held trunk net."
         break
     }
     utl::info FLW 977 "ECO markers, round $round: $count marked nets are routed again."

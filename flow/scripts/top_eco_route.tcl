@@ -128,7 +128,7 @@ proc eco_hold_clock_nets {} {
             lappend held $net
         }
     }
-    utl::info FLW 974 "ECO: [llength $held] trunk and H-tree nets keep their wires."
+    utl::info FLW 984 "ECO: [llength $held] trunk and H-tree nets keep their wires."
     return [llength $held]
 }
 
