@@ -70,3 +70,5 @@ mbx_top_signoff_3,sign-off stopped after 25 checks (open net),,,,,,,
 mbx_top_signoff_4,sign-off FAIL (28 pass; routing),9.7,0,7.6,0,3,6726,41068
 check_final_3,own checks on run mbx_top_eco_3,9.7,,7.6,,,,
 mbx_top_b0_eco_1,ECO round 1 stopped in markers step (DRT-0206),-26.0,,-6.7,,4,,
+mbx_top_eco_4,ECO rounds 1 and 2 with the trunk held,9.6,0,9.7,,0,,
+mbx_top_b0_eco_2,ECO rounds 1 and 2 with the trunk held,9.9,0,10.0,,0,,
