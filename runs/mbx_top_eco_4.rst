@@ -54,7 +54,7 @@ flow's constraints, are given in the following table.
 Figure                         After round 1     After round 2
 ============================== ================= =================
 Worst setup                    -6.0 ps           +9.6 ps
-Setup TNS                      not read          0
+Setup TNS                      -11.6 ps          0
 Worst hold                     +9.7 ps           +9.7 ps
 Hold buffers added             183               33
 Nets routed again              762               87
