@@ -82,6 +82,58 @@ source [file join [file dirname [info script]] top_scan_enable_nets.tcl]
 scan_enable_hold_tree 0
 repair_design -verbose
 scan_enable_hold_tree 1
+
+# repair_design can leave a long wire's driver over the slew limit without
+# a change (u_upd_xbar/g_output[4].u_tx/_163_ at 337 ps in run
+# mbx_top_b0_signoff_1). Such an inverter or buffer gets the smallest size
+# of its family with at least twice its drive.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set upsized {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$inst in $upsized} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(INV|BUF)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> family size fast corner]} {
+            utl::warn FLW 996 "ECO: $pin_name over the slew limit, driver $master not sized."
+            continue
+        }
+        set sizes [expr {$family eq "INV" ? {3 4 5 6 8 11 13} : {2 3 4 5 6 8 10 12 16 24}}]
+        set bigger ""
+        foreach candidate $sizes {
+            if {$candidate < 2 * $size} {
+                continue
+            }
+            foreach suffix [list $fast [expr {$fast eq "f" ? "" : "f"}]] {
+                set found [[ord::get_db] findMaster ${family}x${candidate}${suffix}_$corner]
+                if {$found ne "NULL" && $bigger eq ""} {
+                    set bigger $found
+                }
+            }
+            if {$bigger ne ""} {
+                break
+            }
+        }
+        if {$bigger eq ""} {
+            utl::warn FLW 994 "ECO: no larger cell than $master for $pin_name."
+            continue
+        }
+        $inst swapMaster $bigger
+        lappend upsized $inst
+        utl::info FLW 995 "ECO: [$inst getName] $master -> [$bigger getName] for the slew at $pin_name."
+    }
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -116,6 +168,9 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
         continue
+    }
+    if {[$net isSpecial]} {
+        utl::error FLW 989 "ECO: the repair changed the held trunk net $name."
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -237,6 +292,7 @@ global_route -end_incremental -congestion_report_file $eco_dir/congestion_eco.rp
 # Detailed route, fill
 # --------------------------------------------------------------------------
 eco_detailed_route $eco_dir/eco_route_drc.rpt [file join $::env(LOG_DIR) eco.log]
+eco_release_clock_nets
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -52,6 +52,7 @@ for {set round 1} {$round <= 2} {incr round} {
 if {!$routed} {
     utl::info FLW 978 "ECO markers: nothing to route again."
 } else {
+    eco_release_clock_nets
     write_db $eco_dir/6_1_fill.odb
 }
 

@@ -19,12 +19,15 @@ proc eco_marked_nets {report_file} {
     return $marked
 }
 
-# Trunk and H-tree nets keep the wires of the flow's route. Their paths are
-# encoded again as FIXED, which the router neither rips up nor routes again.
-# The first ECO rounds let the router rip them up near repaired cells, which
-# left markers between two trunk nets, an H-tree branch open and the slice
-# clock pins up to 11 ps further apart (runs mbx_top_signoff_4 and
-# mbx_top_b0_eco_1).
+# Trunk and H-tree nets keep the wires of the flow's route. While the ECO
+# router runs they are special nets whose wires are special wires of the
+# same shapes, which the router keeps clear of at their real width and
+# neither rips up nor routes again. Afterwards each gets its own encoding
+# back. In the first ECO rounds the router ripped them up near repaired
+# cells (runs mbx_top_signoff_4 and mbx_top_b0_eco_1). Held as FIXED wires
+# instead, they kept their shapes, but the router read their paths at the
+# layer's minimum width and left M4 spacing markers beside the wide
+# segments (runs mbx_top_signoff_5 and mbx_top_b0_signoff_1).
 proc wire_codes {wire} {
     set codes {}
     for {set index 0} {$index < [$wire length]} {incr index} {
@@ -71,9 +74,92 @@ proc wire_steps {wire} {
     return $steps
 }
 
+# Rectangles and vias of a wire, from its steps. A point without an
+# extension extends its segment by half the width.
+proc wire_shapes {steps} {
+    set shapes {}
+    set layer  ""
+    set rule   ""
+    set width  0
+    set last   {}
+    for {set index 0} {$index < [llength $steps]} {incr index} {
+        set step [lindex $steps $index]
+        switch [lindex $step 0] {
+            PATH {
+                set layer [lindex $step 1]
+                set rule  ""
+                set next  [lindex $steps [expr {$index + 1}]]
+                if {[lindex $next 0] eq "RULE"} {
+                    set rule [[lindex $next 1] getNonDefaultRule]
+                    incr index
+                }
+                set width [layer_width $layer $rule]
+                set last  {}
+            }
+            POINT {
+                lassign [lrange $step 1 3] x y extension
+                if {$extension eq ""} {
+                    set extension [expr {$width / 2}]
+                }
+                if {[llength $last]} {
+                    lassign $last last_x last_y last_extension
+                    set half [expr {$width / 2}]
+                    if {$last_y == $y && $last_x != $x} {
+                        if {$last_x < $x} {
+                            lappend shapes [list $layer [expr {$last_x - $last_extension}] [expr {$y - $half}] \
+                                                [expr {$x + $extension}] [expr {$y + $half}]]
+                        } else {
+                            lappend shapes [list $layer [expr {$x - $extension}] [expr {$y - $half}] \
+                                                [expr {$last_x + $last_extension}] [expr {$y + $half}]]
+                        }
+                    } elseif {$last_x == $x && $last_y != $y} {
+                        if {$last_y < $y} {
+                            lappend shapes [list $layer [expr {$x - $half}] [expr {$last_y - $last_extension}] \
+                                                [expr {$x + $half}] [expr {$y + $extension}]]
+                        } else {
+                            lappend shapes [list $layer [expr {$x - $half}] [expr {$y - $extension}] \
+                                                [expr {$x + $half}] [expr {$last_y + $last_extension}]]
+                        }
+                    }
+                }
+                set last [list $x $y $extension]
+            }
+            VIA - TECH_VIA {
+                set via [lindex $step 1]
+                lassign $last x y
+                lappend shapes [list VIA $via $x $y]
+                if {$layer eq [$via getBottomLayer]} {
+                    set layer [$via getTopLayer]
+                } else {
+                    set layer [$via getBottomLayer]
+                }
+                set width [layer_width $layer $rule]
+                set last  [list $x $y [expr {$width / 2}]]
+            }
+            RECT {
+                lassign $last x y
+                lassign [lrange $step 1 4] left bottom right top
+                lappend shapes [list $layer [expr {$x + $left}] [expr {$y + $bottom}] \
+                                    [expr {$x + $right}] [expr {$y + $top}]]
+            }
+        }
+    }
+    return $shapes
+}
+
+proc layer_width {layer rule} {
+    if {$rule ne ""} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            return [$layer_rule getWidth]
+        }
+    }
+    return [$layer getWidth]
+}
+
 proc eco_hold_clock_nets {} {
     set block [ord::get_db_block]
-    set held {}
+    set ::eco_held {}
     foreach inst [$block getInsts] {
         if {![regexp {^clk_(trunk_\d+|root|h1_\w+|h2_\d+)$} [$inst getName]]} {
             continue
@@ -83,57 +169,78 @@ proc eco_hold_clock_nets {} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
                 continue
             }
-            if {$net in $held} {
+            set name [$net getName]
+            if {[dict exists $::eco_held $name]} {
                 continue
             }
             set wire  [$net getWire]
             set codes [wire_codes $wire]
             set steps [wire_steps $wire]
+            dict set ::eco_held $name [list $codes $steps]
 
-            set encoder [odb::dbWireEncoder]
-            $encoder begin $wire
-            for {set index 0} {$index < [llength $steps]} {incr index} {
-                set step [lindex $steps $index]
-                switch [lindex $step 0] {
-                    PATH {
-                        set next [lindex $steps [expr {$index + 1}]]
-                        if {[lindex $next 0] eq "RULE"} {
-                            $encoder newPath [lindex $step 1] FIXED [lindex $next 1]
-                            incr index
-                        } else {
-                            $encoder newPath [lindex $step 1] FIXED
-                        }
-                    }
-                    POINT    { $encoder addPoint {*}[lrange $step 1 end] }
-                    VIA      { $encoder addVia [lindex $step 1] }
-                    TECH_VIA { $encoder addTechVia [lindex $step 1] }
-                    RECT     { $encoder addRect {*}[lrange $step 1 4] }
+            set swire [odb::dbSWire_create $net ROUTED]
+            foreach shape [wire_shapes $steps] {
+                if {[lindex $shape 0] eq "VIA"} {
+                    lassign $shape - via x y
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                } else {
+                    lassign $shape layer left bottom right top
+                    odb::dbSBox_create $swire $layer $left $bottom $right $top STRIPE
                 }
             }
-            $encoder end
-            $net setWireType FIXED
-
-            # The new encoding differs only in the wire type of its paths.
-            set expected {}
-            foreach code $codes {
-                lassign $code opcode operand
-                if {($opcode & 0x1f) == 0} {
-                    set opcode [expr {($opcode & 0x1f) | 0x40}]
-                }
-                lappend expected [list $opcode $operand]
-            }
-            if {[wire_codes $wire] ne $expected} {
-                utl::error FLW 983 "ECO: [$net getName] changed when its wire was held."
-            }
-            lappend held $net
+            odb::dbWire_destroy $wire
+            $net setSpecial
         }
     }
-    utl::info FLW 984 "ECO: [llength $held] trunk and H-tree nets keep their wires."
-    return [llength $held]
+    utl::info FLW 984 "ECO: [dict size $::eco_held] trunk and H-tree nets keep their wires."
+    return [dict size $::eco_held]
 }
 
-# A marked net loses its wires. A held net keeps them unless it is named
-# as open, and every net keeps its wire rule.
+# Each held net is a signal net again, with the encoding it had.
+proc eco_release_clock_nets {} {
+    set block [ord::get_db_block]
+    dict for {name record} $::eco_held {
+        lassign $record codes steps
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            utl::error FLW 986 "ECO: the held net $name was routed while held."
+        }
+        set wire    [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        for {set index 0} {$index < [llength $steps]} {incr index} {
+            set step [lindex $steps $index]
+            switch [lindex $step 0] {
+                PATH {
+                    set next [lindex $steps [expr {$index + 1}]]
+                    if {[lindex $next 0] eq "RULE"} {
+                        $encoder newPath [lindex $step 1] ROUTED [lindex $next 1]
+                        incr index
+                    } else {
+                        $encoder newPath [lindex $step 1] ROUTED
+                    }
+                }
+                POINT    { $encoder addPoint {*}[lrange $step 1 end] }
+                VIA      { $encoder addVia [lindex $step 1] }
+                TECH_VIA { $encoder addTechVia [lindex $step 1] }
+                RECT     { $encoder addRect {*}[lrange $step 1 4] }
+            }
+        }
+        $encoder end
+        if {[wire_codes $wire] ne $codes} {
+            utl::error FLW 983 "ECO: $name changed when its wire was held."
+        }
+    }
+    utl::info FLW 987 "ECO: [dict size $::eco_held] held nets have their wires back."
+    set ::eco_held {}
+}
+
+# A marked net loses its wires, except a held trunk net, and every net
+# keeps its wire rule.
 proc eco_unroute_nets {names {open_names {}}} {
     set block [ord::get_db_block]
     set count 0
@@ -142,11 +249,14 @@ proc eco_unroute_nets {names {open_names {}}} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [$net getWireType] eq "FIXED" && $name ni $open_names} {
+        if {[$net isSpecial]} {
+            if {$name in $open_names} {
+                utl::error FLW 988 "ECO: the held trunk net $name is open."
+            }
             utl::info FLW 972 "ECO: $name is a held trunk net and keeps its wires."
             continue
         }
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
