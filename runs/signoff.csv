@@ -15,16 +15,16 @@ mbx_slice,timed_endpoints,21850
 mbx_slice,wire_length_um,160027
 mbx_top,bench_stores_per_kcycle,4000
 mbx_top,bench_wake_latency_cycles,13
-mbx_top,cell_area_um2,6726.35
+mbx_top,cell_area_um2,6672.11
 mbx_top,core_area_um2,159037
 mbx_top,die_area_um2,159044
 mbx_top,excepted_endpoints,208
 mbx_top,exceptions,10
-mbx_top,hold_slack_ns,0.007643
+mbx_top,hold_slack_ns,0.006613
 mbx_top,max_delays_ns,1.25
 mbx_top,period_ns,1.25
-mbx_top,power_mw,270.408
-mbx_top,setup_slack_ns,0.009658
+mbx_top,power_mw,270.22
+mbx_top,setup_slack_ns,0.009629
 mbx_top,synth_cells,32858
 mbx_top,timed_endpoints,39662
-mbx_top,wire_length_um,733061
+mbx_top,wire_length_um,732938

@@ -16,7 +16,6 @@ file mkdir $eco_dir
 read_db $::env(ECO_SOURCE_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
-eco_hold_clock_nets
 
 # --------------------------------------------------------------------------
 # Constraints and extracted parasitics
@@ -156,6 +155,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Held from here to the end of the route. Placement checks count special
+# wires on the lower layers as blockages over the cells beside them.
+eco_hold_clock_nets
 
 # --------------------------------------------------------------------------
 # Wires of the changed nets
