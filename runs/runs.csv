@@ -73,3 +73,4 @@ mbx_top_b0_eco_1,ECO round 1 stopped in markers step (DRT-0206),-26.0,,-6.7,,4,,
 mbx_top_eco_4,ECO rounds 1 and 2 with the trunk held,9.6,0,9.7,,0,,
 mbx_top_b0_eco_2,ECO rounds 1 and 2 with the trunk held,9.9,0,10.0,,0,,
 mbx_top_signoff_5,sign-off FAIL (28 pass; routing),9.6,0,6.6,0,18,6672,
+mbx_top_b0_signoff_1,sign-off FAIL (27 pass; routing and slew),9.8,0,8.8,0,14,6727,
