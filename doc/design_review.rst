@@ -143,7 +143,12 @@ run yet and names the run that will cover it.
        92.4 ps of skew at SS, and 302.2 to 350.4 ps with 48.2 ps at FF,
        against 595 ps and 100 ps (``check_final_1``). At SS the top's part,
        from the port to the first cells behind each slice clock pin, is at
-       most 327.7 ps against its 330 ps.
+       most 327.7 ps against its 330 ps. On the routed tops after both ECO
+       rounds insertion stays within 595 ps (A0 at most 546.0 ps, B0
+       562.5 ps at SS), and the top's part is at most 312.9 ps, but skew
+       is 104.5 ps (A0) and 106.9 ps (B0) at SS, set by the top's own
+       register tree (own checks on ``mbx_top_eco_4`` and
+       ``mbx_top_b0_eco_2``). Open for skew.
    * - R10
      - A repeated subscribe is the natural recovery after a configuration
        reset has dropped the first response. If install zeroed a line that
@@ -262,8 +267,10 @@ run yet and names the run that will cover it.
        and hold -10.5 ps at FF on core-port inputs into slice 5. After
        two ECO rounds the routed top meets setup by 9.7 ps at SS and hold
        by 7.6 ps at FF in every mode (``mbx_top_signoff_4``), and flat
-       timing across both levels meets too (``check_final_3``). Closed
-       for A0. Open for B0, whose sign-off has not run.
+       timing across both levels meets too (``check_final_3``). With the
+       trunk held in the ECO routes, A0 meets setup by 9.6 ps and hold by
+       6.6 ps (``mbx_top_signoff_5``) and B0 by 9.8 and 8.8 ps
+       (``mbx_top_b0_signoff_1``). Closed for timing in both revisions.
 
 The same review found the 13-edge stage count, the alternating-parity
 throughput pattern, the band crossing of about 1,360 wires, the macro sizes

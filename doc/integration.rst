@@ -22,22 +22,21 @@ The sign-off state of each level is given in the following table.
 
 .. table:: Sign-off state
 
-   ================ ================================= =========================
-   Level            Verdict                           Run
-   ================ ================================= =========================
-   ``mbx_slice``    SIGNOFF PASS                      ``mbx_slice_signoff_5``
-   ``mbx_top`` A0   not signed off (routing)         ``mbx_top_signoff_4``
-   ``mbx_top`` B0   not signed off (not judged)      ``mbx_top_b0_route_2``
-   ================ ================================= =========================
+   ================ ================================== =========================
+   Level            Verdict                            Run
+   ================ ================================== =========================
+   ``mbx_slice``    SIGNOFF PASS                       ``mbx_slice_signoff_5``
+   ``mbx_top`` A0   not signed off (routing)           ``mbx_top_signoff_5``
+   ``mbx_top`` B0   not signed off (routing and slew)  ``mbx_top_b0_signoff_1``
+   ================ ================================== =========================
 
 The A0 top passes timing in every mode and corner, slew, IR drop, LVS and
-the other checks of run ``mbx_top_signoff_4``, and misses on three M4
-spacing markers between two clock trunk nets. Flat skew misses by 3.6 ps at
-SS (run ``check_final_3``). B0 is routed and its kept pins match A0's, but
-its first ECO round stopped on a trunk net (run ``mbx_top_b0_eco_1``) and its
-sign-off has not run. Every view in these
-notes is therefore a working view of the best routed database, not a
-release.
+the other checks of run ``mbx_top_signoff_5``, and misses on 18 M4 spacing
+markers beside the held clock trunk. B0 passes 27 checks, equivalence with
+the frozen RTL among them, and misses on 14 markers of the same class and
+one pin over the slew limit (run ``mbx_top_b0_signoff_1``). Flat skew
+misses at SS in both (section 3.2). Every view in these notes is
+therefore a working view of the best routed database, not a release.
 
 2 Outline and pins
 ==================
@@ -132,23 +131,30 @@ port, with at most 100 ps of skew, so that the block balances with the
 cores' port registers. The insertion measured flat over both routed levels
 is given in the following table.
 
-.. table:: core_clk insertion, A0
+.. table:: core_clk insertion, A0 and B0
 
-   ============================================ ============== ============== ====================
+   ============================================ ============== ============== =========================
    Item                                         SS (ps)        FF (ps)        Run
-   ============================================ ============== ============== ====================
-   Insertion to all 47,366 register and SRAM    458.1 to 561.7 320.4 to 394.9 ``check_final_3``
-   clock pins, slices included
-   Skew over the same pins                      103.6          74.5           ``check_final_3``
+   ============================================ ============== ============== =========================
+   A0 insertion to all 47,366 register and      441.5 to 546.0 306.7 to 381.4 own check on
+   SRAM clock pins, slices included                                           ``mbx_top_eco_4``
+   A0 skew over the same pins                   104.5          74.7           own check on
+                                                                              ``mbx_top_eco_4``
+   B0 insertion over the same pins              455.6 to 562.5 not measured   own check on
+                                                                              ``mbx_top_b0_eco_2``
+   B0 skew over the same pins                   106.9          not measured   own check on
+                                                                              ``mbx_top_b0_eco_2``
    Slice tree, mean from the slice clock pin    188.1                         ``mbx_slice_signoff_5``
    Slice tree, skew                             40.9                          ``mbx_slice_signoff_5``
-   ============================================ ============== ============== ====================
+   ============================================ ============== ============== =========================
 
-The skew at SS is 3.6 ps over the limit. Before the ECO rounds it was
-92.8 ps (run ``check_final_2``). The ECO routes put some trunk and H-tree
-nets back on the default wire rule, which reach the slices later than the
-tree was balanced for. The flat figures read the top's single extraction at
-both corners. B0's insertion has not been measured on a routed B0.
+The skew at SS is over the limit in both revisions. The trunk and H-tree
+wires in these runs are those of the routed tops, and the slice clock pins
+are reached within 309.0 to 312.9 ps in A0. The earliest sinks are the
+slices' data macro clock pins behind their clock gates, and the latest
+are registers of the update crossbar (its input FIFOs in A0, its output
+registers in B0), which the top's own register tree reaches 86 to 103 ps
+apart. The flat figures read the top's single extraction at both corners.
 
 4 Port budgets
 ==============
@@ -173,8 +179,8 @@ loaded with 4 fF. Minimum delays are zero.
 
 ``core_rst_n`` and ``cfg_rst_n`` have no budget and are bounded by 1.25 ns to
 their synchronizers, with hold cut. ``scan_en`` is held low in functional
-mode and high in shift mode. In run ``mbx_top_signoff_4`` every port budget is met at every
-corner, and flat timing across both levels meets them too (run
+mode and high in shift mode. In runs ``mbx_top_signoff_5`` and ``mbx_top_b0_signoff_1`` every
+port budget is met at every corner, and flat timing across both levels meets them too (run
 ``check_final_3``, hold +7.6 ps at FF).
 
 5 Power
@@ -194,11 +200,11 @@ and the drops measured at each level are given in the following table.
    ============= ================================================ ====== ======= ======= =======================
    Level         Feed points                                      Limit  VDD     VSS     Run
    ============= ================================================ ====== ======= ======= =======================
-   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   1.50%   1.39%   ``mbx_top_signoff_4``
+   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   0.92%   1.01%   ``mbx_top_signoff_5``
                  M9 straps (1,620 points on VDD, 1,566 on VSS)
    ``mbx_slice`` Crossings of the top's M7 straps with the        1.0%   0.59%   0.50%   ``mbx_slice_signoff_5``
                  slice's M6 straps (441 points a rail)
-   Block         Sum of the two levels                            3.0%   2.09%   1.89%
+   Block         Sum of the two levels                            3.0%   1.51%   1.51%
    ============= ================================================ ====== ======= ======= =======================
 
 The drops are taken against the 0.70 V supply that the sign-off analysis
@@ -356,13 +362,15 @@ including the slice and its views, is the same.
    Sign-off configuration             ``mbx_top``       ``mbx_top_b0``
    ================================== ================= =================
 
-B0 is routed from the same scripts (run ``mbx_top_b0_route_2``). The pin
+B0 is routed from the same scripts (run ``mbx_top_b0_route_2``) and
+repaired by the same two ECO rounds (run ``mbx_top_b0_eco_2``). The pin
 comparison script reads the routed A0 and B0 databases and passes: every
 north, south and west pin has the same name, layer and box to the database
 unit, the east pins keep their order and y coordinates, and no pin was added
 or lost. It refuses its bad cases (one pin moved by one database unit, two
-east pins swapped). B0's equivalence is proved by its own sign-off
-configuration, which has not yet run on the routed B0.
+east pins swapped). B0's equivalence with the frozen RTL passes in its own
+sign-off configuration (run ``mbx_top_b0_signoff_1``), which fails routing
+and slew as listed in section 10.
 
 10 Open items
 =============
@@ -370,10 +378,14 @@ configuration, which has not yet run on the routed B0.
 The following items are open at hand-off. Each miss is also listed in
 ``signoff/pending`` with its figure.
 
-- A0 routing: three M4 spacing markers between ``clk_h1_west_out`` and
-  ``clk_trunk_1_out`` (run ``mbx_top_signoff_4``).
-- A0 flat skew: 103.6 ps at SS against 100 ps (run ``check_final_3``).
-- B0: ECO rounds (the first stopped on a trunk net, run
-  ``mbx_top_b0_eco_1``), sign-off, own checks and views.
+- Routing, A0 and B0: 18 and 14 M4 spacing markers between held trunk nets
+  and signal nets routed beside them (runs ``mbx_top_signoff_5`` and
+  ``mbx_top_b0_signoff_1``). The ECO route read the held wires at the
+  layer's minimum width. The ECO stage now holds them as special wires of
+  their real shapes, which had not been judged when this was written.
+- B0 slew: one pin at 337.4 ps against 320 ps (run ``mbx_top_b0_signoff_1``).
+- Flat skew at SS: A0 104.5 ps and B0 106.9 ps against 100 ps (section 3.2).
+- B0's own checks other than the clock check, and the views of both tops
+  from the latest ECO rounds.
 - The top's grid has no supply pins on its M9 straps. The views session adds
   them for the abstract, and the grid script should define them itself.
