@@ -22,8 +22,9 @@ proc eco_marked_nets {report_file} {
 # Trunk and H-tree nets keep the wires of the flow's route. While the ECO
 # router runs they are special nets whose wires are special wires of the
 # same shapes, which the router keeps clear of at their real width and
-# neither rips up nor routes again. Afterwards each gets its own encoding
-# back. In the first ECO rounds the router ripped them up near repaired
+# neither rips up nor routes again. Their route guides go, since the router
+# refuses a guide that reaches no pin of a routed net (DRT-0218). Afterwards
+# each gets its own encoding back. In the first ECO rounds the router ripped them up near repaired
 # cells (runs mbx_top_signoff_4 and mbx_top_b0_eco_1). Held as FIXED wires
 # instead, they kept their shapes, but the router read their paths at the
 # layer's minimum width and left M4 spacing markers beside the wide
@@ -189,6 +190,7 @@ proc eco_hold_clock_nets {} {
                 }
             }
             odb::dbWire_destroy $wire
+            $net clearGuides
             $net setSpecial
         }
     }
