@@ -85,9 +85,7 @@ scan_enable_hold_tree 1
 # repair_design can leave a long wire's driver over the slew limit without
 # a change (u_upd_xbar/g_output[4].u_tx/_163_ at 337 ps in run
 # mbx_top_b0_signoff_1). Such an inverter or buffer gets the smallest size
-# of its family with at least twice its drive, through the resizer, since a
-# master swapped in the database alone kept the old cell's pin access and
-# stopped the router (DRT-0300, run mbx_top_b0_eco_3).
+# of its family with at least twice its drive.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
