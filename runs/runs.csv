@@ -78,3 +78,4 @@ mbx_top_eco_5,ECO rounds 1 and 2 with the trunk as special wires,0.0,0,9.7,,0,,
 mbx_top_b0_eco_3,ECO round 1 stopped after route (DRT-0300),,,,,0,,
 mbx_top_b0_eco_3,second attempt (replace_cell) stopped after route (DRT-0300),,,,,0,,
 check_final_4,own checks on run mbx_top_eco_5 (skew 102.9 ps SS),9.9,,4.2,,,,
+mbx_top_signoff_6,sign-off PASS (29 checks),9.9,0,8.9,0,0,6670,
