@@ -146,9 +146,9 @@ run yet and names the run that will cover it.
        most 327.7 ps against its 330 ps. On the routed tops after both ECO
        rounds insertion stays within 595 ps (A0 at most 546.0 ps, B0
        562.5 ps at SS), and the top's part is at most 312.9 ps, but skew
-       is 104.5 ps (A0) and 106.9 ps (B0) at SS, set by the top's own
-       register tree (own checks on ``mbx_top_eco_4`` and
-       ``mbx_top_b0_eco_2``). Open for skew.
+       is 102.9 ps (A0, ``check_final_4``) and 106.9 ps (B0, own check on
+       ``mbx_top_b0_eco_2``) at SS, set by the top's own register tree.
+       Open for skew.
    * - R10
      - A repeated subscribe is the natural recovery after a configuration
        reset has dropped the first response. If install zeroed a line that
@@ -268,8 +268,8 @@ run yet and names the run that will cover it.
        two ECO rounds the routed top meets setup by 9.7 ps at SS and hold
        by 7.6 ps at FF in every mode (``mbx_top_signoff_4``), and flat
        timing across both levels meets too (``check_final_3``). With the
-       trunk held in the ECO routes, A0 meets setup by 9.6 ps and hold by
-       6.6 ps (``mbx_top_signoff_5``) and B0 by 9.8 and 8.8 ps
+       trunk held in the ECO routes, A0 meets setup by 9.9 ps and hold by
+       8.9 ps (``mbx_top_signoff_6``) and B0 by 9.8 and 8.8 ps
        (``mbx_top_b0_signoff_1``). Closed for timing in both revisions.
 
 The same review found the 13-edge stage count, the alternating-parity

@@ -26,17 +26,17 @@ The sign-off state of each level is given in the following table.
    Level            Verdict                            Run
    ================ ================================== =========================
    ``mbx_slice``    SIGNOFF PASS                       ``mbx_slice_signoff_5``
-   ``mbx_top`` A0   not signed off (routing)           ``mbx_top_signoff_5``
+   ``mbx_top`` A0   SIGNOFF PASS, own skew check fails ``mbx_top_signoff_6``
    ``mbx_top`` B0   not signed off (routing and slew)  ``mbx_top_b0_signoff_1``
    ================ ================================== =========================
 
-The A0 top passes timing in every mode and corner, slew, IR drop, LVS and
-the other checks of run ``mbx_top_signoff_5``, and misses on 18 M4 spacing
-markers beside the held clock trunk. B0 passes 27 checks, equivalence with
-the frozen RTL among them, and misses on 14 markers of the same class and
-one pin over the slew limit (run ``mbx_top_b0_signoff_1``). Flat skew
-misses at SS in both (section 3.2). Every view in these notes is
-therefore a working view of the best routed database, not a release.
+The A0 top passes every check of the sign-off command (run
+``mbx_top_signoff_6``), and of the project's own checks it misses flat skew
+at SS (section 3.2). B0 passes 27 checks, equivalence with the frozen RTL
+among them, and misses on 14 routing markers beside the clock trunk and one
+pin over the slew limit (run ``mbx_top_b0_signoff_1``). Every view in these
+notes is therefore a working view of the best routed database, not a
+release.
 
 2 Outline and pins
 ==================
@@ -136,10 +136,9 @@ is given in the following table.
    ============================================ ============== ============== =========================
    Item                                         SS (ps)        FF (ps)        Run
    ============================================ ============== ============== =========================
-   A0 insertion to all 47,366 register and      441.5 to 546.0 306.7 to 381.4 own check on
-   SRAM clock pins, slices included                                           ``mbx_top_eco_4``
-   A0 skew over the same pins                   104.5          74.7           own check on
-                                                                              ``mbx_top_eco_4``
+   A0 insertion to all 47,366 register and      441.4 to 544.3 306.5 to 380.0 ``check_final_4``
+   SRAM clock pins, slices included
+   A0 skew over the same pins                   102.9          73.4           ``check_final_4``
    B0 insertion over the same pins              455.6 to 562.5 not measured   own check on
                                                                               ``mbx_top_b0_eco_2``
    B0 skew over the same pins                   106.9          not measured   own check on
@@ -179,9 +178,9 @@ loaded with 4 fF. Minimum delays are zero.
 
 ``core_rst_n`` and ``cfg_rst_n`` have no budget and are bounded by 1.25 ns to
 their synchronizers, with hold cut. ``scan_en`` is held low in functional
-mode and high in shift mode. In runs ``mbx_top_signoff_5`` and ``mbx_top_b0_signoff_1`` every
-port budget is met at every corner, and flat timing across both levels meets them too (run
-``check_final_3``, hold +7.6 ps at FF).
+mode and high in shift mode. In runs ``mbx_top_signoff_6`` and ``mbx_top_b0_signoff_1`` every
+port budget is met at every corner, and flat timing across both A0 levels meets them too (run
+``check_final_4``, hold +4.2 ps at FF).
 
 5 Power
 =======
@@ -200,7 +199,7 @@ and the drops measured at each level are given in the following table.
    ============= ================================================ ====== ======= ======= =======================
    Level         Feed points                                      Limit  VDD     VSS     Run
    ============= ================================================ ====== ======= ======= =======================
-   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   0.92%   1.01%   ``mbx_top_signoff_5``
+   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   0.92%   1.01%   ``mbx_top_signoff_6``
                  M9 straps (1,620 points on VDD, 1,566 on VSS)
    ``mbx_slice`` Crossings of the top's M7 straps with the        1.0%   0.59%   0.50%   ``mbx_slice_signoff_5``
                  slice's M6 straps (441 points a rail)
@@ -378,14 +377,13 @@ and slew as listed in section 10.
 The following items are open at hand-off. Each miss is also listed in
 ``signoff/pending`` with its figure.
 
-- Routing, A0 and B0: 18 and 14 M4 spacing markers between held trunk nets
-  and signal nets routed beside them (runs ``mbx_top_signoff_5`` and
-  ``mbx_top_b0_signoff_1``). The ECO route read the held wires at the
-  layer's minimum width. The ECO stage now holds them as special wires of
-  their real shapes, which had not been judged when this was written.
+- B0 routing: 14 M4 spacing markers between the trunk, held as FIXED wires,
+  and signal nets routed beside it (run ``mbx_top_b0_signoff_1``). Holding
+  the trunk as special wires of its real shapes closed A0's routing (run
+  ``mbx_top_signoff_6``), but stopped B0's router with DRT-0300 (run
+  ``mbx_top_b0_eco_3``).
 - B0 slew: one pin at 337.4 ps against 320 ps (run ``mbx_top_b0_signoff_1``).
-- Flat skew at SS: A0 104.5 ps and B0 106.9 ps against 100 ps (section 3.2).
-- B0's own checks other than the clock check, and the views of both tops
-  from the latest ECO rounds.
+- Flat skew at SS: A0 102.9 ps and B0 106.9 ps against 100 ps (section 3.2).
+- B0's own checks other than the clock check.
 - The top's grid has no supply pins on its M9 straps. The views session adds
   them for the abstract, and the grid script should define them itself.

@@ -17,61 +17,59 @@ decoder and the command bus).
 
 The RTL is frozen at commit a38254a (doc/plan.rst, section 18). Each figure
 below names the run that made it. The runs of this round were made from
-committed scripts (the slice from commit a1fa268, the A0 and B0 tops from
-commit 3120622 with the ECO steps of commits 1a34c2f to 1253493), are
-recorded in `runs/` and listed in `runs/runs.csv`, and sign-off figures are
-the command's own (`runs/signoff.csv`).
+committed scripts (the slice from commit a1fa268, the A0 top from commit
+3120622 with the ECO steps up to commit ee5af36, the B0 top with those up
+to commit 1253493), are recorded in `runs/` and listed in `runs/runs.csv`,
+and sign-off figures are the command's own (`runs/signoff.csv`).
 
 - **mbx_slice: SIGNOFF PASS** (run `mbx_slice_signoff_5`, 27 checks). B0
   uses the same slice.
-- **mbx_top (A0): not signed off.** Both ECO rounds now keep the clock
-  trunk and H-tree wires of the flow's route and end without a router
-  marker or an open net (run `mbx_top_eco_4`). Sign-off run
-  `mbx_top_signoff_5` passes 28 checks, among them timing in every mode
-  and corner, slew, IR drop, LVS and DRC on the windows that the command
-  samples, and fails routing on 18 M4 spacing markers beside the wide trunk
-  segments. Flat skew misses at SS (104.5 ps).
+- **mbx_top (A0): SIGNOFF PASS** (run `mbx_top_signoff_6`, 29 checks),
+  after two ECO rounds that hold the clock trunk and H-tree as special
+  wires of their real shapes (run `mbx_top_eco_5`). Of the own scripts,
+  flat timing in every mode and corner, SLVT, utilization and the top's
+  scan shift pass, and **flat skew misses at SS (102.9 ps against 100 ps,
+  run `check_final_4`)**, so A0 is not signed off as a whole.
 - **mbx_top_b0: not signed off.** Sign-off run `mbx_top_b0_signoff_1`
-  passes 27 checks, equivalence with the frozen RTL among them, and fails
-  routing (14 markers of the same class as A0's) and slew (one pin at
-  337.4 ps). The pin comparison passes on the routed tops. Flat skew
-  misses at SS (106.9 ps).
+  (trunk held as FIXED wires) passes 27 checks, equivalence with the
+  frozen RTL among them, and fails routing (14 markers beside the trunk)
+  and slew (one pin at 337.4 ps). B0's rounds with the trunk as special
+  wires stopped in the router after a clean route (DRT-0300, run
+  `mbx_top_b0_eco_3`), cause open. The pin comparison passes on the routed
+  tops. Flat skew misses at SS (106.9 ps).
 
-The routing markers come from the way the trunk was held: the router read
-the held wires at the layer's minimum width. The ECO stage now holds them
-as special wires of their real shapes and sizes up drivers that stay over
-the slew limit (commits 3604170 and after). Those rounds were running when
-this status was written and have not been judged. The design is
-therefore not signed off. Figures that rest on the fakeram macros use their
-typical-only views with a 10% derate and are estimates.
+These verdicts come from databases built stage by stage, not from one
+clean `make signoff`, so no release has been made. Figures that rest on the
+fakeram macros use their typical-only views with a 10% derate and are
+estimates.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | mbx_slice_signoff_5 |
-| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +9.6 ps (SS), hold +6.6 ps (FF); B0 setup +9.8 ps, hold +8.8 ps; func and shift, extracted, after two ECO rounds | mbx_top_signoff_5, mbx_top_b0_signoff_1 |
-| Clock across the hierarchy (flat) | 1.25 ns | func SS setup +9.7 ps, hold +28.5 ps; func FF hold +7.6 ps; shift SS and FF met (hold +44.0 and +10.3 ps) | check_final_3 |
+| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +9.9 ps (SS), hold +8.9 ps (FF); B0 setup +9.8 ps, hold +8.8 ps; func and shift, extracted, after two ECO rounds | mbx_top_signoff_6, mbx_top_b0_signoff_1 |
+| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +9.9 ps, hold +29.8 ps; func FF hold +4.2 ps; shift SS and FF met (hold +34.8 and +5.1 ps) | check_final_4 |
 | Stores per 1,000 cycles, sustained | 4000 or more | 4000 | bench run `workload` |
 | Store-to-wake latency, uncontended | 14 cycles or less | 13 | bench run `latency` |
-| Core port input and output delay | 500 ps | constrained in func, met | mbx_top_signoff_5 |
-| Wake output delay | 560 ps | constrained in func, met | mbx_top_signoff_5 |
-| Configuration stream delay | 1.25 ns | constrained in func, met | mbx_top_signoff_5 |
-| core_clk insertion, block | 595 ps or less | A0 441.5 to 546.0 ps at SS over 47,366 register and SRAM clock pins, slices included (306.7 to 381.4 ps at FF); B0 455.6 to 562.5 ps at SS | own check on mbx_top_eco_4 and mbx_top_b0_eco_2 |
-| core_clk skew, block | 100 ps or less | **A0 104.5 ps, B0 106.9 ps at SS (miss)**; A0 74.7 ps at FF | own check on mbx_top_eco_4 and mbx_top_b0_eco_2 |
+| Core port input and output delay | 500 ps | constrained in func, met | mbx_top_signoff_6 |
+| Wake output delay | 560 ps | constrained in func, met | mbx_top_signoff_6 |
+| Configuration stream delay | 1.25 ns | constrained in func, met | mbx_top_signoff_6 |
+| core_clk insertion, block | 595 ps or less | A0 441.4 to 544.3 ps at SS over 47,366 register and SRAM clock pins, slices included (306.5 to 380.0 ps at FF); B0 455.6 to 562.5 ps at SS | check_final_4, own check on mbx_top_b0_eco_2 |
+| core_clk skew, block | 100 ps or less | **A0 102.9 ps, B0 106.9 ps at SS (miss)**; A0 73.4 ps at FF | check_final_4, own check on mbx_top_b0_eco_2 |
 | Slice tree | 220 ps budget | 188.1 ps mean at SS from the slice pin, skew 40.9 ps | mbx_slice_signoff_5 |
-| Top slew | 320 ps | A0 no pin over; **B0 one pin at 337.4 ps (miss)** | mbx_top_signoff_5, mbx_top_b0_signoff_1 |
-| SLVT share | 35% or less per level | slice 0.3%, top 2.0% | check_final_3 |
+| Top slew | 320 ps | A0 no pin over; **B0 one pin at 337.4 ps (miss)** | mbx_top_signoff_6, mbx_top_b0_signoff_1 |
+| SLVT share | 35% or less per level | slice 0.3%, top 2.0% | check_final_4 |
 | Slice utilization | 52% at start, 55% or less routed | 53.2% placed, 54.7% routed | mbx_slice_route_5, mbx_slice_signoff_5 |
 | Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | mbx_top_route_4, mbx_top_b0_route_2 |
-| Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | mbx_top_signoff_5 |
+| Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | mbx_top_signoff_6 |
 | B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes to the database unit, east pins in order (routed tops) | mbx_top_b0_route_2 |
 | Static IR drop, slice | 1.0% | 0.59% (4.1 mV), fed at the top's M7 crossings | mbx_slice_signoff_5 |
-| Static IR drop, top | 2.0% | A0 VDD 0.92% (6.5 mV), VSS 1.01% (7.0 mV) of 0.70 V; B0 1.40% and 1.41% | mbx_top_signoff_5, mbx_top_b0_signoff_1 |
-| Power, workload at TT | none | slice 32.8 mW; block 270.2 mW (B0 270.5 mW), of which 262.5 mW in the slices | mbx_slice_signoff_5, mbx_top_signoff_5 |
+| Static IR drop, top | 2.0% | A0 VDD 0.92% (6.5 mV), VSS 1.01% (7.0 mV) of 0.70 V; B0 1.40% and 1.41% | mbx_top_signoff_6, mbx_top_b0_signoff_1 |
+| Power, workload at TT | none | slice 32.8 mW; block 270.2 mW (B0 270.5 mW), of which 262.5 mW in the slices | mbx_slice_signoff_5, mbx_top_signoff_6 |
 | Slice cells | about 24,000 (estimate) | 19,480 at synthesis, 22,854 routed with taps; `LOCAL_LINES` = 128 | mbx_slice_route_6 |
 | Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 44,756 instances after the ECO rounds | mbx_top_eco_3 |
-| Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean (check_final_3); slice 4 chains (check_final_2) | check_final_3, check_final_2 |
+| Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean (check_final_4); slice 4 chains (check_final_2) | check_final_4, check_final_2 |
 | Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | CI, mbx_slice_signoff_5 |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 | CI |
 
@@ -79,24 +77,21 @@ typical-only views with a 10% derate and are estimates.
 
 Each is also listed in `signoff/pending` with its figure and cause.
 
-- Routing, A0 and B0: 18 and 14 M4 spacing markers between held trunk nets
-  and signal nets routed beside them (runs `mbx_top_signoff_5`,
-  `mbx_top_b0_signoff_1`). The detailed router reads an existing wire's
-  paths at the layer's minimum width, so the FIXED trunk wires looked
-  24 nm wide to it where they are 72 nm wide. The ECO rounds with the
-  trunk held as special wires of its real shapes had not been judged when
-  this was written.
-- Slew, B0: one inverter at 337.4 ps, which `repair_design` left as it
-  was. The ECO script now sizes such drivers up.
-- Flat skew at SS: A0 104.5 ps, B0 106.9 ps against 100 ps. The trunk wires
-  are those of the routed top, so the cause is the top's own register
-  tree: its sinks spread 86 to 103 ps, and its latest (the update
-  crossbar's input FIFO and output registers, 546 to 563 ps) lie more than
-  100 ps after the slices' data macro clock pins behind their clock gates
-  (441 to 456 ps). The tree's balance in `top_post_cts.tcl` needs to
-  bring those branches earlier; not yet attempted.
-- B0's own checks other than the clock check, and the views of both tops
-  from this round, have not run.
+- Flat skew at SS: A0 102.9 ps (`check_final_4`), B0 106.9 ps, against
+  100 ps. The trunk wires are those of the routed tops, so the miss lies
+  in the top's own register tree: its registers spread 86 to 103 ps, and
+  its latest (update crossbar input FIFO and output registers, 544 to
+  563 ps) come more than 100 ps after the slices' data macro clock pins
+  behind their clock gates (441 to 456 ps). The balance in
+  `top_post_cts.tcl` needs to bring those branches earlier; not attempted.
+- B0 routing and slew: 14 M4 markers beside the trunk, held as FIXED wires
+  in its judged rounds, and one inverter at 337.4 ps (run
+  `mbx_top_b0_signoff_1`). The rounds with the trunk as special wires and
+  the driver sizing, which closed A0's routing, stopped twice in B0's
+  router with DRT-0300 after a clean route (run `mbx_top_b0_eco_3`); the
+  cause was not found.
+- B0's own checks other than the clock check have not run on its latest
+  databases.
 - Release 1.0 (one clean `make -j3 -k signoff` of all three levels) has not
   run. Run side by side, it is estimated at about six to seven hours.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
