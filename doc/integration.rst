@@ -384,6 +384,6 @@ The following items are open at hand-off. Each miss is also listed in
   ``mbx_top_b0_eco_3``).
 - B0 slew: one pin at 337.4 ps against 320 ps (run ``mbx_top_b0_signoff_1``).
 - Flat skew at SS: A0 102.9 ps and B0 106.9 ps against 100 ps (section 3.2).
-- B0's own checks other than the clock check.
+- B0's own checks pass except flat skew (run ``check_final_b0_1``).
 - The top's grid has no supply pins on its M9 straps. The views session adds
   them for the abstract, and the grid script should define them itself.

@@ -90,8 +90,8 @@ Each is also listed in `signoff/pending` with its figure and cause.
   the driver sizing, which closed A0's routing, stopped twice in B0's
   router with DRT-0300 after a clean route (run `mbx_top_b0_eco_3`); the
   cause was not found.
-- B0's own checks other than the clock check have not run on its latest
-  databases.
+- B0's own checks: flat timing, SLVT, utilization and the 17-chain scan
+  shift pass (run `check_final_b0_1`); only the skew misses.
 - Release 1.0 (one clean `make -j3 -k signoff` of all three levels) has not
   run. Run side by side, it is estimated at about six to seven hours.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
