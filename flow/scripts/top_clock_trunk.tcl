@@ -5,8 +5,9 @@
 # The trunk runs from the core_clk port at the south-west corner north along
 # the west margin to the band's centre line, then east to a root midway
 # between the slice clock pins. An H-tree from the root reaches the eight
-# slice clock pins with equal wire. The top's own registers hang on a tap at
-# the root, whose tree the builder makes later.
+# slice clock pins with equal wire. The top's own registers hang on a tap
+# beside the root, fed from the root's input, whose tree the builder makes
+# later.
 #
 # ORFS sources hooks inside a procedure, so the state that the procedures
 # below share lives in the global namespace.
@@ -82,14 +83,21 @@ for {set x [expr {$trunk_x + $trunk_step}]} {$x < $root_x - $trunk_step / 2} {se
     set net [add_clock_buffer clk_trunk_$trunk_buffers $x $centre_y $net]
     incr trunk_buffers
 }
+set trunk_end_net $net
 set root_net [add_clock_buffer clk_root $root_x $centre_y $net]
 
 # --------------------------------------------------------------------------
 # Tap of the top's own registers
 # --------------------------------------------------------------------------
 # The tap's net is the one net below the trunk that the tree builder is
-# given, and the repair after the tree delays it to the slice registers.
-set ::clock_tap_net [add_clock_buffer clk_top_tap $root_x [expr {$centre_y - 1.08}] $root_net]
+# given, and the repair after the tree delays it to the slice registers'
+# mean. That repair can only add delay. Fed from the root's output, the tap
+# put the top's registers' mean 15 ps after that target before any delay
+# was added (run mbx_top_route_4: 504.3 ps at SS, against the slice pins'
+# 312.5 ps plus the slice's own 177 ps), and their latest sinks set the
+# block's skew (check_final_4). The tap therefore takes the root's input,
+# one trunk stage earlier, beside the root, and the repair sets the mean.
+set ::clock_tap_net [add_clock_buffer clk_top_tap $root_x [expr {$centre_y - 1.08}] $trunk_end_net]
 set ::trunk_nets [lrange $::trunk_nets 0 end-1]
 foreach iterm $top_sinks {
     $iterm connect $::clock_tap_net
