@@ -158,6 +158,7 @@ check_placement -verbose
 
 # Held from here to the end of the route. Placement checks count special
 # wires on the lower layers as blockages over the cells beside them.
+eco_pin_access
 eco_hold_clock_nets
 
 # --------------------------------------------------------------------------

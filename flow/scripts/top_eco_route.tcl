@@ -158,6 +158,19 @@ proc layer_width {layer rule} {
     return [$layer getWidth]
 }
 
+# Pin access is computed before the trunk is held, while every net is a
+# signal net as in the flow's own pin access step, and the ECO routes then
+# read it from the database (detailed_route -no_pin_access). A B0 round that
+# let the router compute pin access with the held nets as special nets
+# stopped after a clean route while writing it back (DRT-0300, run
+# mbx_top_b0_eco_3).
+proc eco_pin_access {} {
+    if {[info exists ::eco_held] && [dict size $::eco_held]} {
+        utl::error FLW 997 "ECO: pin access asked for while the trunk is held."
+    }
+    pin_access -verbose 1
+}
+
 proc eco_hold_clock_nets {} {
     set block [ord::get_db_block]
     set ::eco_held {}
@@ -274,7 +287,7 @@ proc eco_unroute_nets {names {open_names {}}} {
 proc eco_detailed_route {drc_file log_file} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_file \
+        if {![catch {detailed_route -output_drc $drc_file -no_pin_access \
                          -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
                          -verbose 1} message]} {
             return
