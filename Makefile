@@ -128,7 +128,9 @@ ci-top-early:
 # slice's views, and their sign-off reads the slice's run. With make -j3 the
 # A0 and B0 tops build side by side on SIGNOFF_CORES and SIGNOFF_B0_CORES
 # threads while the slice is judged on SIGNOFF_SLICE_CORES, which together
-# fill the build machine's 15 cores.
+# fill the build machine's 15 cores. Each level's own make runs serially
+# (-j1): the flow's makefile writes a stage's SDC beside its database, and a
+# parallel make stopped on it ("No rule to make target 2_1_floorplan.sdc").
 SIGNOFF_CORES       ?= 8
 SIGNOFF_B0_CORES    ?= 6
 SIGNOFF_SLICE_CORES ?= 1
@@ -139,7 +141,7 @@ SIGNOFF_SLICE_CORES ?= 1
 signoff: signoff-slice signoff-top signoff-top-b0 signoff-pins signoff-own signoff-own-b0 signoff-own-bad
 
 signoff-slice-views:
-	$(MAKE) slice-abstract NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) -j1 slice-abstract NUM_CORES=$(SIGNOFF_CORES)
 
 signoff-slice: signoff-slice-views
 	signoff run signoff/mbx_slice.toml -j $(SIGNOFF_SLICE_CORES)
@@ -147,30 +149,30 @@ signoff-slice: signoff-slice-views
 # The top's ECO stages repair timing on the routed database, each into a
 # flow variant of its own, whose final database and GDS are judged.
 signoff-top-build: signoff-slice-views
-	$(MAKE) top-layout TOP_CORES=$(SIGNOFF_CORES)
-	$(MAKE) top-eco TOP_CORES=$(SIGNOFF_CORES)
-	$(MAKE) top-eco2 TOP_CORES=$(SIGNOFF_CORES)
+	$(MAKE) -j1 top-layout TOP_CORES=$(SIGNOFF_CORES)
+	$(MAKE) -j1 top-eco TOP_CORES=$(SIGNOFF_CORES)
+	$(MAKE) -j1 top-eco2 TOP_CORES=$(SIGNOFF_CORES)
 
 signoff-top: signoff-top-build signoff-slice
 	signoff run signoff/mbx_top.toml -j $(SIGNOFF_CORES)
 
 # B0 is the same flow on its own floorplan, judged against the top's limits.
 signoff-top-b0-build: signoff-slice-views
-	$(MAKE) top-b0-layout TOP_CORES=$(SIGNOFF_B0_CORES)
-	$(MAKE) top-b0-eco TOP_CORES=$(SIGNOFF_B0_CORES)
-	$(MAKE) top-b0-eco2 TOP_CORES=$(SIGNOFF_B0_CORES)
+	$(MAKE) -j1 top-b0-layout TOP_CORES=$(SIGNOFF_B0_CORES)
+	$(MAKE) -j1 top-b0-eco TOP_CORES=$(SIGNOFF_B0_CORES)
+	$(MAKE) -j1 top-b0-eco2 TOP_CORES=$(SIGNOFF_B0_CORES)
 
 signoff-top-b0: signoff-top-b0-build signoff-slice
 	signoff run signoff/mbx_top_b0.toml -j $(SIGNOFF_B0_CORES)
 
 # B0's kept pins against A0's, on the routed tops
 signoff-pins: signoff-top-build signoff-top-b0-build
-	$(MAKE) pin-compare
+	$(MAKE) -j1 pin-compare
 
 # Flat timing, flat insertion and skew, SLVT share, utilization and
 # channels, the scan shift simulations and the four-state reset check
 signoff-own: signoff-top
-	$(MAKE) -k check-own scan-shift-slice scan-shift-top reset-x
+	$(MAKE) -j1 -k check-own scan-shift-slice scan-shift-top reset-x
 
 # The same scripts on the B0 top, with their reports in folders of their own
 B0_CHECKS = CHECK_SIGNOFF_TOP=build/signoff/mbx_top_b0 CHECK_TOP_RESULTS=build/mbx_top_b0/results/asap7/mbx_top \
@@ -179,11 +181,11 @@ B0_CHECKS = CHECK_SIGNOFF_TOP=build/signoff/mbx_top_b0 CHECK_TOP_RESULTS=build/m
             SCAN_TOP_RESULTS=build/mbx_top_b0/results/asap7/mbx_top SCAN_TOP_OUT=build/scan_shift_top_b0
 
 signoff-own-b0: signoff-top-b0
-	$(MAKE) -k check-own scan-shift-top $(B0_CHECKS)
+	$(MAKE) -j1 -k check-own scan-shift-top $(B0_CHECKS)
 
 # Each own script must still fail on its bad input.
 signoff-own-bad: signoff-own
-	$(MAKE) -k check-flat-timing-bad check-clock-insertion-bad check-slvt-bad check-utilization-bad \
+	$(MAKE) -j1 -k check-flat-timing-bad check-clock-insertion-bad check-slvt-bad check-utilization-bad \
 	    scan-shift-bad reset-x-bad
 
 clean:
