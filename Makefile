@@ -126,9 +126,11 @@ ci-top-early:
 # Every level is built to GDS first, ECO stages included, then judged by the
 # sign-off command, then by the project's own scripts. The tops read the
 # slice's views, and their sign-off reads the slice's run. With make -j3 the
-# A0 and B0 tops build side by side on SIGNOFF_CORES and SIGNOFF_B0_CORES
-# threads while the slice is judged on SIGNOFF_SLICE_CORES, which together
-# fill the build machine's 15 cores. Each level's own make runs serially
+# slice is judged on SIGNOFF_SLICE_CORES while the tops build on
+# SIGNOFF_CORES (A0) and SIGNOFF_B0_CORES (B0) threads, one top at a time:
+# A0's detailed route alone peaked at 27 GB, and beside B0's route and the
+# slice's sign-off it ran the 47 GB build machine out of memory. A top is
+# judged while the other builds. Each level's own make runs serially
 # (-j1): the flow's makefile writes a stage's SDC beside its database, and a
 # parallel make stopped on it ("No rule to make target 2_1_floorplan.sdc").
 SIGNOFF_CORES       ?= 8
@@ -148,19 +150,21 @@ signoff-slice: signoff-slice-views
 
 # The top's ECO stages repair timing on the routed database, each into a
 # flow variant of its own, whose final database and GDS are judged.
+TOP_BUILD_LOCK := build/.top-build.lock
+
 signoff-top-build: signoff-slice-views
-	$(MAKE) -j1 top-layout TOP_CORES=$(SIGNOFF_CORES)
-	$(MAKE) -j1 top-eco TOP_CORES=$(SIGNOFF_CORES)
-	$(MAKE) -j1 top-eco2 TOP_CORES=$(SIGNOFF_CORES)
+	mkdir -p build
+	flock $(TOP_BUILD_LOCK) sh -c '$(MAKE) -j1 top-layout TOP_CORES=$(SIGNOFF_CORES) && \
+	    $(MAKE) -j1 top-eco TOP_CORES=$(SIGNOFF_CORES) && $(MAKE) -j1 top-eco2 TOP_CORES=$(SIGNOFF_CORES)'
 
 signoff-top: signoff-top-build signoff-slice
 	signoff run signoff/mbx_top.toml -j $(SIGNOFF_CORES)
 
 # B0 is the same flow on its own floorplan, judged against the top's limits.
 signoff-top-b0-build: signoff-slice-views
-	$(MAKE) -j1 top-b0-layout TOP_CORES=$(SIGNOFF_B0_CORES)
-	$(MAKE) -j1 top-b0-eco TOP_CORES=$(SIGNOFF_B0_CORES)
-	$(MAKE) -j1 top-b0-eco2 TOP_CORES=$(SIGNOFF_B0_CORES)
+	mkdir -p build
+	flock $(TOP_BUILD_LOCK) sh -c '$(MAKE) -j1 top-b0-layout TOP_CORES=$(SIGNOFF_B0_CORES) && \
+	    $(MAKE) -j1 top-b0-eco TOP_CORES=$(SIGNOFF_B0_CORES) && $(MAKE) -j1 top-b0-eco2 TOP_CORES=$(SIGNOFF_B0_CORES)'
 
 signoff-top-b0: signoff-top-b0-build signoff-slice
 	signoff run signoff/mbx_top_b0.toml -j $(SIGNOFF_B0_CORES)
