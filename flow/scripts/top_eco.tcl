@@ -74,6 +74,77 @@ foreach inst [$block getInsts] {
     }
 }
 
+# --------------------------------------------------------------------------
+# Tap delay on routed arrivals
+# --------------------------------------------------------------------------
+# The tree stage delays the tap until the top registers' mean arrival meets
+# the slice registers' (the slice clock pins' mean plus TOP_SLICE_INSERTION)
+# on placement estimates. Routed, the top's tree came out later than the
+# slices by more than that: on B0's base route of run mbx_top_b0_route_3 the
+# flat check read the top flops' mean at 536.2 ps against 524.6 ps for the
+# slices' flops at SS, and the top's latest flops (575.0 ps) set the skew
+# of 106.1 ps. While the routed mean stays more than half a delay buffer
+# after the target, the tap's outermost delay buffer is taken out, its loads
+# joining its input net, and the repair below then times the new arrivals.
+set eco_slice_pins {}
+set eco_register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "mbx_slice"} {
+        lappend eco_register_pins $pin
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mbx_slice"} {
+        lappend eco_slice_pins [get_pins [$inst getName]/core_clk]
+    }
+}
+proc eco_mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+set tap_delays {}
+foreach inst [$block getInsts] {
+    if {[regexp {^tap_delay_(\d+)$} [$inst getName] -> index]} {
+        lappend tap_delays [list $index $inst]
+    }
+}
+set tap_target [expr {[eco_mean_arrival $eco_slice_pins] + $::env(TOP_SLICE_INSERTION)}]
+set tap_mean   [eco_mean_arrival $eco_register_pins]
+set tap_start  $tap_mean
+set tap_removed 0
+foreach entry [lsort -integer -decreasing -index 0 $tap_delays] {
+    set inst [lindex $entry 1]
+    set name [$inst getName]
+    set step [expr {[get_property [get_pins $name/Y] arrival_max_rise] - \
+                    [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {$tap_mean - $tap_target <= $step / 2} {
+        break
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[$input getSigType] ne "CLOCK" || [$output getSigType] ne "CLOCK"} {
+        utl::error FLW 998 "ECO: tap delay buffer $name is not on clock nets."
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set tap_mean [expr {$tap_mean - $step}]
+    incr tap_removed
+    utl::info FLW 999 [format "ECO: tap delay buffer %s taken out (%.1f ps)." $name $step]
+}
+utl::info FLW 999 [format "ECO: tap delay, %d of %d buffers taken out, top registers' mean %.1f ps to about %.1f ps, target %.1f ps." \
+    $tap_removed [llength $tap_delays] $tap_start $tap_mean $tap_target]
+
 # Slew and load first, on the extracted wire. The scan enable tree is held
 # against setup repair, and freed only for this step.
 set_dont_use $::env(DONT_USE_CELLS)
