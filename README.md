@@ -16,38 +16,57 @@ decoder and the command bus).
 ## Status
 
 The RTL is frozen at commit a38254a (doc/plan.rst, section 18). Each figure
-below names the run that made it. The runs of this round were made from
-committed scripts (the slice from commit a1fa268, the A0 top from commit
-3120622 with the ECO steps up to commit ee5af36, the B0 top with those up
-to commit 1253493), are recorded in `runs/` and listed in `runs/runs.csv`,
-and sign-off figures are the command's own (`runs/signoff.csv`).
+below names the run that made it. Runs are recorded in `runs/` and listed
+in `runs/runs.csv`, and sign-off figures are the command's own
+(`runs/signoff.csv`).
 
-- **mbx_slice: SIGNOFF PASS** (run `mbx_slice_signoff_5`, 27 checks). B0
-  uses the same slice.
-- **mbx_top (A0): SIGNOFF PASS** (run `mbx_top_signoff_6`, 29 checks),
-  after two ECO rounds that hold the clock trunk and H-tree as special
-  wires of their real shapes (run `mbx_top_eco_5`). Of the own scripts,
-  flat timing in every mode and corner, SLVT, utilization and the top's
-  scan shift pass, and **flat skew misses at SS (102.9 ps against 100 ps,
-  run `check_final_4`)**, so A0 is not signed off as a whole.
-- **mbx_top_b0: not signed off.** Sign-off run `mbx_top_b0_signoff_1`
-  (trunk held as FIXED wires) passes 27 checks, equivalence with the
-  frozen RTL among them, and fails routing (14 markers beside the trunk)
-  and slew (one pin at 337.4 ps). B0's rounds with the trunk as special
-  wires stopped in the router after a clean route (DRT-0300, run
-  `mbx_top_b0_eco_3`), cause open. The pin comparison passes on the routed
-  tops. Flat skew misses at SS (106.9 ps).
+- **mbx_slice: SIGNOFF PASS** (run `mbx_slice_signoff_6`, 28 checks),
+  rebuilt on a new build machine from committed files: the command's record
+  check found all 16 recorded figures of run `mbx_slice_signoff_5`
+  unchanged. B0 uses the same slice.
+- **mbx_top (A0): SIGNOFF PASS** (run `mbx_top_signoff_6`, 29 checks) on
+  databases built from commit 3120622 with the ECO steps up to commit
+  ee5af36 (run `mbx_top_eco_5`). Of the own scripts, flat timing in every
+  mode and corner, SLVT, utilization and the top's scan shift pass, and
+  **flat skew misses at SS (102.9 ps against 100 ps, run
+  `check_final_4`)**, so A0 is not signed off as a whole. The clock
+  scripts have changed since (the top registers' tap, below); A0's rebuild
+  with them was killed for memory in detailed route (run
+  `mbx_top_route_5`) and has not been repeated, so A0's verdicts belong to
+  the older scripts.
+- **mbx_top_b0: not signed off.** Its last complete sign-off run,
+  `mbx_top_b0_signoff_1`, fails routing (14 markers beside the trunk, then
+  held as FIXED wires) and slew (one pin at 337.4 ps); equivalence with the
+  frozen RTL and timing in every mode and corner pass. B0 has been rebuilt
+  with the current scripts (run `mbx_top_b0_route_3`) and its ECO rounds
+  are being judged.
 
-These verdicts come from databases built stage by stage, not from one
-clean `make signoff`, so no release has been made. Figures that rest on the
-fakeram macros use their typical-only views with a 10% derate and are
-estimates.
+Changes to the top's clock and ECO since A0's sign-off, each aimed at the
+skew or at B0's router stop:
+
+- The tap of the top's registers takes the root's input, one trunk stage
+  earlier, so that the tree stage's tap delay can set their mean on the
+  slices' (it can only add delay, and fed from the root the top was 15 ps
+  late before any delay).
+- The ECO takes delay buffers out of the tap's chain while the routed top
+  registers' mean stays more than half a buffer after the slices' (on B0's
+  base route, one buffer of 18.4 ps, mean 536.2 to 518.5 ps against a
+  target of 516.1 ps).
+- The ECO computes pin access before it holds the trunk and routes with
+  that pin access (`detailed_route -no_pin_access`), so that the router
+  never writes pin access back with the held nets special, where B0's
+  earlier rounds stopped (DRT-0300, run `mbx_top_b0_eco_3`).
+
+No release has been made: the verdicts come from databases built stage by
+stage, and one clean `make -j3 -k signoff` of all three levels has not run.
+Figures that rest on the fakeram macros use their typical-only views with a
+10% derate and are estimates.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | mbx_slice_signoff_5 |
+| Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | mbx_slice_signoff_5, mbx_slice_signoff_6 |
 | Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +9.9 ps (SS), hold +8.9 ps (FF); B0 setup +9.8 ps, hold +8.8 ps; func and shift, extracted, after two ECO rounds | mbx_top_signoff_6, mbx_top_b0_signoff_1 |
 | Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +9.9 ps, hold +29.8 ps; func FF hold +4.2 ps; shift SS and FF met (hold +34.8 and +5.1 ps) | check_final_4 |
 | Stores per 1,000 cycles, sustained | 4000 or more | 4000 | bench run `workload` |
@@ -77,23 +96,23 @@ estimates.
 
 Each is also listed in `signoff/pending` with its figure and cause.
 
-- Flat skew at SS: A0 102.9 ps (`check_final_4`), B0 106.9 ps, against
-  100 ps. The trunk wires are those of the routed tops, so the miss lies
-  in the top's own register tree: its registers spread 86 to 103 ps, and
-  its latest (update crossbar input FIFO and output registers, 544 to
-  563 ps) come more than 100 ps after the slices' data macro clock pins
-  behind their clock gates (441 to 456 ps). The balance in
-  `top_post_cts.tcl` needs to bring those branches earlier; not attempted.
+- Flat skew at SS: A0 102.9 ps (`check_final_4`), B0 106.9 ps
+  (`check_final_b0_1`), against 100 ps. The top's own registers came out
+  later than the slices' once routed: on B0's rebuilt base route the top's
+  flops' mean is 11.6 ps after the slices' and its latest flops (575.0 ps)
+  set a skew of 106.1 ps (run `mbx_top_b0_route_3`). The tap changes above
+  are the fix; they have not yet given a judged top.
 - B0 routing and slew: 14 M4 markers beside the trunk, held as FIXED wires
   in its judged rounds, and one inverter at 337.4 ps (run
-  `mbx_top_b0_signoff_1`). The rounds with the trunk as special wires and
-  the driver sizing, which closed A0's routing, stopped twice in B0's
-  router with DRT-0300 after a clean route (run `mbx_top_b0_eco_3`); the
-  cause was not found.
+  `mbx_top_b0_signoff_1`). The rounds with the trunk as special wires
+  stopped twice in B0's router with DRT-0300 after a clean route (run
+  `mbx_top_b0_eco_3`); the ECO now computes pin access before the hold.
 - B0's own checks: flat timing, SLVT, utilization and the 17-chain scan
   shift pass (run `check_final_b0_1`); only the skew misses.
 - Release 1.0 (one clean `make -j3 -k signoff` of all three levels) has not
-  run. Run side by side, it is estimated at about six to seven hours.
+  run. With the tops built one at a time (A0's route alone peaked at 27 GB
+  of the machine's 47 GB), it is estimated at about nine hours, longer than
+  a working session.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
 
@@ -135,7 +154,7 @@ prints `CI: N passed, N failed`. The steps are the Makefile's `CI_STEPS`.
 | Function (6 cores) | `signoff run --only lock,design,bench,mutants,coverage` on `mbx_top` and on `mbx_slice` (tested where it stands in the top's bench, with its own link bench); the four-state reset check in Icarus and its bad copy; the pin-map check's bad cases; top synthesis and `signoff run --early` on its netlist |
 | Flow (8 cores) | slice synthesis, floorplan and placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply; the floorplan and scan-plan check on the placed slice and on its bad case; `signoff run --early` on the placed slice |
 
-A clean run on this machine took about 15 minutes, with the sign-off run of the top sharing its cores. `make model` runs the two Murphi models (about 4.5 minutes) outside CI.
+A clean run on this machine took about 14 minutes (commit 5ad7983), with the sign-off run of the top sharing its cores. `make model` runs the two Murphi models (about 4.5 minutes) outside CI.
 
 ## Make targets
 
@@ -152,4 +171,4 @@ A clean run on this machine took about 15 minutes, with the sign-off run of the 
 | `make power-sources` | Supply feed points of both levels for IR drop |
 | `make top-b0-*`, `pin-compare`, `pin-compare-bad` | B0 flow stages on the same scripts, comparison of B0's kept pins with A0's and its failing cases |
 | `make views` | Hand-off views of the slice and both tops (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin maps) |
-| `make -j3 -k signoff` | Every level built to GDS with both ECO stages, the A0 and B0 tops side by side (8 and 6 threads) while the slice is judged on one, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs |
+| `make -j3 -k signoff` | Every level built to GDS with both ECO stages, the A0 and B0 tops one at a time (8 and 6 threads) while the slice is judged on one, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs |
