@@ -25,14 +25,18 @@ The sign-off state of each level is given in the following table.
    ================ ================================== =========================
    Level            Verdict                            Run
    ================ ================================== =========================
-   ``mbx_slice``    SIGNOFF PASS                       ``mbx_slice_signoff_5``
+   ``mbx_slice``    SIGNOFF PASS, release bars passed  ``mbx_slice_release_1``
    ``mbx_top`` A0   SIGNOFF PASS, own skew check fails ``mbx_top_signoff_6``
    ``mbx_top`` B0   not signed off (routing and slew)  ``mbx_top_b0_signoff_1``
    ================ ================================== =========================
 
 The A0 top passes every check of the sign-off command (run
 ``mbx_top_signoff_6``), and of the project's own checks it misses flat skew
-at SS (section 3.2). B0 passes 27 checks, equivalence with the frozen RTL
+at SS (section 3.2); its databases were made before the tap changes of
+section 3.2, and its rebuild with them has not finished. The slice, rebuilt
+from committed files on a new build machine, passes with its recorded
+figures unchanged and passes the command's release bars (runs
+``mbx_slice_signoff_6``, ``mbx_slice_release_1``). B0 passes 27 checks, equivalence with the frozen RTL
 among them, and misses on 14 routing markers beside the clock trunk and one
 pin over the slew limit (run ``mbx_top_b0_signoff_1``). Every view in these
 notes is therefore a working view of the best routed database, not a
@@ -154,6 +158,18 @@ slices' data macro clock pins behind their clock gates, and the latest
 are registers of the update crossbar (its input FIFOs in A0, its output
 registers in B0), which the top's own register tree reaches 86 to 103 ps
 apart. The flat figures read the top's single extraction at both corners.
+
+B0 was rebuilt with the tap of the top's registers on the root's input
+(run ``mbx_top_b0_route_3``). On its base route, before the ECO rounds, the
+flat check read 468.9 to 575.0 ps at SS (skew 106.1 ps) and 316.1 to
+380.3 ps at FF (64.2 ps): the slices span 468.9 to 553.9 ps and the top's
+flops 491.2 to 575.0 ps, with the top's mean 11.6 ps after the slices'.
+The ECO now takes delay buffers out of the tap's chain on the routed
+arrivals (one of 18.4 ps there, the top's mean from 536.2 to 518.5 ps),
+which would put the two ranges over each other; no ECO round with it has
+finished, so the skew stays open. On that route the slice clock pins are
+reached at 337.8 to 349.7 ps, later than the plan's 330 ps split of the
+insertion between the levels; the block's 595 ps limit is met (575.0 ps).
 
 4 Port budgets
 ==============
@@ -380,8 +396,11 @@ The following items are open at hand-off. Each miss is also listed in
 - B0 routing: 14 M4 spacing markers between the trunk, held as FIXED wires,
   and signal nets routed beside it (run ``mbx_top_b0_signoff_1``). Holding
   the trunk as special wires of its real shapes closed A0's routing (run
-  ``mbx_top_signoff_6``), but stopped B0's router with DRT-0300 (run
-  ``mbx_top_b0_eco_3``).
+  ``mbx_top_signoff_6``), but stopped B0's router in its pin access
+  write-back (DRT-0300 in run ``mbx_top_b0_eco_3``, a crash in a short
+  route of the base database). With pin access computed before the hold
+  the router copies the held wires back (run ``mbx_top_b0_eco_4``); the
+  ECO now drops such copies, which a full round has not yet exercised.
 - B0 slew: one pin at 337.4 ps against 320 ps (run ``mbx_top_b0_signoff_1``).
 - Flat skew at SS: A0 102.9 ps and B0 106.9 ps against 100 ps (section 3.2).
 - B0's own checks pass except flat skew (run ``check_final_b0_1``).

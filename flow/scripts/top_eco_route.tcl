@@ -211,9 +211,51 @@ proc eco_hold_clock_nets {} {
     return [dict size $::eco_held]
 }
 
+# With pin access read from the database (detailed_route -no_pin_access),
+# the router writes each held net's special wires back as a regular wire:
+# a route of B0's base database in this round gave all 13 held nets such a
+# wire, and without the separate pin access the router crashed while
+# writing pin access back. A wire whose every shape has its centre inside
+# one of the net's held shapes on the same layer is that copy, and is
+# dropped. Any other wire is a route of a held net.
+proc eco_written_back {wire held_shapes} {
+    foreach shape [wire_shapes [wire_steps $wire]] {
+        if {[lindex $shape 0] eq "VIA"} {
+            lassign $shape - via x y
+            set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+            lassign $shape layer left bottom right top
+            set x [expr {($left + $right) / 2}]
+            set y [expr {($bottom + $top) / 2}]
+            set layers [list $layer]
+        }
+        set found 0
+        foreach held $held_shapes {
+            if {[lindex $held 0] eq "VIA"} {
+                if {[lindex $held 2] == $x && [lindex $held 3] == $y} {
+                    set found 1
+                    break
+                }
+                continue
+            }
+            lassign $held held_layer held_left held_bottom held_right held_top
+            if {$held_layer in $layers && $x >= $held_left && $x <= $held_right \
+                    && $y >= $held_bottom && $y <= $held_top} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Each held net is a signal net again, with the encoding it had.
 proc eco_release_clock_nets {} {
     set block [ord::get_db_block]
+    set dropped 0
     dict for {name record} $::eco_held {
         lassign $record codes steps
         set net [$block findNet $name]
@@ -222,7 +264,11 @@ proc eco_release_clock_nets {} {
         }
         $net clearSpecial
         if {[$net getWire] ne "NULL"} {
-            utl::error FLW 986 "ECO: the held net $name was routed while held."
+            if {![eco_written_back [$net getWire] [wire_shapes $steps]]} {
+                utl::error FLW 986 "ECO: the held net $name was routed while held."
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
         }
         set wire    [odb::dbWire_create $net]
         set encoder [odb::dbWireEncoder]
@@ -250,7 +296,7 @@ proc eco_release_clock_nets {} {
             utl::error FLW 983 "ECO: $name changed when its wire was held."
         }
     }
-    utl::info FLW 987 "ECO: [dict size $::eco_held] held nets have their wires back."
+    utl::info FLW 987 "ECO: [dict size $::eco_held] held nets have their wires back ($dropped router copies of their special wires dropped)."
     set ::eco_held {}
 }
 
