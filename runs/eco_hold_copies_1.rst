@@ -15,7 +15,9 @@ through the flow's ``run`` target on eight threads on B0's base route of
 run ``mbx_top_b0_route_3`` (commit ``0a57c5d``'s ECO procedures with the
 release change of this record): pin access, hold of the 13 trunk and H-tree
 nets, one router pass with ``-no_pin_access`` (62 markers, 15 minutes),
-then the check of each router copy and the release.
+then the check of each router copy and the release. The output below
+carries the labels of that run's scratch copy (``T3``), which the
+committed script prints as ``HOLD COPY``.
 
 2 Result
 ========

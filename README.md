@@ -23,7 +23,8 @@ in `runs/runs.csv`, and sign-off figures are the command's own
 - **mbx_slice: SIGNOFF PASS** (run `mbx_slice_signoff_6`, 28 checks),
   rebuilt on a new build machine from committed files: the command's record
   check found all 16 recorded figures of run `mbx_slice_signoff_5`
-  unchanged. B0 uses the same slice.
+  unchanged. It also passes `signoff run --release` (run
+  `mbx_slice_release_1`). B0 uses the same slice.
 - **mbx_top (A0): SIGNOFF PASS** (run `mbx_top_signoff_6`, 29 checks) on
   databases built from commit 3120622 with the ECO steps up to commit
   ee5af36 (run `mbx_top_eco_5`). Of the own scripts, flat timing in every
@@ -38,8 +39,11 @@ in `runs/runs.csv`, and sign-off figures are the command's own
   `mbx_top_b0_signoff_1`, fails routing (14 markers beside the trunk, then
   held as FIXED wires) and slew (one pin at 337.4 ps); equivalence with the
   frozen RTL and timing in every mode and corner pass. B0 has been rebuilt
-  with the current scripts (run `mbx_top_b0_route_3`) and its ECO rounds
-  are being judged.
+  with the current clock scripts (run `mbx_top_b0_route_3`); its first ECO
+  round stopped after its route on a router copy of a held net (run
+  `mbx_top_b0_eco_4`), which the ECO now recognises and drops (test
+  `eco_hold_copies_1`). No B0 ECO round has finished with the current
+  scripts.
 
 Changes to the top's clock and ECO since A0's sign-off, each aimed at the
 skew or at B0's router stop:
@@ -53,9 +57,12 @@ skew or at B0's router stop:
   base route, one buffer of 18.4 ps, mean 536.2 to 518.5 ps against a
   target of 516.1 ps).
 - The ECO computes pin access before it holds the trunk and routes with
-  that pin access (`detailed_route -no_pin_access`), so that the router
-  never writes pin access back with the held nets special, where B0's
-  earlier rounds stopped (DRT-0300, run `mbx_top_b0_eco_3`).
+  that pin access (`detailed_route -no_pin_access`): with the held nets
+  special, the router's own pin access write-back stopped B0's rounds
+  (DRT-0300, run `mbx_top_b0_eco_3`) and crashed in a short route of B0's
+  base database. Routed that way, the router copies the held special
+  wires back as regular wires; the release drops a copy whose shapes all
+  lie on the held shapes and stops on any other wire.
 
 No release has been made: the verdicts come from databases built stage by
 stage, and one clean `make -j3 -k signoff` of all three levels has not run.
@@ -106,13 +113,19 @@ Each is also listed in `signoff/pending` with its figure and cause.
   in its judged rounds, and one inverter at 337.4 ps (run
   `mbx_top_b0_signoff_1`). The rounds with the trunk as special wires
   stopped twice in B0's router with DRT-0300 after a clean route (run
-  `mbx_top_b0_eco_3`); the ECO now computes pin access before the hold.
+  `mbx_top_b0_eco_3`); the ECO now computes pin access before the hold
+  and drops the router's copies of the held wires. The first round routed
+  that way took 70 minutes and left 32 markers for the markers step (run
+  `mbx_top_b0_eco_4`), against 28 minutes and none in B0's earlier rounds.
 - B0's own checks: flat timing, SLVT, utilization and the 17-chain scan
   shift pass (run `check_final_b0_1`); only the skew misses.
 - Release 1.0 (one clean `make -j3 -k signoff` of all three levels) has not
   run. With the tops built one at a time (A0's route alone peaked at 27 GB
-  of the machine's 47 GB), it is estimated at about nine hours, longer than
-  a working session.
+  of the machine's 47 GB), it is estimated at nine to ten hours, longer
+  than a working session. Only the slice has passed the release bars
+  (`mbx_slice_release_1`).
+- A0 has not been rebuilt with the current clock and ECO scripts, so the
+  scripts on main have not yet produced A0's SIGNOFF PASS.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
 
