@@ -124,6 +124,11 @@ export FLOW_SDC               = $(SDC_FILE)
 # the top's registers are delayed (routed slice, without a port driver).
 export TOP_SLICE_INSERTION   ?= 177
 
+# Centre of the slice's sink span from its clock pin at SS: data macro
+# clock pins from 131 ps, flops to 204 ps (flat check on the routed slice
+# of run mbx_slice_signoff_6). The routed top's span is centred on it.
+export TOP_SLICE_CENTRE      ?= 167
+
 # Repair margins of the tree, global route and ECO stages. Routed wire in
 # the crossbar's band read up to 45 ps slower than its global route
 # (runs mbx_top_route_2 and mbx_top_signoff_1), so setup is repaired with

@@ -83,9 +83,13 @@ foreach inst [$block getInsts] {
 # slices by more than that: on B0's base route of run mbx_top_b0_route_3 the
 # flat check read the top flops' mean at 536.2 ps against 524.6 ps for the
 # slices' flops at SS, and the top's latest flops (575.0 ps) set the skew
-# of 106.1 ps. While the routed mean stays more than half a delay buffer
-# after the target, the tap's outermost delay buffer is taken out, its loads
-# joining its input net, and the repair below then times the new arrivals.
+# of 106.1 ps. The skew is the span of every sink, and the slices' span is
+# not centred on their flops' mean, since their data macros sit behind clock
+# gates and are reached first. So the centre of the top registers' span is
+# set on the centre of the slices' span (the slice clock pins' mean plus
+# TOP_SLICE_CENTRE). While it stays more than half a delay buffer after
+# that, the tap's outermost delay buffer is taken out, its loads joining its
+# input net, and the repair below then times the new arrivals.
 set eco_slice_pins {}
 set eco_register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
@@ -111,16 +115,27 @@ foreach inst [$block getInsts] {
         lappend tap_delays [list $index $inst]
     }
 }
-set tap_target [expr {[eco_mean_arrival $eco_slice_pins] + $::env(TOP_SLICE_INSERTION)}]
-set tap_mean   [eco_mean_arrival $eco_register_pins]
-set tap_start  $tap_mean
+set tap_target [expr {[eco_mean_arrival $eco_slice_pins] + $::env(TOP_SLICE_CENTRE)}]
+set tap_early  ""
+set tap_late   ""
+foreach pin $eco_register_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$tap_early eq "" || $arrival < $tap_early} {
+        set tap_early $arrival
+    }
+    if {$tap_late eq "" || $arrival > $tap_late} {
+        set tap_late $arrival
+    }
+}
+set tap_centre [expr {($tap_early + $tap_late) / 2.0}]
+set tap_start  $tap_centre
 set tap_removed 0
 foreach entry [lsort -integer -decreasing -index 0 $tap_delays] {
     set inst [lindex $entry 1]
     set name [$inst getName]
     set step [expr {[get_property [get_pins $name/Y] arrival_max_rise] - \
                     [get_property [get_pins $name/A] arrival_max_rise]}]
-    if {$tap_mean - $tap_target <= $step / 2} {
+    if {$tap_centre - $tap_target <= $step / 2} {
         break
     }
     set input  [[$inst findITerm A] getNet]
@@ -138,12 +153,12 @@ foreach entry [lsort -integer -decreasing -index 0 $tap_delays] {
     [$inst findITerm Y] disconnect
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
-    set tap_mean [expr {$tap_mean - $step}]
+    set tap_centre [expr {$tap_centre - $step}]
     incr tap_removed
     utl::info FLW 999 [format "ECO: tap delay buffer %s taken out (%.1f ps)." $name $step]
 }
-utl::info FLW 999 [format "ECO: tap delay, %d of %d buffers taken out, top registers' mean %.1f ps to about %.1f ps, target %.1f ps." \
-    $tap_removed [llength $tap_delays] $tap_start $tap_mean $tap_target]
+utl::info FLW 999 [format "ECO: tap delay, %d of %d buffers taken out, centre of the top registers' span %.1f ps to about %.1f ps, target %.1f ps." \
+    $tap_removed [llength $tap_delays] $tap_start $tap_centre $tap_target]
 
 # Slew and load first, on the extracted wire. The scan enable tree is held
 # against setup repair, and freed only for this step.
