@@ -87,3 +87,4 @@ mbx_top_b0_eco_4,ECO round 1 stopped after route (held net core_clk got a wire; 
 mbx_slice_release_1,signoff --release PASS (28 checks),2.3,0,5.0,0,0,6963,22854
 eco_hold_copies_1,hold and release test on B0 base route (13 of 13 router copies dropped; moved shapes refused),,,,,62 (one pass),,
 mbx_top_route_6,detailed route and final report (flat skew 116.0 ps SS before ECO),-15.2,-111.7,-3.8,0,24,,
+mbx_top_eco_6,ECO round 1 (round 2 not run; flat skew 95.2 ps SS),6.6,0,-0.1,,9 (held trunk beside rails),,
