@@ -25,16 +25,20 @@ in `runs/runs.csv`, and sign-off figures are the command's own
   check found all 16 recorded figures of run `mbx_slice_signoff_5`
   unchanged. It also passes `signoff run --release` (run
   `mbx_slice_release_1`). B0 uses the same slice.
-- **mbx_top (A0): SIGNOFF PASS** (run `mbx_top_signoff_6`, 29 checks) on
-  databases built from commit 3120622 with the ECO steps up to commit
-  ee5af36 (run `mbx_top_eco_5`). Of the own scripts, flat timing in every
-  mode and corner, SLVT, utilization and the top's scan shift pass, and
-  **flat skew misses at SS (102.9 ps against 100 ps, run
-  `check_final_4`)**, so A0 is not signed off as a whole. The clock
-  scripts have changed since (the top registers' tap, below); A0's rebuild
-  with them was killed for memory in detailed route (run
-  `mbx_top_route_5`) and has not been repeated, so A0's verdicts belong to
-  the older scripts.
+- **mbx_top (A0): not signed off with the current scripts.** Rebuilt
+  with them (base route `mbx_top_route_6`, ECO round 1 `mbx_top_eco_6`,
+  commit a4ac2cf), A0 fails routing (251 markers, every one beside a held
+  clock trunk net), DRC (two M5 bends on the trunk from the base route)
+  and the record check (cell area) in run `mbx_top_signoff_7`; timing,
+  IR drop, LVS, equivalence and the benches pass (setup +6.6 ps, hold
+  +5.3 ps). Its own scripts all pass on that database, the flat skew
+  included for the first time (**95.2 ps at SS**, insertion 468.6 to
+  563.8 ps, run `check_final_5`); the top's scan shift was started on it
+  and did not finish in the session. ECO round 2 did not run. The last
+  A0 SIGNOFF PASS (run `mbx_top_signoff_6`, databases from commit 3120622
+  with the ECO steps up to commit ee5af36) came from the older ECO, which
+  held the trunk with the router's own pin access, and missed only the
+  flat skew (102.9 ps, run `check_final_4`).
 - **mbx_top_b0: not signed off.** Its last complete sign-off run,
   `mbx_top_b0_signoff_1`, fails routing (14 markers beside the trunk, then
   held as FIXED wires) and slew (one pin at 337.4 ps); equivalence with the
@@ -52,17 +56,23 @@ skew or at B0's router stop:
   earlier, so that the tree stage's tap delay can set their mean on the
   slices' (it can only add delay, and fed from the root the top was 15 ps
   late before any delay).
-- The ECO takes delay buffers out of the tap's chain while the routed top
-  registers' mean stays more than half a buffer after the slices' (on B0's
-  base route, one buffer of 18.4 ps, mean 536.2 to 518.5 ps against a
-  target of 516.1 ps).
+- The ECO takes delay buffers out of the tap's chain, on routed arrivals,
+  until the centre of the top registers' span lies within half a buffer
+  of the centre of the slices' span (slice clock pin mean plus 167 ps).
+  The top's own registers span about 87 ps, more than the slices'
+  79 ps, so the skew can only meet 100 ps with the two spans laid over
+  each other. On A0 both delay buffers came out (18.8 and 25.8 ps), and
+  the flat skew went from 116.0 ps on the base route to 95.2 ps.
 - The ECO computes pin access before it holds the trunk and routes with
   that pin access (`detailed_route -no_pin_access`): with the held nets
   special, the router's own pin access write-back stopped B0's rounds
   (DRT-0300, run `mbx_top_b0_eco_3`) and crashed in a short route of B0's
   base database. Routed that way, the router copies the held special
   wires back as regular wires; the release drops a copy whose shapes all
-  lie on the held shapes and stops on any other wire.
+  lie on the held shapes (13 of 13 on A0) and stops on any other wire.
+  On A0 this route left the signal nets beside the trunk's wide segments
+  too close (the routing failure above), so this way of holding the trunk
+  is not the fix.
 
 No release has been made: the verdicts come from databases built stage by
 stage, and one clean `make -j3 -k signoff` of all three levels has not run.
@@ -74,18 +84,18 @@ Figures that rest on the fakeram macros use their typical-only views with a
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | mbx_slice_signoff_5, mbx_slice_signoff_6 |
-| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +9.9 ps (SS), hold +8.9 ps (FF); B0 setup +9.8 ps, hold +8.8 ps; func and shift, extracted, after two ECO rounds | mbx_top_signoff_6, mbx_top_b0_signoff_1 |
-| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +9.9 ps, hold +29.8 ps; func FF hold +4.2 ps; shift SS and FF met (hold +34.8 and +5.1 ps) | check_final_4 |
+| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +6.6 ps (SS), hold +5.3 ps (FF) after ECO round 1 of the current scripts (older scripts, two rounds: +9.9 and +8.9 ps); B0 setup +9.8 ps, hold +8.8 ps (older scripts); func and shift, extracted | mbx_top_signoff_7, mbx_top_signoff_6, mbx_top_b0_signoff_1 |
+| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +6.6 ps, hold +27.6 ps; func FF hold +5.3 ps; shift SS and FF met (hold +44.0 and +10.3 ps) | check_final_5 |
 | Stores per 1,000 cycles, sustained | 4000 or more | 4000 | bench run `workload` |
 | Store-to-wake latency, uncontended | 14 cycles or less | 13 | bench run `latency` |
 | Core port input and output delay | 500 ps | constrained in func, met | mbx_top_signoff_6 |
 | Wake output delay | 560 ps | constrained in func, met | mbx_top_signoff_6 |
 | Configuration stream delay | 1.25 ns | constrained in func, met | mbx_top_signoff_6 |
-| core_clk insertion, block | 595 ps or less | A0 441.4 to 544.3 ps at SS over 47,366 register and SRAM clock pins, slices included (306.5 to 380.0 ps at FF); B0 455.6 to 562.5 ps at SS | check_final_4, own check on mbx_top_b0_eco_2 |
-| core_clk skew, block | 100 ps or less | **A0 102.9 ps, B0 106.9 ps at SS (miss)**; A0 73.4 ps at FF | check_final_4, own check on mbx_top_b0_eco_2 |
+| core_clk insertion, block | 595 ps or less | A0 468.6 to 563.8 ps at SS over 47,366 register and SRAM clock pins, slices included (307.9 to 379.6 ps at FF); B0 455.6 to 562.5 ps at SS (older scripts) | check_final_5, own check on mbx_top_b0_eco_2 |
+| core_clk skew, block | 100 ps or less | A0 95.2 ps at SS, 71.7 ps at FF (current scripts, on a database that fails routing); **B0 106.9 ps at SS (miss, older scripts)** | check_final_5, own check on mbx_top_b0_eco_2 |
 | Slice tree | 220 ps budget | 188.1 ps mean at SS from the slice pin, skew 40.9 ps | mbx_slice_signoff_5 |
-| Top slew | 320 ps | A0 no pin over; **B0 one pin at 337.4 ps (miss)** | mbx_top_signoff_6, mbx_top_b0_signoff_1 |
-| SLVT share | 35% or less per level | slice 0.3%, top 2.0% | check_final_4 |
+| Top slew | 320 ps | A0 no pin over; **B0 one pin at 337.4 ps (miss)** | mbx_top_signoff_7, mbx_top_b0_signoff_1 |
+| SLVT share | 35% or less per level | slice 0.3%, top 1.8% | check_final_5 |
 | Slice utilization | 52% at start, 55% or less routed | 53.2% placed, 54.7% routed | mbx_slice_route_5, mbx_slice_signoff_5 |
 | Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | mbx_top_route_4, mbx_top_b0_route_2 |
 | Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | mbx_top_signoff_6 |
@@ -103,29 +113,29 @@ Figures that rest on the fakeram macros use their typical-only views with a
 
 Each is also listed in `signoff/pending` with its figure and cause.
 
-- Flat skew at SS: A0 102.9 ps (`check_final_4`), B0 106.9 ps
-  (`check_final_b0_1`), against 100 ps. The top's own registers came out
-  later than the slices' once routed: on B0's rebuilt base route the top's
-  flops' mean is 11.6 ps after the slices' and its latest flops (575.0 ps)
-  set a skew of 106.1 ps (run `mbx_top_b0_route_3`). The tap changes above
-  are the fix; they have not yet given a judged top.
-- B0 routing and slew: 14 M4 markers beside the trunk, held as FIXED wires
-  in its judged rounds, and one inverter at 337.4 ps (run
-  `mbx_top_b0_signoff_1`). The rounds with the trunk as special wires
-  stopped twice in B0's router with DRT-0300 after a clean route (run
-  `mbx_top_b0_eco_3`); the ECO now computes pin access before the hold
-  and drops the router's copies of the held wires. The first round routed
-  that way took 70 minutes and left 32 markers for the markers step (run
-  `mbx_top_b0_eco_4`), against 28 minutes and none in B0's earlier rounds.
-- B0's own checks: flat timing, SLVT, utilization and the 17-chain scan
-  shift pass (run `check_final_b0_1`); only the skew misses.
+- A0 routing with the current ECO: 251 markers beside the held trunk
+  nets, and two M5 bends on `clk_root_out` from the base route (run
+  `mbx_top_signoff_7`). The trunk hold has failed three ways: as FIXED
+  wires (spacing read at minimum width), as special wires with the
+  router's pin access (DRT-0300 and a crash on B0), and as special wires
+  with pin access computed first (the router spaces its neighbours
+  against its own copy of the held wires). The next attempt turns the held
+  shapes into routing obstructions for the round, so that the router has
+  no wire of those nets to route.
+- B0 has not been through an ECO round with the current scripts. Its
+  figures (skew 106.9 ps, 14 routing markers, one slew pin at 337.4 ps)
+  come from the older ones (runs `mbx_top_b0_signoff_1`,
+  `check_final_b0_1`). The tap trim, which took A0's skew to 95.2 ps,
+  would take one delay buffer out of B0's tap on its base route.
+- ECO round 2 of the current scripts has not run on either top; a round
+  now takes about 2.5 hours on eight threads (77 minutes of route and 49
+  of the markers step on A0, against about 30 minutes a round with the
+  older ECO).
 - Release 1.0 (one clean `make -j3 -k signoff` of all three levels) has not
-  run. With the tops built one at a time (A0's route alone peaked at 27 GB
-  of the machine's 47 GB), it is estimated at nine to ten hours, longer
+  run. With the tops built one at a time (A0's route alone peaked at 28 GB
+  of the machine's 47 GB), it is estimated at more than ten hours, longer
   than a working session. Only the slice has passed the release bars
   (`mbx_slice_release_1`).
-- A0 has not been rebuilt with the current clock and ECO scripts, so the
-  scripts on main have not yet produced A0's SIGNOFF PASS.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
 
