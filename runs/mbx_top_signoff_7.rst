@@ -15,7 +15,8 @@ database of ECO round 1 (run ``mbx_top_eco_6``), the first A0 database
 made entirely by the scripts on main since the tap and ECO changes. Round
 2 did not run. The own scripts then ran on the command's netlist and
 SPEF (``make check-clock-insertion``, ``check-flat-timing``,
-``check-slvt``, ``check-utilization``, in report folders of their own).
+``check-slvt``, ``check-utilization``, in report folders of their own,
+and ``make scan-shift-top`` on the round's netlist).
 
 2 Verdict
 =========
@@ -69,6 +70,8 @@ out); it is re-recorded on a passing run.
    FLAT TIMING PASS shift fast: setup 1008.9 ps, hold 10.3 ps (top parasitics extracted)
    SLVT PASS: 2 level(s) within 35%
    UTILIZATION PASS
+   TRACE 17 chains, 47381 flops on chains, 47381 scan flops
+   SCAN-SHIFT PASS
 
 The flat skew meets 100 ps for the first time on A0 (95.2 ps against
 102.9 ps in run ``check_final_4``), with the insertion at most 563.8 ps.

@@ -89,4 +89,4 @@ eco_hold_copies_1,hold and release test on B0 base route (13 of 13 router copies
 mbx_top_route_6,detailed route and final report (flat skew 116.0 ps SS before ECO),-15.2,-111.7,-3.8,0,24,,
 mbx_top_eco_6,ECO round 1 (round 2 not run; flat skew 95.2 ps SS),6.6,0,-0.1,,9 (held trunk beside rails),,
 mbx_top_signoff_7,sign-off FAIL after ECO round 1 (routing 251 markers beside held trunk; drc 2 M5 bends; record),6.6,0,5.3,,251,6835,
-check_final_5,own checks on run mbx_top_eco_6 (skew 95.2 ps SS; flat timing; SLVT; utilization),6.6,,5.3,,,,
+check_final_5,own checks on run mbx_top_eco_6 (skew 95.2 ps SS; flat timing; SLVT; utilization; 17 chains shift clean),6.6,,5.3,,,,
