@@ -148,11 +148,12 @@ run yet and names the run that will cover it.
        562.5 ps at SS), and the top's part is at most 312.9 ps, but skew
        is 102.9 ps (A0, ``check_final_4``) and 106.9 ps (B0, own check on
        ``mbx_top_b0_eco_2``) at SS, set by the top's own register tree.
-       B0 rebuilt with the tap on the root's input reads 106.1 ps on its
-       base route, the top's flops 11.6 ps after the slices' and its slice
-       pins at up to 349.7 ps, over the top's 330 ps part
-       (``mbx_top_b0_route_3``); the ECO's tap delay trim for it has not
-       finished a round. Open for skew.
+       With the tap on the root's input and the ECO's tap delay trim, A0
+       reads 468.6 to 563.8 ps with 95.2 ps of skew at SS after one ECO
+       round (``check_final_5``), on a database that still fails routing
+       beside the trunk, and its slice pins at up to 360.3 ps, over the
+       top's 330 ps part. B0 has not had a round with the trim. Open for
+       B0's skew and for a signed-off A0.
    * - R10
      - A repeated subscribe is the natural recovery after a configuration
        reset has dropped the first response. If install zeroed a line that

@@ -26,14 +26,16 @@ The sign-off state of each level is given in the following table.
    Level            Verdict                            Run
    ================ ================================== =========================
    ``mbx_slice``    SIGNOFF PASS, release bars passed  ``mbx_slice_release_1``
-   ``mbx_top`` A0   SIGNOFF PASS, own skew check fails ``mbx_top_signoff_6``
+   ``mbx_top`` A0   not signed off (routing, DRC)      ``mbx_top_signoff_7``
    ``mbx_top`` B0   not signed off (routing and slew)  ``mbx_top_b0_signoff_1``
    ================ ================================== =========================
 
-The A0 top passes every check of the sign-off command (run
-``mbx_top_signoff_6``), and of the project's own checks it misses flat skew
-at SS (section 3.2); its databases were made before the tap changes of
-section 3.2, and its rebuild with them has not finished. The slice, rebuilt
+The A0 top rebuilt with the current scripts (one ECO round) fails the
+command's routing and DRC checks beside the held clock trunk and passes
+its timing, IR drop, LVS and equivalence checks, and every own check,
+flat skew included (runs ``mbx_top_signoff_7``, ``check_final_5``). The
+older scripts gave A0 a SIGNOFF PASS with a flat skew of 102.9 ps (runs
+``mbx_top_signoff_6``, ``check_final_4``). The slice, rebuilt
 from committed files on a new build machine, passes with its recorded
 figures unchanged and passes the command's release bars (runs
 ``mbx_slice_signoff_6``, ``mbx_slice_release_1``). B0 passes 27 checks, equivalence with the frozen RTL
@@ -140,9 +142,9 @@ is given in the following table.
    ============================================ ============== ============== =========================
    Item                                         SS (ps)        FF (ps)        Run
    ============================================ ============== ============== =========================
-   A0 insertion to all 47,366 register and      441.4 to 544.3 306.5 to 380.0 ``check_final_4``
+   A0 insertion to all 47,366 register and      468.6 to 563.8 307.9 to 379.6 ``check_final_5``
    SRAM clock pins, slices included
-   A0 skew over the same pins                   102.9          73.4           ``check_final_4``
+   A0 skew over the same pins                   95.2           71.7           ``check_final_5``
    B0 insertion over the same pins              455.6 to 562.5 not measured   own check on
                                                                               ``mbx_top_b0_eco_2``
    B0 skew over the same pins                   106.9          not measured   own check on
@@ -151,9 +153,11 @@ is given in the following table.
    Slice tree, skew                             40.9                          ``mbx_slice_signoff_5``
    ============================================ ============== ============== =========================
 
-The skew at SS is over the limit in both revisions. The trunk and H-tree
+A0's figures come from its first ECO round with the current scripts, in
+which the tap trim took both of the tap's delay buffers out; B0's come from
+the older scripts and are over the skew limit. The trunk and H-tree
 wires in these runs are those of the routed tops, and the slice clock pins
-are reached within 309.0 to 312.9 ps in A0. The earliest sinks are the
+are reached at up to 360.3 ps in A0. The earliest sinks are the
 slices' data macro clock pins behind their clock gates, and the latest
 are registers of the update crossbar (its input FIFOs in A0, its output
 registers in B0), which the top's own register tree reaches 86 to 103 ps
@@ -165,9 +169,9 @@ flat check read 468.9 to 575.0 ps at SS (skew 106.1 ps) and 316.1 to
 380.3 ps at FF (64.2 ps): the slices span 468.9 to 553.9 ps and the top's
 flops 491.2 to 575.0 ps, with the top's mean 11.6 ps after the slices'.
 The ECO now takes delay buffers out of the tap's chain on the routed
-arrivals (one of 18.4 ps there, the top's mean from 536.2 to 518.5 ps),
-which would put the two ranges over each other; no ECO round with it has
-finished, so the skew stays open. On that route the slice clock pins are
+arrivals, until the centre of the top's span lies on the centre of the
+slices' span, which would take one of 18.4 ps out there; no B0 ECO round
+with it has run, so B0's skew stays open. On that route the slice clock pins are
 reached at 337.8 to 349.7 ps, later than the plan's 330 ps split of the
 insertion between the levels; the block's 595 ps limit is met (575.0 ps).
 
