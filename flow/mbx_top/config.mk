@@ -156,6 +156,11 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # nets that still carry markers again.
 export DETAILED_ROUTE_END_ITERATION ?= 15
 
+# The ECO routes compute pin access in the router, with the held trunk as
+# special nets (run mbx_top_signoff_6, no marker beside the trunk). The
+# other mode, pin access first and read by the router, is B0's.
+export ECO_PIN_ACCESS        ?= router
+
 # --------------------------------------------------------------------------
 # Final report and GDS
 # --------------------------------------------------------------------------

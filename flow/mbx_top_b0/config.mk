@@ -20,3 +20,12 @@ export TOP_COLUMN_SHIFT = 6.0
 
 export DIE_AREA  = 0 0 480.343 314.55
 export CORE_AREA = 0 0 480.343 314.55
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+
+# Pin access is computed before the trunk is held, since B0's router stopped
+# writing its own pin access back with the trunk held (DRT-0300, run
+# mbx_top_b0_eco_3).
+export ECO_PIN_ACCESS = separate

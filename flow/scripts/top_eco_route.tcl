@@ -158,13 +158,160 @@ proc layer_width {layer rule} {
     return [$layer getWidth]
 }
 
-# Pin access is computed before the trunk is held, while every net is a
-# signal net as in the flow's own pin access step, and the ECO routes then
-# read it from the database (detailed_route -no_pin_access). A B0 round that
-# let the router compute pin access with the held nets as special nets
+# Shapes of a wire on one layer, vias included, as {layer left bottom right top}
+proc wire_layer_boxes {steps} {
+    set boxes {}
+    foreach shape [wire_shapes $steps] {
+        if {[lindex $shape 0] ne "VIA"} {
+            lappend boxes $shape
+            continue
+        }
+        lassign $shape - via x y
+        foreach box [$via getBoxes] {
+            lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                               [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return $boxes
+}
+
+# Area of a union of boxes, on the grid of their edges
+proc union_area {boxes} {
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+        lassign $box - left bottom right top
+        lappend xs $left $right
+        lappend ys $bottom $top
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set area 0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set x0 [lindex $xs $i]
+        set x1 [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set y0 [lindex $ys $j]
+            set y1 [lindex $ys [expr {$j + 1}]]
+            foreach box $boxes {
+                lassign $box - left bottom right top
+                if {$left <= $x0 && $right >= $x1 && $bottom <= $y0 && $top >= $y1} {
+                    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+# On a rectangle-only layer the touching shapes of a wire must merge into a
+# rectangle. The flow's router left a wide M5 jog of clk_root_out between
+# two via stacks 12 nm apart whose via enclosure stands out of the wire
+# (Rect Only, and the deck's M5 bend rule, run mbx_top_signoff_7), and a
+# held net is never routed again. Such a small group gets a patch of its
+# bounding box, up to 0.3 um on a side; a larger one is reported.
+proc rect_only_patches {steps name} {
+    set groups {}
+    foreach box [wire_layer_boxes $steps] {
+        set layer [lindex $box 0]
+        if {[$layer getType] ne "ROUTING" || ![$layer isRectOnly]} {
+            continue
+        }
+        lassign $box - left bottom right top
+        set merged [list $box]
+        set others {}
+        foreach group $groups {
+            set touches 0
+            foreach member $group {
+                lassign $member member_layer member_left member_bottom member_right member_top
+                if {$member_layer eq $layer && $member_left <= $right && $member_right >= $left \
+                        && $member_bottom <= $top && $member_top >= $bottom} {
+                    set touches 1
+                    break
+                }
+            }
+            if {$touches} {
+                set merged [concat $merged $group]
+            } else {
+                lappend others $group
+            }
+        }
+        set groups [concat $others [list $merged]]
+    }
+
+    set limit   [expr {round(0.3 * [[ord::get_db_block] getDefUnits])}]
+    set patches {}
+    foreach group $groups {
+        if {[llength $group] < 2} {
+            continue
+        }
+        set layer [lindex $group 0 0]
+        lassign [lrange [lindex $group 0] 1 4] left bottom right top
+        foreach member $group {
+            lassign $member - member_left member_bottom member_right member_top
+            set left   [expr {min($left, $member_left)}]
+            set bottom [expr {min($bottom, $member_bottom)}]
+            set right  [expr {max($right, $member_right)}]
+            set top    [expr {max($top, $member_top)}]
+        }
+        if {[union_area $group] == ($right - $left) * ($top - $bottom)} {
+            continue
+        }
+        if {$right - $left > $limit || $top - $bottom > $limit} {
+            utl::warn FLW 969 "ECO: $name is not rectangular on [$layer getName] at ($left $bottom) ($right $top), too large to patch."
+            continue
+        }
+        lappend patches [list $layer $left $bottom $right $top]
+    }
+    return $patches
+}
+
+# A wire encoded from its steps
+proc encode_steps {net steps} {
+    set wire    [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    for {set index 0} {$index < [llength $steps]} {incr index} {
+        set step [lindex $steps $index]
+        switch [lindex $step 0] {
+            PATH {
+                set next [lindex $steps [expr {$index + 1}]]
+                if {[lindex $next 0] eq "RULE"} {
+                    $encoder newPath [lindex $step 1] ROUTED [lindex $next 1]
+                    incr index
+                } else {
+                    $encoder newPath [lindex $step 1] ROUTED
+                }
+            }
+            POINT    { $encoder addPoint {*}[lrange $step 1 end] }
+            VIA      { $encoder addVia [lindex $step 1] }
+            TECH_VIA { $encoder addTechVia [lindex $step 1] }
+            RECT     { $encoder addRect {*}[lrange $step 1 4] }
+        }
+    }
+    $encoder end
+    return $wire
+}
+
+# Pin access is computed by the router in A0's rounds (ECO_PIN_ACCESS
+# router), with the trunk held as special nets, which routed clean beside
+# them (run mbx_top_signoff_6). B0's rounds compute it before the trunk is
+# held, while every net is a signal net as in the flow's own pin access
+# step, and the routes read it from the database (ECO_PIN_ACCESS separate),
+# because B0's router, computing pin access with the held nets special,
 # stopped after a clean route while writing it back (DRT-0300, run
-# mbx_top_b0_eco_3).
+# mbx_top_b0_eco_3). In that mode the router writes the held wires back as
+# its own wires and spaces its neighbours against those narrow copies: A0
+# so routed left 251 spacing markers beside the wide trunk (run
+# mbx_top_signoff_7).
 proc eco_pin_access {} {
+    if {$::env(ECO_PIN_ACCESS) eq "router"} {
+        return
+    }
+    if {$::env(ECO_PIN_ACCESS) ne "separate"} {
+        utl::error FLW 968 "ECO: ECO_PIN_ACCESS is '$::env(ECO_PIN_ACCESS)', not router or separate."
+    }
     if {[info exists ::eco_held] && [dict size $::eco_held]} {
         utl::error FLW 997 "ECO: pin access asked for while the trunk is held."
     }
@@ -173,7 +320,8 @@ proc eco_pin_access {} {
 
 proc eco_hold_clock_nets {} {
     set block [ord::get_db_block]
-    set ::eco_held {}
+    set ::eco_held    {}
+    set ::eco_patches 0
     foreach inst [$block getInsts] {
         if {![regexp {^clk_(trunk_\d+|root|h1_\w+|h2_\d+)$} [$inst getName]]} {
             continue
@@ -188,8 +336,19 @@ proc eco_hold_clock_nets {} {
                 continue
             }
             set wire  [$net getWire]
-            set codes [wire_codes $wire]
             set steps [wire_steps $wire]
+            foreach patch [rect_only_patches $steps $name] {
+                lassign $patch layer left bottom right top
+                set x [expr {($left + $right) / 2}]
+                set y [expr {($bottom + $top) / 2}]
+                lappend steps [list PATH $layer] [list POINT $x $y] \
+                    [list RECT [expr {$left - $x}] [expr {$bottom - $y}] [expr {$right - $x}] [expr {$top - $y}]]
+                odb::dbWire_destroy $wire
+                set wire [encode_steps $net $steps]
+                incr ::eco_patches
+                utl::info FLW 967 "ECO: $name patched to a rectangle on [$layer getName] at ($left $bottom) ($right $top)."
+            }
+            set codes [wire_codes $wire]
             dict set ::eco_held $name [list $codes $steps]
 
             set swire [odb::dbSWire_create $net ROUTED]
@@ -270,28 +429,7 @@ proc eco_release_clock_nets {} {
             odb::dbWire_destroy [$net getWire]
             incr dropped
         }
-        set wire    [odb::dbWire_create $net]
-        set encoder [odb::dbWireEncoder]
-        $encoder begin $wire
-        for {set index 0} {$index < [llength $steps]} {incr index} {
-            set step [lindex $steps $index]
-            switch [lindex $step 0] {
-                PATH {
-                    set next [lindex $steps [expr {$index + 1}]]
-                    if {[lindex $next 0] eq "RULE"} {
-                        $encoder newPath [lindex $step 1] ROUTED [lindex $next 1]
-                        incr index
-                    } else {
-                        $encoder newPath [lindex $step 1] ROUTED
-                    }
-                }
-                POINT    { $encoder addPoint {*}[lrange $step 1 end] }
-                VIA      { $encoder addVia [lindex $step 1] }
-                TECH_VIA { $encoder addTechVia [lindex $step 1] }
-                RECT     { $encoder addRect {*}[lrange $step 1 4] }
-            }
-        }
-        $encoder end
+        set wire [encode_steps $net $steps]
         if {[wire_codes $wire] ne $codes} {
             utl::error FLW 983 "ECO: $name changed when its wire was held."
         }
@@ -333,7 +471,11 @@ proc eco_unroute_nets {names {open_names {}}} {
 proc eco_detailed_route {drc_file log_file} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_file -no_pin_access \
+        set options {}
+        if {$::env(ECO_PIN_ACCESS) eq "separate"} {
+            lappend options -no_pin_access
+        }
+        if {![catch {detailed_route -output_drc $drc_file {*}$options \
                          -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
                          -verbose 1} message]} {
             return
