@@ -26,7 +26,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 
 .PHONY: top-views top-synth top-early top-floorplan top-place top-place-report \
         top-band-check top-pin-map top-pin-map-bad top-image \
-        top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-markers top-eco-finish top-eco-opens top-eco2 top-eco2-repair top-layout top-clock-report top-route-image
+        top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-route top-eco-markers top-eco-finish top-eco-opens top-eco2 top-eco2-repair top-layout top-clock-report top-route-image
 
 # --------------------------------------------------------------------------
 # Provisional slice abstract, until the slice flow writes its own views
@@ -81,6 +81,7 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/mbx_top/$(TOP_ECO_VARIANT)
 
 top-eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-repair
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-markers
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-opens
@@ -93,6 +94,12 @@ top-eco-repair:
 	  ECO_SOURCE_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
 	  ECO_SOURCE_DRC=$(abspath $(TOP_WORK)/reports/asap7/mbx_top/base/5_route_drc.rpt) \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) ECO_SETUP_MARGIN=5
+
+# Detailed route of the repaired nets, in a process of its own
+top-eco-route:
+	set -o pipefail; $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_droute.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS))
 
 # Nets that the ECO route left marked are routed again on the ECO database.
 top-eco-markers:
@@ -133,6 +140,7 @@ TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/mbx_top/$(TOP_ECO2_VARIANT)
 
 top-eco2:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco2-repair
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-route TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-markers TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-finish TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-opens TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)

@@ -15,7 +15,7 @@ TOP_B0_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_B0_CONFIG) \
               WORK_HOME=$(TOP_B0_WORK) NUM_CORES=$(TOP_CORES)
 
 .PHONY: top-b0-synth top-b0-early top-b0-floorplan top-b0-place top-b0-place-report top-b0-pin-map \
-        top-b0-cts top-b0-grt top-b0-route top-b0-final top-b0-eco top-b0-eco-repair top-b0-eco-markers top-b0-eco-finish top-b0-eco-opens top-b0-eco2 top-b0-eco2-repair top-b0-layout top-b0-clock-report \
+        top-b0-cts top-b0-grt top-b0-route top-b0-final top-b0-eco top-b0-eco-repair top-b0-eco-route top-b0-eco-markers top-b0-eco-finish top-b0-eco-opens top-b0-eco2 top-b0-eco2-repair top-b0-layout top-b0-clock-report \
         top-b0-image top-b0-power-sources pin-compare pin-compare-bad
 
 # --------------------------------------------------------------------------
@@ -57,6 +57,7 @@ TOP_B0_ECO_RESULTS := $(TOP_B0_WORK)/results/asap7/mbx_top/$(TOP_ECO_VARIANT)
 
 top-b0-eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-repair
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-markers
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-opens
@@ -69,6 +70,12 @@ top-b0-eco-repair:
 	  ECO_SOURCE_ODB=$(abspath $(TOP_B0_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_B0_RESULTS)/6_final.spef) \
 	  ECO_SOURCE_DRC=$(abspath $(TOP_B0_WORK)/reports/asap7/mbx_top/base/5_route_drc.rpt) \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_B0_ECO_RESULTS)) ECO_SETUP_MARGIN=5
+
+# Detailed route of the repaired nets, in a process of its own
+top-b0-eco-route:
+	set -o pipefail; $(TOP_B0_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_droute.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_RESULTS_DIR=$(abspath $(TOP_B0_ECO_RESULTS))
 
 top-b0-eco-markers:
 	set -o pipefail; $(TOP_B0_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
@@ -100,6 +107,7 @@ TOP_B0_ECO2_RESULTS := $(TOP_B0_WORK)/results/asap7/mbx_top/$(TOP_ECO2_VARIANT)
 
 top-b0-eco2:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco2-repair
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-route TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-markers TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-finish TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-opens TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)

@@ -3,9 +3,8 @@
 # ==========================================================================
 
 # Reads the routed top, times it on extracted parasitics at each corner,
-# repairs setup and hold, and routes the changed nets again. The result is
-# written as the fill stage of the ECO's own flow variant, so that the flow's
-# final report and GDS steps make its 6_final files.
+# repairs setup and hold, and takes the wires off the changed nets, which
+# the route step then routes again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] top_eco_route.tcl]
@@ -242,8 +241,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Held from here to the end of the route. Placement checks count special
-# wires on the lower layers as blockages over the cells beside them.
+# Held from here to the global route. Placement checks count special wires
+# on the lower layers as blockages over the cells beside them.
 eco_pin_access
 eco_hold_clock_nets
 
@@ -377,17 +376,10 @@ set rerouted [eco_unroute_nets [eco_marked_nets $::env(ECO_SOURCE_DRC)]]
 utl::info FLW 971 "ECO: $rerouted nets with router markers are routed again."
 
 global_route -end_incremental -congestion_report_file $eco_dir/congestion_eco.rpt
-
-# --------------------------------------------------------------------------
-# Detailed route, fill
-# --------------------------------------------------------------------------
-eco_detailed_route $eco_dir/eco_route_drc.rpt [file join $::env(LOG_DIR) eco.log]
 eco_release_clock_nets
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# The final report of the ECO's flow variant extracts and times the result.
-write_db $eco_dir/6_1_fill.odb
+# The route runs in a process of its own (top_eco_droute.tcl), because the
+# router keeps the design that it first read, and B0's pin access here read
+# the trunk as plain wires.
+write_db $eco_dir/eco_repaired.odb
 write_sdc -no_timestamp $eco_dir/6_1_fill.sdc

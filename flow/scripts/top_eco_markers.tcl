@@ -11,7 +11,9 @@ source [file join [file dirname [info script]] top_eco_route.tcl]
 
 set eco_dir $::env(ECO_RESULTS_DIR)
 read_db $eco_dir/6_1_fill.odb
-eco_pin_access
+
+# Pin access is the router's own (A0) or the one that the repair step wrote
+# (B0), since no cell has moved since then.
 eco_hold_clock_nets
 
 # A later run of this step starts from the last router report, and also

@@ -296,15 +296,15 @@ proc encode_steps {net steps} {
 
 # Pin access is computed by the router in A0's rounds (ECO_PIN_ACCESS
 # router), with the trunk held as special nets, which routed clean beside
-# them (run mbx_top_signoff_6). B0's rounds compute it before the trunk is
-# held, while every net is a signal net as in the flow's own pin access
-# step, and the routes read it from the database (ECO_PIN_ACCESS separate),
-# because B0's router, computing pin access with the held nets special,
-# stopped after a clean route while writing it back (DRT-0300, run
-# mbx_top_b0_eco_3). In that mode the router writes the held wires back as
-# its own wires and spaces its neighbours against those narrow copies: A0
-# so routed left 251 spacing markers beside the wide trunk (run
-# mbx_top_signoff_7).
+# them (run mbx_top_signoff_6). B0's router, computing pin access with the
+# held nets special, stopped after a clean route while writing it back
+# (DRT-0300, run mbx_top_b0_eco_3), so B0's repair step computes it while
+# every net is a signal net, as in the flow's own pin access step, and the
+# routes read it from the database (ECO_PIN_ACCESS separate). The route
+# must then run in a process of its own: the router keeps the design that
+# it read for pin access, and it reads a plain wire at the layer's minimum
+# width whatever its wire rule. A0 so routed in one process left 251
+# spacing markers beside the wide trunk (run mbx_top_signoff_7).
 proc eco_pin_access {} {
     if {$::env(ECO_PIN_ACCESS) eq "router"} {
         return
