@@ -2,7 +2,8 @@
 # hold_copy_check.tcl -- the ECO's release of held nets on a routed top
 # ==========================================================================
 # Run through the flow's "run" target with RUN_SCRIPT set to this file and
-# ECO_SOURCE_ODB set to a routed top's 6_final.odb (as for top_eco.tcl).
+# ECO_SOURCE_ODB set to a routed top's 6_final.odb (as for top_eco.tcl),
+# with ECO_PIN_ACCESS=separate (B0's configuration, where it was run).
 # It holds the trunk, routes with the ECO's pin access, and checks each
 # router copy of a held net's special wires against the held shapes (must
 # be 1) and against the same shapes moved 10 um east (the bad input, must
