@@ -90,3 +90,6 @@ mbx_top_route_6,detailed route and final report (flat skew 116.0 ps SS before EC
 mbx_top_eco_6,ECO round 1 (round 2 not run; flat skew 95.2 ps SS),6.6,0,-0.1,,9 (held trunk beside rails),,
 mbx_top_signoff_7,sign-off FAIL after ECO round 1 (routing 251 markers beside held trunk; drc 2 M5 bends; record),6.6,0,5.3,,251,6835,
 check_final_5,own checks on run mbx_top_eco_6 (skew 95.2 ps SS; flat timing; SLVT; utilization; 17 chains shift clean),6.6,,5.3,,,,
+mbx_top_eco_7,ECO round 1 (router pin access with trunk held; clk_root_out M5 patch; round 2 not run),8.2,0,,,0,,
+mbx_top_signoff_8,sign-off after ECO round 1 of run mbx_top_eco_7 (only the emptied pending rows fail; figures recorded),8.2,0,7.8,,0,6835,
+mbx_top_b0_eco_5,B0 ECO round 1 (route in its own process; pin access first; 0 markers; round 2 not run),6.3,0,,,0,,

@@ -15,19 +15,19 @@ mbx_slice,timed_endpoints,21850
 mbx_slice,wire_length_um,160027
 mbx_top,bench_stores_per_kcycle,4000
 mbx_top,bench_wake_latency_cycles,13
-mbx_top,cell_area_um2,6670.44
+mbx_top,cell_area_um2,6835.03
 mbx_top,core_area_um2,159037
 mbx_top,die_area_um2,159044
 mbx_top,excepted_endpoints,208
 mbx_top,exceptions,10
-mbx_top,hold_slack_ns,0.008926
+mbx_top,hold_slack_ns,0.007777
 mbx_top,max_delays_ns,1.25
 mbx_top,period_ns,1.25
-mbx_top,power_mw,270.218
-mbx_top,setup_slack_ns,0.009908
+mbx_top,power_mw,270.75
+mbx_top,setup_slack_ns,0.008234
 mbx_top,synth_cells,32858
 mbx_top,timed_endpoints,39662
-mbx_top,wire_length_um,732673
+mbx_top,wire_length_um,731351
 mbx_top_b0,bench_stores_per_kcycle,4000
 mbx_top_b0,bench_wake_latency_cycles,13
 mbx_top_b0,cell_area_um2,6726.57
