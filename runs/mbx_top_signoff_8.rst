@@ -43,7 +43,7 @@ Routing rule markers            251                0
 DRC deck (sampled windows)      2 M5.AUX.3         0
 Worst setup (func SS)           +6.6 ps            +8.2 ps
 Worst hold (func FF)            +5.3 ps            +7.8 ps
-Worst slew (limit 320 ps)       under              308.2 ps
+Worst slew (limit 320 ps)       pass               308.2 ps
 Static drop VDD / VSS           not read           1.60% / 1.68%
 Power, workload at TT           not read           270.7 mW
 Cell area                       6835 um2           6835 um2
