@@ -93,3 +93,4 @@ check_final_5,own checks on run mbx_top_eco_6 (skew 95.2 ps SS; flat timing; SLV
 mbx_top_eco_7,ECO round 1 (router pin access with trunk held; clk_root_out M5 patch; round 2 not run),8.2,0,,,0,,
 mbx_top_signoff_8,sign-off after ECO round 1 of run mbx_top_eco_7 (only the emptied pending rows fail; figures recorded),8.2,0,7.8,,0,6835,
 mbx_top_b0_eco_5,B0 ECO round 1 (route in its own process; pin access first; 0 markers; round 2 not run),6.3,0,,,0,,
+check_final_6,own checks on run mbx_top_eco_7 (skew 95.6 ps SS; flat timing func pass; shift FF, SLVT, utilization, scan not finished),8.2,,7.6,,,,

@@ -32,10 +32,11 @@ in `runs/runs.csv`, and sign-off figures are the command's own
   That run failed only on its own pending rows for routing, DRC and the
   record, which had nothing left to excuse and were removed; it recorded
   the new figures. The confirming run without those rows had not finished
-  when this was written. The flat skew of the round with the same repair
-  was 95.2 ps at SS (run `check_final_5`, on run `mbx_top_eco_6`); the
-  own scripts have not yet run on this round's database. ECO round 2 did
-  not run.
+  when this was written. On the same database the flat skew is 95.6 ps at
+  SS with insertion at most 560.7 ps, and flat timing passes in func at
+  SS and FF and in shift at SS (run `check_final_6`); shift at FF, SLVT,
+  utilization and the scan shift simulation had not finished or not run.
+  ECO round 2 did not run.
 - **mbx_top_b0: not signed off.** ECO round 1 with the current scripts
   routed without a marker (run `mbx_top_b0_eco_5`, setup +6.3 ps on the
   flow's report), but it has not been judged. The last judged B0
@@ -82,14 +83,14 @@ Figures that rest on the fakeram macros use their typical-only views with a
 | --- | --- | --- | --- |
 | Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | mbx_slice_signoff_5, mbx_slice_signoff_6 |
 | Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +8.2 ps (SS), hold +7.8 ps (FF) after ECO round 1 of the current scripts; B0 setup +9.8 ps, hold +8.8 ps (older scripts); func and shift, extracted | mbx_top_signoff_8, mbx_top_b0_signoff_1 |
-| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +6.6 ps, hold +27.6 ps; func FF hold +5.3 ps; shift SS and FF met (hold +44.0 and +10.3 ps) | check_final_5 |
+| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +8.2 ps, hold +28.5 ps; func FF hold +7.6 ps; shift SS met (hold +44.0 ps), shift FF not finished on this round (+10.3 ps on the round of run mbx_top_eco_6) | check_final_6, check_final_5 |
 | Stores per 1,000 cycles, sustained | 4000 or more | 4000 | bench run `workload` |
 | Store-to-wake latency, uncontended | 14 cycles or less | 13 | bench run `latency` |
 | Core port input and output delay | 500 ps | constrained in func, met | mbx_top_signoff_6 |
 | Wake output delay | 560 ps | constrained in func, met | mbx_top_signoff_6 |
 | Configuration stream delay | 1.25 ns | constrained in func, met | mbx_top_signoff_6 |
-| core_clk insertion, block | 595 ps or less | A0 468.6 to 563.8 ps at SS over 47,366 register and SRAM clock pins, slices included (307.9 to 379.6 ps at FF); B0 455.6 to 562.5 ps at SS (older scripts) | check_final_5, own check on mbx_top_b0_eco_2 |
-| core_clk skew, block | 100 ps or less | A0 95.2 ps at SS, 71.7 ps at FF (ECO round 1 of run mbx_top_eco_6, same repair as the signed-off round of run mbx_top_eco_7, which is not yet measured); **B0 106.9 ps at SS (miss, older scripts)** | check_final_5, own check on mbx_top_b0_eco_2 |
+| core_clk insertion, block | 595 ps or less | A0 465.2 to 560.7 ps at SS over 47,366 register and SRAM clock pins, slices included (305.2 to 377.3 ps at FF); B0 455.6 to 562.5 ps at SS (older scripts) | check_final_6, own check on mbx_top_b0_eco_2 |
+| core_clk skew, block | 100 ps or less | A0 95.6 ps at SS, 72.1 ps at FF, insertion at most 560.7 ps (ECO round 1 of run mbx_top_eco_7); **B0 106.9 ps at SS (miss, older scripts)** | check_final_6, own check on mbx_top_b0_eco_2 |
 | Slice tree | 220 ps budget | 188.1 ps mean at SS from the slice pin, skew 40.9 ps | mbx_slice_signoff_5 |
 | Top slew | 320 ps | A0 no pin over (worst 308.2 ps); **B0 one pin at 337.4 ps (miss, older scripts)** | mbx_top_signoff_8, mbx_top_b0_signoff_1 |
 | SLVT share | 35% or less per level | slice 0.3%, top 1.8% | check_final_5 |
