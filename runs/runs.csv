@@ -94,3 +94,4 @@ mbx_top_eco_7,ECO round 1 (router pin access with trunk held; clk_root_out M5 pa
 mbx_top_signoff_8,sign-off after ECO round 1 of run mbx_top_eco_7 (only the emptied pending rows fail; figures recorded),8.2,0,7.8,,0,6835,
 mbx_top_b0_eco_5,B0 ECO round 1 (route in its own process; pin access first; 0 markers; round 2 not run),6.3,0,,,0,,
 check_final_6,own checks on run mbx_top_eco_7 (skew 95.6 ps SS; flat timing func pass; shift FF, SLVT, utilization, scan not finished),8.2,,7.6,,,,
+check_final_7,own checks on run mbx_top_eco_7 completed (flat shift FF hold 10.3 ps; SLVT 1.8%; utilization 54.7%; 17 chains shift clean),8.2,,7.6,,,,
