@@ -95,3 +95,5 @@ mbx_top_signoff_8,sign-off after ECO round 1 of run mbx_top_eco_7 (only the empt
 mbx_top_b0_eco_5,B0 ECO round 1 (route in its own process; pin access first; 0 markers; round 2 not run),6.3,0,,,0,,
 check_final_6,own checks on run mbx_top_eco_7 (skew 95.6 ps SS; flat timing func pass; shift FF, SLVT, utilization, scan not finished),8.2,,7.6,,,,
 check_final_7,own checks on run mbx_top_eco_7 completed (flat shift FF hold 10.3 ps; SLVT 1.8%; utilization 54.7%; 17 chains shift clean),8.2,,7.6,,,,
+mbx_top_signoff_9,sign-off of run mbx_top_eco_7 without pending rows: SIGNOFF PASS (record unchanged),8.2,0,7.8,,0,6835,
+mbx_top_b0_signoff_2,B0 sign-off of run mbx_top_b0_eco_5 (--record): every design check passes; only the emptied pending rows fail,6.3,0,8.8,,0,6742,

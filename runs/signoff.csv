@@ -30,16 +30,16 @@ mbx_top,timed_endpoints,39662
 mbx_top,wire_length_um,731351
 mbx_top_b0,bench_stores_per_kcycle,4000
 mbx_top_b0,bench_wake_latency_cycles,13
-mbx_top_b0,cell_area_um2,6726.57
+mbx_top_b0,cell_area_um2,6741.88
 mbx_top_b0,core_area_um2,151088
 mbx_top_b0,die_area_um2,151092
 mbx_top_b0,excepted_endpoints,208
 mbx_top_b0,exceptions,10
-mbx_top_b0,hold_slack_ns,0.008814
+mbx_top_b0,hold_slack_ns,0.008808
 mbx_top_b0,max_delays_ns,1.25
 mbx_top_b0,period_ns,1.25
-mbx_top_b0,power_mw,270.473
-mbx_top_b0,setup_slack_ns,0.009849
+mbx_top_b0,power_mw,270.603
+mbx_top_b0,setup_slack_ns,0.006277
 mbx_top_b0,synth_cells,32858
 mbx_top_b0,timed_endpoints,39662
-mbx_top_b0,wire_length_um,706774
+mbx_top_b0,wire_length_um,705640
