@@ -26,23 +26,22 @@ The sign-off state of each level is given in the following table.
    Level            Verdict                            Run
    ================ ================================== =========================
    ``mbx_slice``    SIGNOFF PASS, release bars passed  ``mbx_slice_release_1``
-   ``mbx_top`` A0   not signed off (routing, DRC)      ``mbx_top_signoff_7``
-   ``mbx_top`` B0   not signed off (routing and slew)  ``mbx_top_b0_signoff_1``
+   ``mbx_top`` A0   SIGNOFF PASS                       ``mbx_top_signoff_9``
+   ``mbx_top`` B0   every check passes, see below      ``mbx_top_b0_signoff_2``
    ================ ================================== =========================
 
-The A0 top rebuilt with the current scripts (one ECO round) fails the
-command's routing and DRC checks beside the held clock trunk and passes
-its timing, IR drop, LVS and equivalence checks, and every own check,
-flat skew included (runs ``mbx_top_signoff_7``, ``check_final_5``). The
-older scripts gave A0 a SIGNOFF PASS with a flat skew of 102.9 ps (runs
-``mbx_top_signoff_6``, ``check_final_4``). The slice, rebuilt
+A0 is signed off on its first ECO round (run ``mbx_top_eco_7``), and the
+project's own checks pass on the same database, flat skew included (runs
+``check_final_6`` and ``check_final_7``). B0's first ECO round (run
+``mbx_top_b0_eco_5``) passed every check of the command in run
+``mbx_top_b0_signoff_2``, which failed only on pending rows that had
+nothing left to excuse; they were removed, and the run that confirms the
+verdict without them is ``mbx_top_b0_signoff_3``. The slice, rebuilt
 from committed files on a new build machine, passes with its recorded
 figures unchanged and passes the command's release bars (runs
-``mbx_slice_signoff_6``, ``mbx_slice_release_1``). B0 passes 27 checks, equivalence with the frozen RTL
-among them, and misses on 14 routing markers beside the clock trunk and one
-pin over the slew limit (run ``mbx_top_b0_signoff_1``). Every view in these
-notes is therefore a working view of the best routed database, not a
-release.
+``mbx_slice_signoff_6``, ``mbx_slice_release_1``). The databases were
+built stage by stage in a working copy, and no release has been made, so
+the views in these notes are working views of the signed-off databases.
 
 2 Outline and pins
 ==================
@@ -142,38 +141,27 @@ is given in the following table.
    ============================================ ============== ============== =========================
    Item                                         SS (ps)        FF (ps)        Run
    ============================================ ============== ============== =========================
-   A0 insertion to all 47,366 register and      468.6 to 563.8 307.9 to 379.6 ``check_final_5``
+   A0 insertion to all 47,366 register and      465.2 to 560.7 305.2 to 377.3 ``check_final_6``
    SRAM clock pins, slices included
-   A0 skew over the same pins                   95.2           71.7           ``check_final_5``
-   B0 insertion over the same pins              455.6 to 562.5 not measured   own check on
-                                                                              ``mbx_top_b0_eco_2``
-   B0 skew over the same pins                   106.9          not measured   own check on
-                                                                              ``mbx_top_b0_eco_2``
+   A0 skew over the same pins                   95.6           72.1           ``check_final_6``
+   B0 insertion over the same pins              469.7 to 555.2 304.4 to 372.8 ``check_final_b0_2``
+   B0 skew over the same pins                   85.5           68.4           ``check_final_b0_2``
    Slice tree, mean from the slice clock pin    188.1                         ``mbx_slice_signoff_5``
    Slice tree, skew                             40.9                          ``mbx_slice_signoff_5``
    ============================================ ============== ============== =========================
 
-A0's figures come from its first ECO round with the current scripts, in
-which the tap trim took both of the tap's delay buffers out; B0's come from
-the older scripts and are over the skew limit. The trunk and H-tree
-wires in these runs are those of the routed tops, and the slice clock pins
-are reached at up to 360.3 ps in A0. The earliest sinks are the
-slices' data macro clock pins behind their clock gates, and the latest
-are registers of the update crossbar (its input FIFOs in A0, its output
-registers in B0), which the top's own register tree reaches 86 to 103 ps
-apart. The flat figures read the top's single extraction at both corners.
-
-B0 was rebuilt with the tap of the top's registers on the root's input
-(run ``mbx_top_b0_route_3``). On its base route, before the ECO rounds, the
-flat check read 468.9 to 575.0 ps at SS (skew 106.1 ps) and 316.1 to
-380.3 ps at FF (64.2 ps): the slices span 468.9 to 553.9 ps and the top's
-flops 491.2 to 575.0 ps, with the top's mean 11.6 ps after the slices'.
-The ECO now takes delay buffers out of the tap's chain on the routed
-arrivals, until the centre of the top's span lies on the centre of the
-slices' span, which would take one of 18.4 ps out there; no B0 ECO round
-with it has run, so B0's skew stays open. On that route the slice clock pins are
-reached at 337.8 to 349.7 ps, later than the plan's 330 ps split of the
-insertion between the levels; the block's 595 ps limit is met (575.0 ps).
+Both sets come from the first ECO rounds that the command judged (runs ``mbx_top_eco_7`` and
+``mbx_top_b0_eco_5``). The ECO takes delay buffers out of the tap of the
+top's registers, on the routed arrivals, until the centre of the top
+registers' span lies within half a buffer of the centre of the slices'
+span. It took both of the tap's buffers out in A0 and one of three (18.4
+ps) in B0. The latest sinks in both are registers of slice 4's line
+pipeline, and the slice clock pins are reached at 350.7 to 357.2 ps in A0
+and 338.6 to 350.9 ps in B0. That is later than the plan's 330 ps split of
+the insertion between the levels, and the block's 595 ps limit is met with
+34 ps (A0) and 40 ps (B0) to spare. The slice tree itself, from its clock
+pin, spans 131.1 to 204.3 ps. The flat figures read the top's single
+extraction at both corners.
 
 4 Port budgets
 ==============
@@ -198,9 +186,9 @@ loaded with 4 fF. Minimum delays are zero.
 
 ``core_rst_n`` and ``cfg_rst_n`` have no budget and are bounded by 1.25 ns to
 their synchronizers, with hold cut. ``scan_en`` is held low in functional
-mode and high in shift mode. In runs ``mbx_top_signoff_6`` and ``mbx_top_b0_signoff_1`` every
-port budget is met at every corner, and flat timing across both A0 levels meets them too (run
-``check_final_4``, hold +4.2 ps at FF).
+mode and high in shift mode. In runs ``mbx_top_signoff_9`` and ``mbx_top_b0_signoff_2`` every
+port budget is met at every corner, and flat timing across both levels meets them too (runs
+``check_final_7`` and ``check_final_b0_2``).
 
 5 Power
 =======
@@ -214,17 +202,20 @@ The static drop limit of 3% per rail is shared out as 2.0% for the top and
 1.0% for a slice, because the drops of the two levels add. The feed points
 and the drops measured at each level are given in the following table.
 
-.. table:: Feed points and static IR drop, A0
+.. table:: Feed points and static IR drop
 
-   ============= ================================================ ====== ======= ======= =======================
+   ============= ================================================ ====== ======= ======= =========================
    Level         Feed points                                      Limit  VDD     VSS     Run
-   ============= ================================================ ====== ======= ======= =======================
-   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   0.92%   1.01%   ``mbx_top_signoff_6``
-                 M9 straps (1,620 points on VDD, 1,566 on VSS)
+   ============= ================================================ ====== ======= ======= =========================
+   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   1.60%   1.68%   ``mbx_top_signoff_9``
+   A0            M9 straps (1,620 points on VDD, 1,566 on VSS)
+   ``mbx_top``   The same pitch and pads on the B0 grid           2.0%   1.39%   1.65%   ``mbx_top_b0_signoff_2``
+   B0
    ``mbx_slice`` Crossings of the top's M7 straps with the        1.0%   0.59%   0.50%   ``mbx_slice_signoff_5``
                  slice's M6 straps (441 points a rail)
-   Block         Sum of the two levels                            3.0%   1.51%   1.51%
-   ============= ================================================ ====== ======= ======= =======================
+   Block A0      Sum of the two levels                            3.0%   2.19%   2.18%
+   Block B0      Sum of the two levels                            3.0%   1.98%   2.15%
+   ============= ================================================ ====== ======= ======= =========================
 
 The drops are taken against the 0.70 V supply that the sign-off analysis
 uses.
@@ -233,7 +224,7 @@ The feed points are kept in ``signoff/mbx_top.power.toml``,
 ``signoff/mbx_top_b0.power.toml`` and ``signoff/mbx_slice.power.toml`` and
 are generated from the floorplans by ``make power-sources`` and
 ``make top-b0-power-sources``. On the sign-off workload at TT each slice draws 32.8 mW (run
-``mbx_slice_signoff_5``). B0's drops have not been measured.
+``mbx_slice_signoff_5``).
 
 6 Scan
 ======
@@ -256,9 +247,10 @@ shift at 100 MHz.
 
 The chains hold 47,381 flops in all, and no chain ends on the first stage of
 a synchronizer. The test-port wires to the eastern slices carry a repeater
-every 120 um. All 17 chains of the routed A0 top shift without a mismatch
-in the gate-level shift simulation (run ``check_final_3``), and the slice's
-four chains in its own (run ``check_final_2``). The scan flops (``SDFH``) have only an inverted
+every 120 um. All 17 chains of both routed tops shift without a mismatch
+in the gate-level shift simulation (runs ``check_final_7`` and
+``check_final_b0_2``), and the slice's four chains in its own (run
+``check_final_2``). The scan flops (``SDFH``) have only an inverted
 output, so the data is inverted at every flop of a chain, and the chip's
 test patterns must follow the netlist.
 
@@ -340,9 +332,9 @@ netlist times the budgets of section 4 as the block's sign-off does.
 The slice's views were rebuilt from the signed-off slice of run
 ``mbx_slice_route_6`` (run ``views_2``); its abstract and its three
 models are byte for byte those that the tops read in
-``build/mbx_slice/views``. The top targets were tested on the A0 top of
-run ``mbx_top_route_2`` (run ``views_1``) and have not yet been run on the
-present A0 or on a routed B0.
+``build/mbx_slice/views``. The views of both tops were built from their
+first ECO rounds, the databases of runs ``mbx_top_signoff_9`` and
+``mbx_top_b0_signoff_2`` (run ``views_3``).
 
 8 Estimates
 ===========
@@ -381,32 +373,27 @@ including the slice and its views, is the same.
    Sign-off configuration             ``mbx_top``       ``mbx_top_b0``
    ================================== ================= =================
 
-B0 is routed from the same scripts (run ``mbx_top_b0_route_2``) and
-repaired by the same two ECO rounds (run ``mbx_top_b0_eco_2``). The pin
-comparison script reads the routed A0 and B0 databases and passes: every
-north, south and west pin has the same name, layer and box to the database
-unit, the east pins keep their order and y coordinates, and no pin was added
-or lost. It refuses its bad cases (one pin moved by one database unit, two
-east pins swapped). B0's equivalence with the frozen RTL passes in its own
-sign-off configuration (run ``mbx_top_b0_signoff_1``), which fails routing
-and slew as listed in section 10.
+B0 is routed from the same scripts (run ``mbx_top_b0_route_3``) and
+repaired by the same ECO round (run ``mbx_top_b0_eco_5``). B0's ECO computes
+pin access before the trunk is held (``ECO_PIN_ACCESS separate``), because
+its router, computing pin access itself with the trunk held, stopped while
+writing it back (DRT-0300, run ``mbx_top_b0_eco_3``). The pin comparison
+script reads the final DEFs of both ECO rounds and passes: every north,
+south and west pin has the same name, layer and box to the database unit,
+the east pins keep their order and y coordinates, and no pin was added or
+lost (run ``views_3``). It refuses its bad cases (one pin moved by one
+database unit, two east pins swapped). B0's equivalence with the frozen RTL
+passes in its own sign-off configuration (run ``mbx_top_b0_signoff_2``).
 
 10 Open items
 =============
 
-The following items are open at hand-off. Each miss is also listed in
-``signoff/pending`` with its figure.
+The following items are open at hand-off.
 
-- B0 routing: 14 M4 spacing markers between the trunk, held as FIXED wires,
-  and signal nets routed beside it (run ``mbx_top_b0_signoff_1``). Holding
-  the trunk as special wires of its real shapes closed A0's routing (run
-  ``mbx_top_signoff_6``), but stopped B0's router in its pin access
-  write-back (DRT-0300 in run ``mbx_top_b0_eco_3``, a crash in a short
-  route of the base database). With pin access computed before the hold
-  the router copies the held wires back (run ``mbx_top_b0_eco_4``); the
-  ECO now drops such copies, which a full round has not yet exercised.
-- B0 slew: one pin at 337.4 ps against 320 ps (run ``mbx_top_b0_signoff_1``).
-- Flat skew at SS: A0 102.9 ps and B0 106.9 ps against 100 ps (section 3.2).
-- B0's own checks pass except flat skew (run ``check_final_b0_1``).
+- No release has been made. The signed-off databases were built stage by
+  stage in a working copy, and one clean ``make signoff`` of all three
+  levels has not run (section 1).
 - The top's grid has no supply pins on its M9 straps. The views session adds
   them for the abstract, and the grid script should define them itself.
+- The 48 SRAMs have typical-only views, so the figures of section 8 are
+  estimates.

@@ -175,10 +175,11 @@ top-b0-power-sources:
 # --------------------------------------------------------------------------
 # Kept pins of B0 against A0
 # --------------------------------------------------------------------------
-# The final DEFs by default. The floorplans can be compared with
+# The final DEFs of the ECO round by default, else of the route. The
+# floorplans can be compared with
 # PIN_COMPARE_A0=.../2_floorplan.odb.def PIN_COMPARE_B0=.../2_floorplan.odb.def.
-PIN_COMPARE_A0 ?= $(TOP_RESULTS)/6_final.def
-PIN_COMPARE_B0 ?= $(TOP_B0_RESULTS)/6_final.def
+PIN_COMPARE_A0 ?= $(firstword $(wildcard $(TOP_WORK)/results/asap7/mbx_top/eco/6_final.def) $(TOP_RESULTS)/6_final.def)
+PIN_COMPARE_B0 ?= $(firstword $(wildcard $(TOP_B0_WORK)/results/asap7/mbx_top/eco/6_final.def) $(TOP_B0_RESULTS)/6_final.def)
 
 pin-compare:
 	$(PYTHON) scripts/pin_compare.py $(PIN_COMPARE_A0) $(PIN_COMPARE_B0)
