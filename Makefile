@@ -148,14 +148,15 @@ signoff-slice-views:
 signoff-slice: signoff-slice-views
 	signoff run signoff/mbx_slice.toml -j $(SIGNOFF_SLICE_CORES)
 
-# The top's ECO stages repair timing on the routed database, each into a
-# flow variant of its own, whose final database and GDS are judged.
+# The top's ECO round repairs timing on the routed database into a flow
+# variant of its own, whose final database and GDS are judged. A second
+# round (top-eco2) is kept for a database that the first leaves short.
 TOP_BUILD_LOCK := build/.top-build.lock
 
 signoff-top-build: signoff-slice-views
 	mkdir -p build
 	flock $(TOP_BUILD_LOCK) sh -c '$(MAKE) -j1 top-layout TOP_CORES=$(SIGNOFF_CORES) && \
-	    $(MAKE) -j1 top-eco TOP_CORES=$(SIGNOFF_CORES) && $(MAKE) -j1 top-eco2 TOP_CORES=$(SIGNOFF_CORES)'
+	    $(MAKE) -j1 top-eco TOP_CORES=$(SIGNOFF_CORES)'
 
 signoff-top: signoff-top-build signoff-slice
 	signoff run signoff/mbx_top.toml -j $(SIGNOFF_CORES)
@@ -164,7 +165,7 @@ signoff-top: signoff-top-build signoff-slice
 signoff-top-b0-build: signoff-slice-views
 	mkdir -p build
 	flock $(TOP_BUILD_LOCK) sh -c '$(MAKE) -j1 top-b0-layout TOP_CORES=$(SIGNOFF_B0_CORES) && \
-	    $(MAKE) -j1 top-b0-eco TOP_CORES=$(SIGNOFF_B0_CORES) && $(MAKE) -j1 top-b0-eco2 TOP_CORES=$(SIGNOFF_B0_CORES)'
+	    $(MAKE) -j1 top-b0-eco TOP_CORES=$(SIGNOFF_B0_CORES)'
 
 signoff-top-b0: signoff-top-b0-build signoff-slice
 	signoff run signoff/mbx_top_b0.toml -j $(SIGNOFF_B0_CORES)

@@ -27,7 +27,7 @@ The sign-off state of each level is given in the following table.
    ================ ================================== =========================
    ``mbx_slice``    SIGNOFF PASS, release bars passed  ``mbx_slice_release_1``
    ``mbx_top`` A0   SIGNOFF PASS                       ``mbx_top_signoff_9``
-   ``mbx_top`` B0   every check passes, see below      ``mbx_top_b0_signoff_2``
+   ``mbx_top`` B0   SIGNOFF PASS                       ``mbx_top_b0_signoff_3``
    ================ ================================== =========================
 
 A0 is signed off on its first ECO round (run ``mbx_top_eco_7``), and the
@@ -35,8 +35,9 @@ project's own checks pass on the same database, flat skew included (runs
 ``check_final_6`` and ``check_final_7``). B0's first ECO round (run
 ``mbx_top_b0_eco_5``) passed every check of the command in run
 ``mbx_top_b0_signoff_2``, which failed only on pending rows that had
-nothing left to excuse; they were removed, and the run that confirms the
-verdict without them is ``mbx_top_b0_signoff_3``. The slice, rebuilt
+nothing left to excuse. They were removed, and B0 is signed off in run
+``mbx_top_b0_signoff_3``. The own checks pass on its database too (run
+``check_final_b0_2``). The slice, rebuilt
 from committed files on a new build machine, passes with its recorded
 figures unchanged and passes the command's release bars (runs
 ``mbx_slice_signoff_6``, ``mbx_slice_release_1``). The databases were

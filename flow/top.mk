@@ -130,11 +130,11 @@ top-eco-opens:
 	  fi; \
 	fi
 
-# A second round of the same repair on the first round's final database.
-# Routing the repaired nets again moves the slack by up to 12 ps, and the
-# trunk nets that the markers step puts back on the default rule move the
-# slices' clock arrival (run mbx_top_eco_2), so the second round repairs
-# that database, on its own extraction, into a variant of its own.
+# A second round of the same repair on the first round's final database,
+# on its own extraction, into a variant of its own. Routing the repaired
+# nets moves the slack by up to 12 ps (run mbx_top_eco_2). Since the route
+# holds the trunk, the first round has met every check on both tops (runs
+# mbx_top_signoff_9 and mbx_top_b0_signoff_2), so make signoff stops there.
 TOP_ECO2_VARIANT := eco2
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/mbx_top/$(TOP_ECO2_VARIANT)
 
@@ -193,9 +193,8 @@ top-band-check:
 top-image:
 	openroad -exit -no_splash -python flow/scripts/top_image.py $(TOP_PLACED_ODB) runs/mbx_top_place.png
 
-# The newest ECO round's database when one exists
-TOP_IMAGE_ODB ?= $(firstword $(wildcard $(TOP_WORK)/results/asap7/mbx_top/eco2/6_final.odb \
-                   $(TOP_WORK)/results/asap7/mbx_top/eco/6_final.odb) $(TOP_RESULTS)/6_final.odb)
+# The ECO round's database when one exists
+TOP_IMAGE_ODB ?= $(firstword $(wildcard $(TOP_WORK)/results/asap7/mbx_top/eco/6_final.odb) $(TOP_RESULTS)/6_final.odb)
 
 top-route-image:
 	openroad -exit -no_splash -python flow/scripts/top_image.py $(TOP_IMAGE_ODB) runs/mbx_top_route.png

@@ -99,3 +99,4 @@ mbx_top_signoff_9,sign-off of run mbx_top_eco_7 without pending rows: SIGNOFF PA
 mbx_top_b0_signoff_2,B0 sign-off of run mbx_top_b0_eco_5 (--record): every design check passes; only the emptied pending rows fail,6.3,0,8.8,,0,6742,
 views_3,hand-off views of slice, A0 round 1 (mbx_top_eco_7) and B0 round 1 (mbx_top_b0_eco_5); pin compare on the rounds passes,,,,,,,
 check_final_b0_2,own checks on run mbx_top_b0_eco_5 (skew 85.5 ps SS; flat timing func and shift met; SLVT 2.0%; utilization 54.7%; 17 chains shift clean),6.3,,7.3,,,,
+mbx_top_b0_signoff_3,sign-off of run mbx_top_b0_eco_5 without pending rows: SIGNOFF PASS (record unchanged),6.3,0,8.8,,0,6742,

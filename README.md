@@ -25,22 +25,26 @@ in `runs/runs.csv`, and sign-off figures are the command's own
   check found all 16 recorded figures of run `mbx_slice_signoff_5`
   unchanged. It also passes `signoff run --release` (run
   `mbx_slice_release_1`). B0 uses the same slice.
-- **mbx_top (A0): every check passes on ECO round 1 of the current
-  scripts** (run `mbx_top_eco_7`, commit da25eb2; sign-off run
-  `mbx_top_signoff_8`): routing 0 markers, DRC clean on the sampled
-  windows, setup +8.2 ps, hold +7.8 ps, IR drop 1.60% / 1.68% against 2%.
-  That run failed only on its own pending rows for routing, DRC and the
-  record, which had nothing left to excuse and were removed; it recorded
-  the new figures. The confirming run without those rows had not finished
-  when this was written. On the same database the flat skew is 95.6 ps at
-  SS with insertion at most 560.7 ps, and flat timing passes in func at
-  SS and FF and in shift at SS (run `check_final_6`); shift at FF, SLVT,
-  utilization and the scan shift simulation had not finished or not run.
-  ECO round 2 did not run.
-- **mbx_top_b0: not signed off.** ECO round 1 with the current scripts
-  routed without a marker (run `mbx_top_b0_eco_5`, setup +6.3 ps on the
-  flow's report), but it has not been judged. The last judged B0
-  database fails routing and slew (run `mbx_top_b0_signoff_1`).
+- **mbx_top (A0): SIGNOFF PASS** (run `mbx_top_signoff_9`, 30 checks) on
+  ECO round 1 of run `mbx_top_eco_7`: routing 0 markers, DRC clean on the
+  sampled windows, setup +8.2 ps, hold +7.8 ps, worst slew 308.2 ps, IR
+  drop 1.60% / 1.68% against 2%. The record check found the figures of run
+  `mbx_top_signoff_8` unchanged. Every own check passes on the same
+  database: flat skew 95.6 ps at SS, flat timing in both modes at SS and
+  FF, SLVT, utilization and all 17 scan chains (runs `check_final_6`,
+  `check_final_7`). That round was made with the ECO scripts of commit
+  da25eb2, whose detailed route ran in the repair's process; run
+  `mbx_top_eco_8` rebuilds it with the present scripts.
+- **mbx_top_b0: SIGNOFF PASS** (run `mbx_top_b0_signoff_3`, 30 checks) on
+  ECO round 1 of run `mbx_top_b0_eco_5`, made with the present scripts:
+  routing 0 markers, DRC clean on the sampled windows, setup +6.3 ps, hold
+  +8.8 ps, worst slew 312.1 ps, IR drop 1.39% / 1.65%. Run
+  `mbx_top_b0_signoff_2` had passed every design check and failed only on
+  the pending rows for routing, slew and the record, which were then
+  removed; it recorded the figures that run 3 found unchanged.
+  Every own check passes, flat skew 85.5 ps at SS among them (run
+  `check_final_b0_2`), and B0's kept pins sit at A0's coordinates (run
+  `views_3`).
 
 Changes to the top's clock and ECO since A0's earlier sign-off, each aimed
 at the skew or at B0's router stop:
@@ -82,46 +86,41 @@ Figures that rest on the fakeram macros use their typical-only views with a
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | mbx_slice_signoff_5, mbx_slice_signoff_6 |
-| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +8.2 ps (SS), hold +7.8 ps (FF) after ECO round 1 of the current scripts; B0 setup +9.8 ps, hold +8.8 ps (older scripts); func and shift, extracted | mbx_top_signoff_8, mbx_top_b0_signoff_1 |
-| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +8.2 ps, hold +28.5 ps; func FF hold +7.6 ps; shift SS met (hold +44.0 ps), shift FF not finished on this round (+10.3 ps on the round of run mbx_top_eco_6) | check_final_6, check_final_5 |
+| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +8.2 ps (SS), hold +7.8 ps (FF); B0 setup +6.3 ps, hold +8.8 ps; ECO round 1, func and shift, extracted | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
+| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +8.2 ps, FF hold +7.6 ps, shift FF hold +10.3 ps; B0 func SS setup +6.3 ps, FF hold +7.3 ps, shift FF hold +10.3 ps | check_final_7, check_final_b0_2 |
 | Stores per 1,000 cycles, sustained | 4000 or more | 4000 | bench run `workload` |
 | Store-to-wake latency, uncontended | 14 cycles or less | 13 | bench run `latency` |
-| Core port input and output delay | 500 ps | constrained in func, met | mbx_top_signoff_6 |
-| Wake output delay | 560 ps | constrained in func, met | mbx_top_signoff_6 |
-| Configuration stream delay | 1.25 ns | constrained in func, met | mbx_top_signoff_6 |
-| core_clk insertion, block | 595 ps or less | A0 465.2 to 560.7 ps at SS over 47,366 register and SRAM clock pins, slices included (305.2 to 377.3 ps at FF); B0 455.6 to 562.5 ps at SS (older scripts) | check_final_6, own check on mbx_top_b0_eco_2 |
-| core_clk skew, block | 100 ps or less | A0 95.6 ps at SS, 72.1 ps at FF, insertion at most 560.7 ps (ECO round 1 of run mbx_top_eco_7); **B0 106.9 ps at SS (miss, older scripts)** | check_final_6, own check on mbx_top_b0_eco_2 |
+| Core port input and output delay | 500 ps | constrained in func, met | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
+| Wake output delay | 560 ps | constrained in func, met | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
+| Configuration stream delay | 1.25 ns | constrained in func, met | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
+| core_clk insertion, block | 595 ps or less | A0 465.2 to 560.7 ps at SS over 47,366 register and SRAM clock pins, slices included (305.2 to 377.3 ps at FF); B0 469.7 to 555.2 ps (304.4 to 372.8 ps) | check_final_6, check_final_b0_2 |
+| core_clk skew, block | 100 ps or less | A0 95.6 ps at SS, 72.1 ps at FF; B0 85.5 ps at SS, 68.4 ps at FF | check_final_6, check_final_b0_2 |
 | Slice tree | 220 ps budget | 188.1 ps mean at SS from the slice pin, skew 40.9 ps | mbx_slice_signoff_5 |
-| Top slew | 320 ps | A0 no pin over (worst 308.2 ps); **B0 one pin at 337.4 ps (miss, older scripts)** | mbx_top_signoff_8, mbx_top_b0_signoff_1 |
-| SLVT share | 35% or less per level | slice 0.3%, top 1.8% | check_final_5 |
+| Top slew | 320 ps | no pin over; worst A0 308.2 ps, B0 312.1 ps | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
+| SLVT share | 35% or less per level | slice 0.3%, top A0 1.8%, B0 2.0% | check_final_7, check_final_b0_2 |
 | Slice utilization | 52% at start, 55% or less routed | 53.2% placed, 54.7% routed | mbx_slice_route_5, mbx_slice_signoff_5 |
-| Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | mbx_top_route_4, mbx_top_b0_route_2 |
+| Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | check_final_7, check_final_b0_2 |
 | Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | mbx_top_signoff_6 |
-| B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes to the database unit, east pins in order (routed tops) | mbx_top_b0_route_2 |
+| B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes to the database unit, east pins in order (ECO rounds' final DEFs) | views_3 |
 | Static IR drop, slice | 1.0% | 0.59% (4.1 mV), fed at the top's M7 crossings | mbx_slice_signoff_5 |
-| Static IR drop, top | 2.0% | A0 VDD 1.60% (11.2 mV), VSS 1.68% (11.8 mV); B0 1.40% and 1.41% (older scripts) | mbx_top_signoff_8, mbx_top_b0_signoff_1 |
-| Power, workload at TT | none | slice 32.8 mW; block 270.2 mW (B0 270.5 mW), of which 262.5 mW in the slices | mbx_slice_signoff_5, mbx_top_signoff_6 |
+| Static IR drop, top | 2.0% | A0 VDD 1.60% (11.2 mV), VSS 1.68% (11.8 mV); B0 1.39% and 1.65% | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
+| Power, workload at TT | none | slice 32.8 mW; block A0 270.7 mW, B0 270.6 mW, each counting 262.5 mW in the slices | mbx_slice_signoff_5, mbx_top_signoff_9, mbx_top_b0_signoff_2 |
 | Slice cells | about 24,000 (estimate) | 19,480 at synthesis, 22,854 routed with taps; `LOCAL_LINES` = 128 | mbx_slice_route_6 |
 | Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 44,756 instances after the ECO rounds | mbx_top_eco_3 |
-| Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean (check_final_5); slice 4 chains (check_final_2) | check_final_5, check_final_2 |
+| Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean in A0 and B0; slice 4 chains (check_final_2) | check_final_7, check_final_b0_2, check_final_2 |
 | Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | CI, mbx_slice_signoff_5 |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 | CI |
 
 ## Open items
 
-Each is also listed in `signoff/pending` with its figure and cause.
+`signoff/pending` is empty: no miss of either top or of the slice is left.
 
-- A0's confirming sign-off run without the removed pending rows, and the
-  own scripts (flat skew, flat timing, SLVT, utilization, scan shift) on
-  ECO round 1 of run `mbx_top_eco_7`, had not finished when this was
-  written.
-- B0's ECO round 1 with the current scripts (run `mbx_top_b0_eco_5`) has
-  not been judged. Its last judged figures (skew 106.9 ps, 14 routing
-  markers, one slew pin at 337.4 ps) come from the older scripts (runs
-  `mbx_top_b0_signoff_1`, `check_final_b0_1`). The tap trim took one of
-  its three delay buffers out.
-- ECO round 2 has not run on either top with the current scripts. Round 1
-  took 1 h 55 min on A0 (eight threads) and about 1 h 40 min on B0 (six).
+- Run `mbx_top_eco_8` rebuilds A0's ECO round 1 with the present scripts,
+  which route the round in a process of their own; the signed-off A0
+  database was made before that split (commit da25eb2).
+- `make signoff` runs one ECO round on each top and judges it; a second
+  round (`make top-eco2`, `top-b0-eco2`) is kept for a database that the
+  first leaves short, and was not run with the present scripts.
 - Release 1.0 (one clean `make -j3 -k signoff` of all three levels) has not
   run. With the tops built one at a time (A0's route alone peaked at 28 GB
   of the machine's 47 GB), it is estimated at more than ten hours, longer
@@ -129,6 +128,8 @@ Each is also listed in `signoff/pending` with its figure and cause.
   (`mbx_slice_release_1`).
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
+- The top's grid has no supply pins on its M9 straps; the views session
+  adds them for the abstract.
 
 ## Layout of the repository
 
@@ -179,10 +180,10 @@ A clean run on this machine took about 14 minutes (commit 5ad7983), with the sig
 | `make slice-synth` ... `slice-route`, `slice-eco`, `slice-final` | Slice flow stages, each from the saved database of the stage before; the ECO stage repairs the routed slice and routes it again |
 | `make slice-abstract` | Slice LEF abstract and Liberty views from the final slice, one corner a session |
 | `make top-synth` ... `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | Top flow stages |
-| `make top-eco`, `top-eco2` | The two ECO rounds on the routed top, each a repair, a route with the clock trunk held, a second route of the nets that the route left marked, the final report and GDS, and an open-net check |
+| `make top-eco`, `top-eco2` | The ECO round on the routed top (a repair, a route with the clock trunk held, a second route of the nets that the route left marked, the final report and GDS, and an open-net check), and an optional second round on its result |
 | `make check-floorplan`, `top-pin-map` | Floorplan and scan-plan check of the placed slice, A0 pin map with the R4 rule |
 | `make check-own`, `scan-shift-slice`, `scan-shift-top` | Own checks: flat timing, flat insertion and skew, SLVT share, utilization and channels, scan shift simulation |
 | `make power-sources` | Supply feed points of both levels for IR drop |
 | `make top-b0-*`, `pin-compare`, `pin-compare-bad` | B0 flow stages on the same scripts, comparison of B0's kept pins with A0's and its failing cases |
 | `make views` | Hand-off views of the slice and both tops (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin maps) |
-| `make -j3 -k signoff` | Every level built to GDS with both ECO stages, the A0 and B0 tops one at a time (8 and 6 threads) while the slice is judged on one, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs |
+| `make -j3 -k signoff` | Every level built to GDS with the ECO round, the A0 and B0 tops one at a time (8 and 6 threads) while the slice is judged on one, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs |
