@@ -275,7 +275,10 @@ run yet and names the run that will cover it.
        timing across both levels meets too (``check_final_3``). With the
        trunk held in the ECO routes, A0 meets setup by 9.9 ps and hold by
        8.9 ps (``mbx_top_signoff_6``) and B0 by 9.8 and 8.8 ps
-       (``mbx_top_b0_signoff_1``). Closed for timing in both revisions.
+       (``mbx_top_b0_signoff_1``). After one ECO round of the present
+       scripts both tops are signed off, A0 with 8.2 ps of setup and 7.8
+       ps of hold (``mbx_top_signoff_9``) and B0 with 6.3 and 8.8 ps
+       (``mbx_top_b0_signoff_3``). Closed for timing in both revisions.
 
 The same review found the 13-edge stage count, the alternating-parity
 throughput pattern, the band crossing of about 1,360 wires, the macro sizes

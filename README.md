@@ -33,8 +33,10 @@ in `runs/runs.csv`, and sign-off figures are the command's own
   database: flat skew 95.6 ps at SS, flat timing in both modes at SS and
   FF, SLVT, utilization and all 17 scan chains (runs `check_final_6`,
   `check_final_7`). That round was made with the ECO scripts of commit
-  da25eb2, whose detailed route ran in the repair's process; run
-  `mbx_top_eco_8` rebuilds it with the present scripts.
+  da25eb2, whose detailed route ran in the repair's process. Rebuilt with
+  the present scripts (run `mbx_top_eco_8`), it gave the same DEF,
+  netlist, SDC and parasitics byte for byte, and a GDS that differs only in
+  its date fields.
 - **mbx_top_b0: SIGNOFF PASS** (run `mbx_top_b0_signoff_3`, 30 checks) on
   ECO round 1 of run `mbx_top_b0_eco_5`, made with the present scripts:
   routing 0 markers, DRC clean on the sampled windows, setup +6.3 ps, hold
@@ -115,9 +117,6 @@ Figures that rest on the fakeram macros use their typical-only views with a
 
 `signoff/pending` is empty: no miss of either top or of the slice is left.
 
-- Run `mbx_top_eco_8` rebuilds A0's ECO round 1 with the present scripts,
-  which route the round in a process of their own; the signed-off A0
-  database was made before that split (commit da25eb2).
 - `make signoff` runs one ECO round on each top and judges it; a second
   round (`make top-eco2`, `top-b0-eco2`) is kept for a database that the
   first leaves short, and was not run with the present scripts.
