@@ -26,8 +26,8 @@ The sign-off state of each level is given in the following table.
    Level            Verdict                            Run
    ================ ================================== =========================
    ``mbx_slice``    SIGNOFF PASS, release bars passed  ``mbx_slice_release_1``
-   ``mbx_top`` A0   SIGNOFF PASS                       ``mbx_top_signoff_9``
-   ``mbx_top`` B0   SIGNOFF PASS                       ``mbx_top_b0_signoff_3``
+   ``mbx_top`` A0   SIGNOFF PASS, release bars passed  ``mbx_top_release_1``
+   ``mbx_top`` B0   SIGNOFF PASS, release bars passed  ``mbx_top_b0_release_1``
    ================ ================================== =========================
 
 A0 is signed off on its first ECO round (run ``mbx_top_eco_7``), and the

@@ -101,3 +101,5 @@ views_3,hand-off views of slice, A0 round 1 (mbx_top_eco_7) and B0 round 1 (mbx_
 check_final_b0_2,own checks on run mbx_top_b0_eco_5 (skew 85.5 ps SS; flat timing func and shift met; SLVT 2.0%; utilization 54.7%; 17 chains shift clean),6.3,,7.3,,,,
 mbx_top_b0_signoff_3,sign-off of run mbx_top_b0_eco_5 without pending rows: SIGNOFF PASS (record unchanged),6.3,0,8.8,,0,6742,
 mbx_top_eco_8,ECO round 1 rebuilt with the present scripts (route in its own process): DEF/netlist/SPEF equal to run mbx_top_eco_7,8.2,0,,,0,,
+mbx_top_release_1,signoff run --release on A0 round 1 (run mbx_top_eco_8): SIGNOFF PASS with release bars,8.2,0,7.8,,0,6835,
+mbx_top_b0_release_1,signoff run --release on B0 round 1 (run mbx_top_b0_eco_5): SIGNOFF PASS with release bars,6.3,0,8.8,,0,6742,

@@ -36,14 +36,16 @@ in `runs/runs.csv`, and sign-off figures are the command's own
   da25eb2, whose detailed route ran in the repair's process. Rebuilt with
   the present scripts (run `mbx_top_eco_8`), it gave the same DEF,
   netlist, SDC and parasitics byte for byte, and a GDS that differs only in
-  its date fields.
+  its date fields. That database also passes `signoff run --release` (run
+  `mbx_top_release_1`).
 - **mbx_top_b0: SIGNOFF PASS** (run `mbx_top_b0_signoff_3`, 30 checks) on
   ECO round 1 of run `mbx_top_b0_eco_5`, made with the present scripts:
   routing 0 markers, DRC clean on the sampled windows, setup +6.3 ps, hold
   +8.8 ps, worst slew 312.1 ps, IR drop 1.39% / 1.65%. Run
   `mbx_top_b0_signoff_2` had passed every design check and failed only on
   the pending rows for routing, slew and the record, which were then
-  removed; it recorded the figures that run 3 found unchanged.
+  removed; it recorded the figures that run 3 found unchanged. It also
+  passes `signoff run --release` (run `mbx_top_b0_release_1`).
   Every own check passes, flat skew 85.5 ps at SS among them (run
   `check_final_b0_2`), and B0's kept pins sit at A0's coordinates (run
   `views_3`).
@@ -73,13 +75,15 @@ at the skew or at B0's router stop:
   one rectangle get a patch of their bounding box (the M5 jog of
   `clk_root_out` from A0's base route).
 - When the router stops on a pin without an access point (DRT-1231), the
-  ECO unroutes that net and routes again in the same process. In run
-  `mbx_top_eco_7` this left 660 markers that the router no longer worked
-  on; the markers step, a new process, cleared them. This is a known
+  ECO unroutes that net and routes again in the same process. In runs
+  `mbx_top_eco_7` and `mbx_top_eco_8` this left 660 markers that the
+  router no longer worked on; the markers step, a new process, cleared
+  them. This is a known
   weakness of the retry, not yet changed.
 
-No release has been made: the verdicts come from databases built stage by
-stage, and one clean `make -j3 -k signoff` of all three levels has not run.
+Each level passes the command's release bars, but release 1.0 has not been
+made: the verdicts come from databases built stage by stage, and one clean
+`make -j3 -k signoff` of all three levels has not run.
 Figures that rest on the fakeram macros use their typical-only views with a
 10% derate and are estimates.
 
