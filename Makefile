@@ -126,16 +126,28 @@ ci-top-early:
 # Every level is built to GDS first, ECO stages included, then judged by the
 # sign-off command, then by the project's own scripts. The tops read the
 # slice's views, and their sign-off reads the slice's run. With make -j3 the
-# slice is judged on SIGNOFF_SLICE_CORES while the tops build on
-# SIGNOFF_CORES (A0) and SIGNOFF_B0_CORES (B0) threads, one top at a time:
-# A0's detailed route alone peaked at 27 GB, and beside B0's route and the
-# slice's sign-off it ran the 47 GB build machine out of memory. A top is
-# judged while the other builds. Each level's own make runs serially
-# (-j1): the flow's makefile writes a stage's SDC beside its database, and a
-# parallel make stopped on it ("No rule to make target 2_1_floorplan.sdc").
+# slice is judged on SIGNOFF_SLICE_CORES while the tops build side by side
+# on SIGNOFF_CORES (A0) and SIGNOFF_B0_CORES (B0) threads. Their detailed
+# routes and their sign-off runs hold a lock and run one at a time: A0's
+# base route peaked at 28.3 GB (run mbx_top_route_6), its ECO route at
+# 22.1 GB and its markers step at 20.9 GB (run mbx_top_eco_7), the top's
+# sign-off command at about 21 GB of the machine's memory, and A0's route
+# beside B0's and the slice's sign-off once ran the 47 GB build machine out
+# of memory. The other stages of the tops stay under 5 GB. Each level's own
+# make runs serially (-j1): the flow's makefile writes a stage's SDC beside
+# its database, and a parallel make stopped on it ("No rule to make target
+# 2_1_floorplan.sdc").
+#
+# Each stage runs through scripts/stage.sh, which logs its start, end,
+# threads and peak memory in build/stages/stages.log. With RESUME=1 a stage
+# that ended with status 0 in an earlier call is kept, so that a run cut
+# off by a stop goes on from the stage that was cut off.
 SIGNOFF_CORES       ?= 8
 SIGNOFF_B0_CORES    ?= 6
 SIGNOFF_SLICE_CORES ?= 1
+
+STAGE := scripts/stage.sh
+export RESUME STAGE_PERIOD
 
 .PHONY: signoff signoff-slice-views signoff-slice signoff-top-build signoff-top signoff-top-b0-build \
         signoff-top-b0 signoff-pins signoff-own signoff-own-b0 signoff-own-bad
@@ -143,41 +155,64 @@ SIGNOFF_SLICE_CORES ?= 1
 signoff: signoff-slice signoff-top signoff-top-b0 signoff-pins signoff-own signoff-own-b0 signoff-own-bad
 
 signoff-slice-views:
-	$(MAKE) -j1 slice-abstract NUM_CORES=$(SIGNOFF_CORES)
+	$(STAGE) slice-build $(SIGNOFF_CORES) $(MAKE) -j1 slice-abstract NUM_CORES=$(SIGNOFF_CORES)
 
 signoff-slice: signoff-slice-views
-	signoff run signoff/mbx_slice.toml -j $(SIGNOFF_SLICE_CORES)
+	$(STAGE) slice-signoff $(SIGNOFF_SLICE_CORES) signoff run signoff/mbx_slice.toml -j $(SIGNOFF_SLICE_CORES)
 
-# The top's ECO round repairs timing on the routed database into a flow
-# variant of its own, whose final database and GDS are judged. A second
-# round (top-eco2) is kept for a database that the first leaves short.
-TOP_BUILD_LOCK := build/.top-build.lock
+# A top is built stage by stage, as top-layout and then top-eco: synthesis
+# to placement, tree, global route, detailed route, final report and GDS,
+# then the ECO round (repair, its route, the markers step, final report and
+# GDS, the open-net check, which routes again when it finds an open net).
+# The ECO round repairs timing on the routed database into a flow variant of
+# its own, whose final database and GDS are judged. A second round
+# (top-eco2) is kept for a database that the first leaves short.
+TOP_BUILD_LOCK    := build/.top-build.lock
+TOP_STAGES        := place cts grt route final eco-repair eco-route eco-markers eco-finish eco-opens
+TOP_LOCKED_STAGES := route eco-route eco-markers eco-opens
+
+# $(1) target prefix, $(2) stage name prefix, $(3) threads
+define top_stages
+mkdir -p build
+for stage in $(TOP_STAGES); do \
+  lock=; case " $(TOP_LOCKED_STAGES) " in *" $$stage "*) lock="--lock $(TOP_BUILD_LOCK)";; esac; \
+  $(STAGE) $$lock $(2)-$$stage $(3) $(MAKE) -j1 $(1)-$$stage TOP_CORES=$(3) || exit 1; \
+done
+endef
 
 signoff-top-build: signoff-slice-views
-	mkdir -p build
-	flock $(TOP_BUILD_LOCK) sh -c '$(MAKE) -j1 top-layout TOP_CORES=$(SIGNOFF_CORES) && \
-	    $(MAKE) -j1 top-eco TOP_CORES=$(SIGNOFF_CORES)'
+	$(call top_stages,top,a0,$(SIGNOFF_CORES))
 
 signoff-top: signoff-top-build signoff-slice
-	signoff run signoff/mbx_top.toml -j $(SIGNOFF_CORES)
+	$(STAGE) --lock $(TOP_BUILD_LOCK) a0-signoff $(SIGNOFF_CORES) signoff run signoff/mbx_top.toml -j $(SIGNOFF_CORES)
 
 # B0 is the same flow on its own floorplan, judged against the top's limits.
 signoff-top-b0-build: signoff-slice-views
-	mkdir -p build
-	flock $(TOP_BUILD_LOCK) sh -c '$(MAKE) -j1 top-b0-layout TOP_CORES=$(SIGNOFF_B0_CORES) && \
-	    $(MAKE) -j1 top-b0-eco TOP_CORES=$(SIGNOFF_B0_CORES)'
+	$(call top_stages,top-b0,b0,$(SIGNOFF_B0_CORES))
 
 signoff-top-b0: signoff-top-b0-build signoff-slice
-	signoff run signoff/mbx_top_b0.toml -j $(SIGNOFF_B0_CORES)
+	$(STAGE) --lock $(TOP_BUILD_LOCK) b0-signoff $(SIGNOFF_B0_CORES) signoff run signoff/mbx_top_b0.toml -j $(SIGNOFF_B0_CORES)
 
 # B0's kept pins against A0's, on the routed tops
 signoff-pins: signoff-top-build signoff-top-b0-build
-	$(MAKE) -j1 pin-compare
+	$(STAGE) pin-compare 1 $(MAKE) -j1 pin-compare
+
+# Targets run one after the other as stages, each whatever the others gave
+# (as make -k). $(1) stage name prefix, $(2) targets, $(3) make arguments
+define own_stages
+status=0; \
+for target in $(2); do \
+  $(STAGE) $(1)-$$target $(CHECK_THREADS) $(MAKE) -j1 $$target $(3) || status=1; \
+done; \
+exit $$status
+endef
 
 # Flat timing, flat insertion and skew, SLVT share, utilization and
 # channels, the scan shift simulations and the four-state reset check
+OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt check-utilization
+
 signoff-own: signoff-top
-	$(MAKE) -j1 -k check-own scan-shift-slice scan-shift-top reset-x
+	$(call own_stages,a0,$(OWN_CHECKS) scan-shift-slice scan-shift-top reset-x)
 
 # The same scripts on the B0 top, with their reports in folders of their own
 B0_CHECKS = CHECK_SIGNOFF_TOP=build/signoff/mbx_top_b0 CHECK_TOP_RESULTS=build/mbx_top_b0/results/asap7/mbx_top \
@@ -186,12 +221,58 @@ B0_CHECKS = CHECK_SIGNOFF_TOP=build/signoff/mbx_top_b0 CHECK_TOP_RESULTS=build/m
             SCAN_TOP_RESULTS=build/mbx_top_b0/results/asap7/mbx_top SCAN_TOP_OUT=build/scan_shift_top_b0
 
 signoff-own-b0: signoff-top-b0
-	$(MAKE) -j1 -k check-own scan-shift-top $(B0_CHECKS)
+	$(call own_stages,b0,$(OWN_CHECKS) scan-shift-top,$(B0_CHECKS))
 
 # Each own script must still fail on its bad input.
 signoff-own-bad: signoff-own
-	$(MAKE) -j1 -k check-flat-timing-bad check-clock-insertion-bad check-slvt-bad check-utilization-bad \
-	    scan-shift-bad reset-x-bad
+	$(call own_stages,bad,check-flat-timing-bad check-clock-insertion-bad check-slvt-bad check-utilization-bad \
+	    scan-shift-bad reset-x-bad)
+
+# --------------------------------------------------------------------------
+# Release
+# --------------------------------------------------------------------------
+
+# One clean build and sign-off of all three levels, the views of all three
+# with the pin maps, and then the sign-off command's release bars on each
+# level whose sign-off passed (the tops one at a time, under the lock). Stages are kept across a stop
+# (RESUME=1), and the machine's used memory is sampled into
+# build/stages/memory.log while the run goes on.
+.PHONY: release release-views release-levels release-slice release-top release-top-b0
+
+release:
+	mkdir -p build/stages
+	scripts/mem_sample.sh build/stages/memory.log 30 & sampler=$$!; \
+	status=0; \
+	$(MAKE) -j3 -k signoff RESUME=1 || status=1; \
+	$(MAKE) -j1 release-views RESUME=1 || status=1; \
+	$(MAKE) -j3 -k release-levels RESUME=1 || status=1; \
+	kill $$sampler; \
+	echo "release: make exit status $$status"; \
+	exit $$status
+
+release-views:
+	status=0; \
+	$(STAGE) views-slice 1 $(MAKE) -j1 views-slice || status=1; \
+	$(STAGE) views-a0 1 $(MAKE) -j1 views-top views-pins-a0 || status=1; \
+	$(STAGE) views-b0 1 $(MAKE) -j1 views-top-b0 views-pins-b0 || status=1; \
+	exit $$status
+
+# $(1) stage prefix, $(2) sign-off configuration, $(3) threads, $(4) lock
+define release_level
+test -f build/stages/$(1)-signoff.done || { echo "release: $(1) did not pass sign-off, release bars not run"; exit 1; }
+$(STAGE) $(4) $(1)-release $(3) signoff run signoff/$(2).toml --release -j $(3) --out build/signoff/$(2)_release
+endef
+
+release-levels: release-slice release-top release-top-b0
+
+release-slice:
+	$(call release_level,slice,mbx_slice,$(SIGNOFF_SLICE_CORES))
+
+release-top:
+	$(call release_level,a0,mbx_top,$(SIGNOFF_CORES),--lock $(TOP_BUILD_LOCK))
+
+release-top-b0:
+	$(call release_level,b0,mbx_top_b0,$(SIGNOFF_B0_CORES),--lock $(TOP_BUILD_LOCK))
 
 clean:
 	rm -rf build/*

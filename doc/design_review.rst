@@ -62,8 +62,9 @@ run yet and names the run that will cover it.
        (plan, sections 11.2 and 16).
      - The floorplan check reports the placed slice in CI (53.3% in
        ``mbx_slice_place_10``), and the own check of the routed slice gives
-       54.7% (``check_final_1`` on ``mbx_slice_route_4``). Open for the B0
-       top floorplan, because B0 has not been built.
+       54.7% (``check_final_1`` on ``mbx_slice_route_4``). On the routed B0
+       top the slices hold 54.7% and the six plain channels are 4.008 um
+       wide with no rows (``check_final_b0_2`` on ``mbx_top_b0_eco_5``).
    * - R4
      - With equal side margins of 11 um, slice 3's A0 core-port pins reached
        x = 477.8 um, beyond the 475 um B0 edge, so those ports could not keep
@@ -76,8 +77,11 @@ run yet and names the run that will cover it.
      - The pin-map script passed on the A0 floorplans of
        ``mbx_top_place_4`` to ``mbx_top_place_6``, with the easternmost
        port 20.4 um inside the B0 edge and a largest jog of 9.024 um, and it
-       fails on its two planted pin maps. The comparison of B0's kept pins
-       with A0's is open and needs the B0 floorplan.
+       fails on its two planted pin maps. On the signed-off tops the north,
+       south and west pins of B0 sit at their A0 boxes to the database unit
+       and the east pins keep their order (pin comparison on the ECO
+       rounds' final DEFs, ``views_3``); the comparison refuses a pin moved
+       by one database unit and two swapped east pins.
    * - R5
      - Giving the spare 14th cycle to one long link fails because mirrored
        slices share route lengths. A store can cross four lengthened links
@@ -95,8 +99,11 @@ run yet and names the run that will cover it.
        17.3 ps of hold at FF. The 120 failing setup endpoints all fail on
        paths inside the crossbars (R16, ``mbx_top_signoff_1``). Flat, no
        endpoint between the top and a slice fails in either mode
-       (``check_final_1``). ``latency`` measures 13 cycles. Open for B0,
-       whose slices move up to 18 um west, because B0 has not been built.
+       (``check_final_1``). ``latency`` measures 13 cycles. B0, whose
+       slices move up to 18 um west, meets setup by 6.3 ps at SS and hold
+       by 8.8 ps at FF in both modes (``mbx_top_b0_signoff_3``), and flat
+       timing across both levels meets in both modes and corners
+       (``check_final_b0_2``).
    * - R6
      - The home needs a multicast credit before its grant, so that loop is
        5 cycles. With 4 credits, a core storing every word of one line back
@@ -152,8 +159,12 @@ run yet and names the run that will cover it.
        reads 468.6 to 563.8 ps with 95.2 ps of skew at SS after one ECO
        round (``check_final_5``), on a database that still fails routing
        beside the trunk, and its slice pins at up to 360.3 ps, over the
-       top's 330 ps part. B0 has not had a round with the trim. Open for
-       B0's skew and for a signed-off A0.
+       top's 330 ps part. On the signed-off tops insertion is 465.2 to
+       560.7 ps with 95.6 ps of skew at SS and 72.1 ps at FF on A0
+       (``check_final_6`` on ``mbx_top_eco_7``), and 469.7 to 555.2 ps
+       with 85.5 ps at SS and 68.4 ps at FF on B0 (``check_final_b0_2``),
+       against 595 ps and 100 ps. Those runs did not report the top's
+       part at the slice clock pins.
    * - R10
      - A repeated subscribe is the natural recovery after a configuration
        reset has dropped the first response. If install zeroed a line that
@@ -165,7 +176,9 @@ run yet and names the run that will cover it.
        section 5.1).
      - In ``watch`` a repeated subscribe keeps the words and an armed
        watch. ``resubscribe`` adds a matching store swept around the
-       repeat, but it is not yet in the bench list that sign-off runs.
+       repeat. Both are in the bench list that sign-off runs, whose bench
+       check passes on both tops (``mbx_top_signoff_9``,
+       ``mbx_top_b0_signoff_3``).
    * - R11
      - The first interface table promised exactly one wake when an arm and
        an update meet on a slot in one cycle, and a zero copy after every

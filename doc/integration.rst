@@ -317,10 +317,15 @@ clock-to-output. The kit has one set of extraction rules, so the three SPEF
 files of a level hold the same parasitics.
 
 The slice's abstract has its supply pins on its M6 straps, where the top's
-M7 straps meet them. The top's grid defines supply pins only where its
-straps reach the die edge, so the views session makes pins of the M9
-straps of each supply net before it writes the abstract. The database is
-not changed.
+M7 straps meet them. The top's grid step makes the M9 straps of each supply
+net its pins, box for box, beside the pins where the straps meet the die
+edge (``flow/scripts/top_supply_pins.tcl``, after the grid is built), so
+the DEF, the GDS and the abstract show the same pins. The same pins made on
+a copy of A0's signed-off database (``make top-supply-pins-copy``) pass
+sign-off as before (run ``mbx_top_signoff_10``). The databases signed off
+before that change (runs ``mbx_top_signoff_9`` and
+``mbx_top_b0_signoff_3``) have the edge pins only, and their views had the
+M9 pins added by the views session.
 
 The written SDC files are self-contained. Each port delay names as its
 reference pin the register clock pin nearest the mean clock arrival of its
@@ -394,7 +399,5 @@ The following items are open at hand-off.
 - No release has been made. The signed-off databases were built stage by
   stage in a working copy, and one clean ``make signoff`` of all three
   levels has not run (section 1).
-- The top's grid has no supply pins on its M9 straps. The views session adds
-  them for the abstract, and the grid script should define them itself.
 - The 48 SRAMs have typical-only views, so the figures of section 8 are
   estimates.

@@ -26,7 +26,8 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 
 .PHONY: top-views top-synth top-early top-floorplan top-place top-place-report \
         top-band-check top-pin-map top-pin-map-bad top-image \
-        top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-route top-eco-markers top-eco-finish top-eco-opens top-eco2 top-eco2-repair top-layout top-clock-report top-route-image
+        top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-route top-eco-markers top-eco-finish top-eco-opens top-eco2 top-eco2-repair top-layout top-clock-report top-route-image \
+        top-supply-pins-copy
 
 # --------------------------------------------------------------------------
 # Provisional slice abstract, until the slice flow writes its own views
@@ -153,6 +154,21 @@ top-eco2-repair:
 	  ECO_SOURCE_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
 	  ECO_SOURCE_DRC=$(abspath $(TOP_ECO_RESULTS)/final_route_drc.rpt) \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO2_RESULTS)) ECO_SETUP_MARGIN=10
+
+# The supply pins of top_supply_pins.tcl, which the grid step makes, on a
+# copy of the first ECO round's final database, in a flow variant of its own
+# with its DEF and GDS, so that the sign-off command can judge them on a
+# signed-off database (-D eco_variant=pins).
+TOP_PINS_VARIANT := pins
+TOP_PINS_RESULTS := $(TOP_WORK)/results/asap7/mbx_top/$(TOP_PINS_VARIANT)
+
+top-supply-pins-copy:
+	rm -rf $(TOP_PINS_RESULTS)
+	mkdir -p $(TOP_PINS_RESULTS) $(TOP_WORK)/logs/asap7/mbx_top/$(TOP_PINS_VARIANT) \
+	    $(TOP_WORK)/reports/asap7/mbx_top/$(TOP_PINS_VARIANT)
+	PINS_SOURCE_ODB=$(TOP_ECO_RESULTS)/6_final.odb PINS_OUT_DIR=$(TOP_PINS_RESULTS) \
+	    openroad -exit -no_init -no_splash flow/scripts/top_supply_pins_copy.tcl
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_PINS_VARIANT) do-gds
 
 # The whole top from synthesis to GDS
 top-layout: top-place

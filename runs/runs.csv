@@ -103,3 +103,4 @@ mbx_top_b0_signoff_3,sign-off of run mbx_top_b0_eco_5 without pending rows: SIGN
 mbx_top_eco_8,ECO round 1 rebuilt with the present scripts (route in its own process): DEF/netlist/SPEF equal to run mbx_top_eco_7,8.2,0,,,0,,
 mbx_top_release_1,signoff run --release on A0 round 1 (run mbx_top_eco_8): SIGNOFF PASS with release bars,8.2,0,7.8,,0,6835,
 mbx_top_b0_release_1,signoff run --release on B0 round 1 (run mbx_top_b0_eco_5): SIGNOFF PASS with release bars,6.3,0,8.8,,0,6742,
+mbx_top_signoff_10,sign-off of run mbx_top_eco_8 with M9 supply pins added (supply-pin trial): SIGNOFF PASS (record unchanged),8.2,0,7.8,,0,6835,

@@ -71,6 +71,8 @@ export CORE_AREA = 0 0 505.624 314.55
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
 export IO_CONSTRAINTS     = $(TOP_SCRIPTS)/top_pins.tcl
 export PDN_TCL            = $(TOP_SCRIPTS)/top_pdn.tcl
+# After the grid is built, its M9 straps become the supply pins.
+export POST_PDN_TCL       = $(TOP_SCRIPTS)/top_supply_pins.tcl
 
 # The floorplan script builds rows only where top cells may go, so the
 # tap step has no rows to cut beside the slices.

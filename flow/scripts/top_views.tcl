@@ -28,53 +28,9 @@ set design [$block getName]
 # Abstract
 # --------------------------------------------------------------------------
 
-# The top's grid has supply pins only where its straps meet the die edge.
-# The straps of each supply net's highest layer, where the chip's bumps
-# land, are made pins in this session, so that the abstract shows them.
-# The database is not written back.
+# The supply pins on the M9 straps come from the grid script, so the
+# abstract shows the pins of the database.
 if {"lef" in $steps} {
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    set top_level 0
-    set straps {}
-    foreach swire [[$bterm getNet] getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia]} {
-          continue
-        }
-        set routing_level [[$wire getTechLayer] getRoutingLevel]
-        if {$routing_level > $top_level} {
-          set top_level $routing_level
-          set top_layer [$wire getTechLayer]
-          set straps {}
-        }
-        if {$routing_level == $top_level} {
-          lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-        }
-      }
-    }
-
-    set pinned 0
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getRoutingLevel] == $top_level} {
-          set pinned 1
-        }
-      }
-    }
-    if {$pinned || $top_level == 0} {
-      continue
-    }
-    foreach strap $straps {
-      set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $top_layer {*}$strap
-      $bpin setPlacementStatus FIRM
-    }
-    utl::info FLW 971 "Abstract: [llength $straps] [$top_layer getName] straps of [$bterm getName] made pins."
-  }
-
   # Written ahead of extraction, which drops the router's patches
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

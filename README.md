@@ -124,15 +124,18 @@ Figures that rest on the fakeram macros use their typical-only views with a
 - `make signoff` runs one ECO round on each top and judges it; a second
   round (`make top-eco2`, `top-b0-eco2`) is kept for a database that the
   first leaves short, and was not run with the present scripts.
-- Release 1.0 (one clean `make -j3 -k signoff` of all three levels) has not
-  run. With the tops built one at a time (A0's route alone peaked at 28 GB
-  of the machine's 47 GB), it is estimated at more than ten hours, longer
-  than a working session. Only the slice has passed the release bars
-  (`mbx_slice_release_1`).
+- Release 1.0 (one clean `make release` of all three levels, at one
+  commit, resumed across working periods) has not finished. Each level has
+  passed the release bars on its database built stage by stage
+  (`mbx_slice_release_1`, `mbx_top_release_1`, `mbx_top_b0_release_1`),
+  but none of those databases comes from one clean run.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
-- The top's grid has no supply pins on its M9 straps; the views session
-  adds them for the abstract.
+- The top's grid step now makes the M9 straps supply pins
+  (`flow/scripts/top_supply_pins.tcl`); the same pins on a copy of A0's
+  signed-off database passed sign-off (run `mbx_top_signoff_10`). The
+  databases of runs `mbx_top_signoff_9` and `mbx_top_b0_signoff_3` were
+  built before it and have the die-edge supply pins only.
 
 ## Layout of the repository
 
@@ -189,4 +192,5 @@ A clean run on this machine took about 14 minutes (commit 5ad7983), with the sig
 | `make power-sources` | Supply feed points of both levels for IR drop |
 | `make top-b0-*`, `pin-compare`, `pin-compare-bad` | B0 flow stages on the same scripts, comparison of B0's kept pins with A0's and its failing cases |
 | `make views` | Hand-off views of the slice and both tops (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin maps) |
-| `make -j3 -k signoff` | Every level built to GDS with the ECO round, the A0 and B0 tops one at a time (8 and 6 threads) while the slice is judged on one, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs |
+| `make -j3 -k signoff` | Every level built to GDS with the ECO round, the A0 and B0 tops side by side (8 and 6 threads) with their detailed routes and sign-off runs one at a time under a lock, the slice judged on one thread, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs. Each stage runs through `scripts/stage.sh`, which logs its start, end, threads and peak memory in `build/stages/stages.log`; with `RESUME=1` a stage that ended with status 0 earlier is kept, so a run cut off by a stop goes on from the stage that was cut off |
+| `make release` | `make -j3 -k signoff RESUME=1`, the views of all three levels with the pin maps, then `signoff run --release` on each level that passed; the machine's used memory is sampled into `build/stages/memory.log`. `scripts/stage_table.py` prints the stage table of a run |
