@@ -397,7 +397,9 @@ passes in its own sign-off configuration (run ``mbx_top_b0_signoff_2``).
 The following items are open at hand-off.
 
 - No release has been made. The signed-off databases were built stage by
-  stage in a working copy, and one clean ``make signoff`` of all three
-  levels has not run (section 1).
+  stage in a working copy (section 1). Release 1.0, one clean
+  ``make release`` of all three levels at commit ``fb3d1ca``, is running
+  across working periods (run record ``release_1_0``); its figures replace
+  those of this document when it has ended.
 - The 48 SRAMs have typical-only views, so the figures of section 8 are
   estimates.

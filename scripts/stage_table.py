@@ -4,11 +4,12 @@
 # ==========================================================================
 """Print the stages of a run, as logged by scripts/stage.sh, as an RST table.
 
-Each stage gets one row per start: start and end time, elapsed time,
-threads, exit status, peak memory of its largest process and the working
-period. A start with no end line was cut off by a stop. With --memory the
-peak of the machine's used memory (scripts/mem_sample.sh) is printed for
-each working period. Any line that cannot be read fails the script.
+Each stage gets one row per start: the wait for the build lock, start and
+end time, elapsed time, threads, exit status, peak memory of its largest
+process and the working period. A start with no end line is shown as "no
+end": it was still running when the table was made, or a stop cut it off.
+With --memory the peak of the machine's used memory over the whole sample
+log (scripts/mem_sample.sh) is printed too. Any line that cannot be read fails the script.
 """
 
 import argparse
@@ -35,7 +36,7 @@ def when(text):
 
 
 def read_stages(path):
-    rows, open_rows, kept = [], {}, []
+    rows, open_rows, kept, waits = [], {}, [], {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
@@ -44,14 +45,17 @@ def read_stages(path):
                 sys.exit(f"stage_table: {path}:{number}: unreadable line: {line}")
             name, event, time = match["name"], match["event"], when(match["time"])
             info = fields(match["rest"])
-            if event == "start":
+            if event == "wait":
+                waits[name] = time
+            elif event == "start":
                 if name in open_rows:
                     open_rows[name]["end"] = None
                     rows.append(open_rows.pop(name))
                 open_rows[name] = {"name": name, "start": time, "end": None,
                                    "threads": info.get("threads", "?"),
                                    "period": info.get("period", "-"),
-                                   "status": "cut off", "peak_mb": None}
+                                   "status": "no end", "peak_mb": None,
+                                   "wait": time - waits.pop(name) if name in waits else None}
             elif event == "end":
                 row = open_rows.pop(name, None)
                 if row is None:
@@ -67,11 +71,14 @@ def read_stages(path):
     return rows, kept
 
 
+def hms(seconds):
+    return f"{seconds // 3600}:{seconds // 60 % 60:02d}:{seconds % 60:02d}"
+
+
 def elapsed(row):
     if row["end"] is None:
         return "-"
-    seconds = int((row["end"] - row["start"]).total_seconds())
-    return f"{seconds // 3600}:{seconds // 60 % 60:02d}:{seconds % 60:02d}"
+    return hms(int((row["end"] - row["start"]).total_seconds()))
 
 
 def read_memory(path):
@@ -95,10 +102,11 @@ def main():
         sys.exit("stage_table: no stage in the log")
     print(".. list-table:: Stages")
     print("   :header-rows: 1\n")
-    header = ["Stage", "Start (UTC)", "End (UTC)", "Elapsed", "Threads", "Status", "Peak MB", "Period"]
+    header = ["Stage", "Lock wait", "Start (UTC)", "End (UTC)", "Elapsed", "Threads", "Status", "Peak MB", "Period"]
     print("   * - " + "\n     - ".join(header))
     for row in rows:
-        cells = [row["name"], row["start"].strftime("%m-%d %H:%M:%S"),
+        wait = row["wait"]
+        cells = [row["name"], hms(int(wait.total_seconds())) if wait is not None else "-", row["start"].strftime("%m-%d %H:%M:%S"),
                  row["end"].strftime("%m-%d %H:%M:%S") if row["end"] else "-",
                  elapsed(row), row["threads"], row["status"],
                  str(row["peak_mb"]) if row["peak_mb"] is not None else "-", row["period"]]

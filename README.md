@@ -82,8 +82,12 @@ at the skew or at B0's router stop:
   weakness of the retry, not yet changed.
 
 Each level passes the command's release bars, but release 1.0 has not been
-made: the verdicts come from databases built stage by stage, and one clean
-`make -j3 -k signoff` of all three levels has not run.
+made: the verdicts above come from databases built stage by stage. Release
+1.0 is running from commit fb3d1ca (`make release` in a clean clone,
+resumed across working periods; record `runs/release_1_0.rst`). At this
+commit its slice has passed sign-off (SIGNOFF PASS, the record check's 16
+figures unchanged, the slice's DEF and netlist the same as the signed-off
+build's), and the tops are being built.
 Figures that rest on the fakeram macros use their typical-only views with a
 10% derate and are estimates.
 
