@@ -8,8 +8,10 @@ Each stage gets one row per start: the wait for the build lock, start and
 end time, elapsed time, threads, exit status, peak memory of its largest
 process and the working period. A start with no end line is shown as "no
 end": it was still running when the table was made, or a stop cut it off.
-With --memory the peak of the machine's used memory over the whole sample
-log (scripts/mem_sample.sh) is printed too. Any line that cannot be read fails the script.
+With --memory the peak of the machine's used memory in each working period
+(scripts/mem_sample.sh samples, from the period's first logged event) is
+printed too. Stages kept from an earlier period are listed by period. Any
+line that cannot be read fails the script.
 """
 
 import argparse
@@ -36,7 +38,7 @@ def when(text):
 
 
 def read_stages(path):
-    rows, open_rows, kept, waits = [], {}, [], {}
+    rows, open_rows, kept, waits, periods = [], {}, [], {}, {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
@@ -45,6 +47,8 @@ def read_stages(path):
                 sys.exit(f"stage_table: {path}:{number}: unreadable line: {line}")
             name, event, time = match["name"], match["event"], when(match["time"])
             info = fields(match["rest"])
+            period = info.get("period", "-")
+            periods.setdefault(period, time)
             if event == "wait":
                 waits[name] = time
             elif event == "start":
@@ -68,7 +72,7 @@ def read_stages(path):
                 kept.append((name, time, info.get("period", "-")))
     rows.extend(open_rows.values())
     rows.sort(key=lambda row: row["start"])
-    return rows, kept
+    return rows, kept, periods
 
 
 def hms(seconds):
@@ -97,7 +101,7 @@ def main():
     parser.add_argument("--memory", help="build/stages/memory.log")
     args = parser.parse_args()
 
-    rows, kept = read_stages(args.log)
+    rows, kept, periods = read_stages(args.log)
     if not rows:
         sys.exit("stage_table: no stage in the log")
     print(".. list-table:: Stages")
@@ -111,17 +115,23 @@ def main():
                  elapsed(row), row["threads"], row["status"],
                  str(row["peak_mb"]) if row["peak_mb"] is not None else "-", row["period"]]
         print("   * - " + "\n     - ".join(cells))
-    if kept:
-        print()
-        for name, time, period in kept:
-            print(f"Kept from an earlier period: {name} ({time:%m-%d %H:%M}, period {period}).")
+    for period in sorted({period for _, _, period in kept}):
+        names = [name for name, _, kept_period in kept if kept_period == period]
+        print(f"\nKept at the start of period {period}, having ended earlier: {', '.join(names)}.")
     if args.memory:
         samples = list(read_memory(args.memory))
         if not samples:
             sys.exit("stage_table: no memory sample")
-        time, used, largest = max(samples, key=lambda sample: sample[1])
-        print(f"\nPeak used memory of the machine: {used} MB at {time:%m-%d %H:%M:%S} "
-              f"({len(samples)} samples; largest processes {largest}).")
+        starts = sorted((time, period) for period, time in periods.items())
+        print()
+        for index, (start, period) in enumerate(starts):
+            end = starts[index + 1][0] if index + 1 < len(starts) else None
+            inside = [sample for sample in samples if sample[0] >= start and (end is None or sample[0] < end)]
+            if not inside:
+                sys.exit(f"stage_table: no memory sample in period {period}")
+            time, used, largest = max(inside, key=lambda sample: sample[1])
+            print(f"Peak used memory of the machine in period {period}: {used} MB at {time:%m-%d %H:%M:%S} "
+                  f"({len(inside)} samples; largest processes {largest}).")
 
 
 if __name__ == "__main__":
