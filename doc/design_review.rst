@@ -62,9 +62,9 @@ run yet and names the run that will cover it.
        (plan, sections 11.2 and 16).
      - The floorplan check reports the placed slice in CI (53.3% in
        ``mbx_slice_place_10``), and the own check of the routed slice gives
-       54.7% (``check_final_1`` on ``mbx_slice_route_4``). On the routed B0
-       top the slices hold 54.7% and the six plain channels are 4.008 um
-       wide with no rows (``check_final_b0_2`` on ``mbx_top_b0_eco_5``).
+       54.7% (``check_final_1`` on ``mbx_slice_route_4``). In release 1.0
+       the routed slice holds 54.7%, and on the routed B0 top the six plain
+       channels are 4.008 um wide with no rows (``release_1_0``).
    * - R4
      - With equal side margins of 11 um, slice 3's A0 core-port pins reached
        x = 477.8 um, beyond the 475 um B0 edge, so those ports could not keep
@@ -80,8 +80,8 @@ run yet and names the run that will cover it.
        fails on its two planted pin maps. On the signed-off tops the north,
        south and west pins of B0 sit at their A0 boxes to the database unit
        and the east pins keep their order (pin comparison on the ECO
-       rounds' final DEFs, ``views_3``); the comparison refuses a pin moved
-       by one database unit and two swapped east pins.
+       rounds' final DEFs of release 1.0, ``release_1_0``); the comparison
+       refuses a pin moved by one database unit and two swapped east pins.
    * - R5
      - Giving the spare 14th cycle to one long link fails because mirrored
        slices share route lengths. A store can cross four lengthened links
@@ -101,9 +101,9 @@ run yet and names the run that will cover it.
        endpoint between the top and a slice fails in either mode
        (``check_final_1``). ``latency`` measures 13 cycles. B0, whose
        slices move up to 18 um west, meets setup by 6.3 ps at SS and hold
-       by 8.8 ps at FF in both modes (``mbx_top_b0_signoff_3``), and flat
-       timing across both levels meets in both modes and corners
-       (``check_final_b0_2``).
+       by 8.8 ps at FF in both modes, and A0 by 8.2 and 7.8 ps, and flat
+       timing across both levels meets in both modes and corners on both
+       tops (release 1.0, ``release_1_0``).
    * - R6
      - The home needs a multicast credit before its grant, so that loop is
        5 cycles. With 4 credits, a core storing every word of one line back
@@ -159,12 +159,11 @@ run yet and names the run that will cover it.
        reads 468.6 to 563.8 ps with 95.2 ps of skew at SS after one ECO
        round (``check_final_5``), on a database that still fails routing
        beside the trunk, and its slice pins at up to 360.3 ps, over the
-       top's 330 ps part. On the signed-off tops insertion is 465.2 to
-       560.7 ps with 95.6 ps of skew at SS and 72.1 ps at FF on A0
-       (``check_final_6`` on ``mbx_top_eco_7``), and 469.7 to 555.2 ps
-       with 85.5 ps at SS and 68.4 ps at FF on B0 (``check_final_b0_2``),
-       against 595 ps and 100 ps. Those runs did not report the top's
-       part at the slice clock pins.
+       top's 330 ps part. On the tops of release 1.0 insertion is 465.2
+       to 560.7 ps with 95.6 ps of skew at SS and 72.1 ps at FF on A0, and
+       469.7 to 555.2 ps with 85.5 ps at SS and 68.4 ps at FF on B0,
+       against 595 ps and 100 ps (``release_1_0``). That run did not
+       report the top's part at the slice clock pins.
    * - R10
      - A repeated subscribe is the natural recovery after a configuration
        reset has dropped the first response. If install zeroed a line that
@@ -177,8 +176,7 @@ run yet and names the run that will cover it.
      - In ``watch`` a repeated subscribe keeps the words and an armed
        watch. ``resubscribe`` adds a matching store swept around the
        repeat. Both are in the bench list that sign-off runs, whose bench
-       check passes on both tops (``mbx_top_signoff_9``,
-       ``mbx_top_b0_signoff_3``).
+       check passes on both tops in release 1.0 (``release_1_0``).
    * - R11
      - The first interface table promised exactly one wake when an arm and
        an update meet on a slot in one cycle, and a zero copy after every
@@ -291,7 +289,8 @@ run yet and names the run that will cover it.
        (``mbx_top_b0_signoff_1``). After one ECO round of the present
        scripts both tops are signed off, A0 with 8.2 ps of setup and 7.8
        ps of hold (``mbx_top_signoff_9``) and B0 with 6.3 and 8.8 ps
-       (``mbx_top_b0_signoff_3``). Closed for timing in both revisions.
+       (``mbx_top_b0_signoff_3``), with the same figures in release 1.0
+       (``release_1_0``). Closed for timing in both revisions.
 
 The same review found the 13-edge stage count, the alternating-parity
 throughput pattern, the band crossing of about 1,360 wires, the macro sizes

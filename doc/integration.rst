@@ -25,24 +25,24 @@ The sign-off state of each level is given in the following table.
    ================ ================================== =========================
    Level            Verdict                            Run
    ================ ================================== =========================
-   ``mbx_slice``    SIGNOFF PASS, release bars passed  ``mbx_slice_release_1``
-   ``mbx_top`` A0   SIGNOFF PASS, release bars passed  ``mbx_top_release_1``
-   ``mbx_top`` B0   SIGNOFF PASS, release bars passed  ``mbx_top_b0_release_1``
+   ``mbx_slice``    SIGNOFF PASS                       ``release_1_0``
+   ``mbx_top`` A0   SIGNOFF PASS                       ``release_1_0``
+   ``mbx_top`` B0   SIGNOFF PASS                       ``release_1_0``
    ================ ================================== =========================
 
-A0 is signed off on its first ECO round (run ``mbx_top_eco_7``), and the
-project's own checks pass on the same database, flat skew included (runs
-``check_final_6`` and ``check_final_7``). B0's first ECO round (run
-``mbx_top_b0_eco_5``) passed every check of the command in run
-``mbx_top_b0_signoff_2``, which failed only on pending rows that had
-nothing left to excuse. They were removed, and B0 is signed off in run
-``mbx_top_b0_signoff_3``. The own checks pass on its database too (run
-``check_final_b0_2``). The slice, rebuilt
-from committed files on a new build machine, passes with its recorded
-figures unchanged and passes the command's release bars (runs
-``mbx_slice_signoff_6``, ``mbx_slice_release_1``). The databases were
-built stage by stage in a working copy, and no release has been made, so
-the views in these notes are working views of the signed-off databases.
+The verdicts are those of release 1.0, one ``make release`` of all three
+levels from a clean clone of commit ``fb3d1ca``, resumed across two working
+periods (run ``release_1_0``). Each top is signed off on its first ECO
+round, and the own checks pass on the same databases. The command's release bars on the
+release build had not ended at this writing. Each level passed them on its
+earlier database (runs ``mbx_slice_release_1``, ``mbx_top_release_1``,
+``mbx_top_b0_release_1``).
+The release databases are those signed off before in a working copy (runs
+``mbx_slice_signoff_6``, ``mbx_top_signoff_9`` on ECO round
+``mbx_top_eco_7``, ``mbx_top_b0_signoff_3`` on ``mbx_top_b0_eco_5``),
+except for the tops' M9 supply pins (section 7), and every figure of the
+command and of the own checks came out the same. The views in these notes
+are those of the release databases.
 
 2 Outline and pins
 ==================
@@ -142,17 +142,17 @@ is given in the following table.
    ============================================ ============== ============== =========================
    Item                                         SS (ps)        FF (ps)        Run
    ============================================ ============== ============== =========================
-   A0 insertion to all 47,366 register and      465.2 to 560.7 305.2 to 377.3 ``check_final_6``
+   A0 insertion to all 47,366 register and      465.2 to 560.7 305.2 to 377.3 ``release_1_0``
    SRAM clock pins, slices included
-   A0 skew over the same pins                   95.6           72.1           ``check_final_6``
-   B0 insertion over the same pins              469.7 to 555.2 304.4 to 372.8 ``check_final_b0_2``
-   B0 skew over the same pins                   85.5           68.4           ``check_final_b0_2``
-   Slice tree, mean from the slice clock pin    188.1                         ``mbx_slice_signoff_5``
-   Slice tree, skew                             40.9                          ``mbx_slice_signoff_5``
+   A0 skew over the same pins                   95.6           72.1           ``release_1_0``
+   B0 insertion over the same pins              469.7 to 555.2 304.4 to 372.8 ``release_1_0``
+   B0 skew over the same pins                   85.5           68.4           ``release_1_0``
+   Slice tree, mean from the slice clock pin    188.1                         ``release_1_0``
+   Slice tree, skew                             40.9                          ``release_1_0``
    ============================================ ============== ============== =========================
 
-Both sets come from the first ECO rounds that the command judged (runs ``mbx_top_eco_7`` and
-``mbx_top_b0_eco_5``). The ECO takes delay buffers out of the tap of the
+Both sets come from the first ECO rounds of the release, which are those of
+runs ``mbx_top_eco_7`` and ``mbx_top_b0_eco_5`` with the same figures. The ECO takes delay buffers out of the tap of the
 top's registers, on the routed arrivals, until the centre of the top
 registers' span lies within half a buffer of the centre of the slices'
 span. It took both of the tap's buffers out in A0 and one of three (18.4
@@ -187,9 +187,9 @@ loaded with 4 fF. Minimum delays are zero.
 
 ``core_rst_n`` and ``cfg_rst_n`` have no budget and are bounded by 1.25 ns to
 their synchronizers, with hold cut. ``scan_en`` is held low in functional
-mode and high in shift mode. In runs ``mbx_top_signoff_9`` and ``mbx_top_b0_signoff_2`` every
-port budget is met at every corner, and flat timing across both levels meets them too (runs
-``check_final_7`` and ``check_final_b0_2``).
+mode and high in shift mode. In release 1.0 (run ``release_1_0``) every
+port budget is met at every corner on both tops, and flat timing across
+both levels meets them too.
 
 5 Power
 =======
@@ -208,11 +208,11 @@ and the drops measured at each level are given in the following table.
    ============= ================================================ ====== ======= ======= =========================
    Level         Feed points                                      Limit  VDD     VSS     Run
    ============= ================================================ ====== ======= ======= =========================
-   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   1.60%   1.68%   ``mbx_top_signoff_9``
+   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   1.60%   1.68%   ``release_1_0``       
    A0            M9 straps (1,620 points on VDD, 1,566 on VSS)
-   ``mbx_top``   The same pitch and pads on the B0 grid           2.0%   1.39%   1.65%   ``mbx_top_b0_signoff_2``
+   ``mbx_top``   The same pitch and pads on the B0 grid           2.0%   1.39%   1.65%   ``release_1_0``         
    B0
-   ``mbx_slice`` Crossings of the top's M7 straps with the        1.0%   0.59%   0.50%   ``mbx_slice_signoff_5``
+   ``mbx_slice`` Crossings of the top's M7 straps with the        1.0%   0.59%   0.50%   ``release_1_0``        
                  slice's M6 straps (441 points a rail)
    Block A0      Sum of the two levels                            3.0%   2.19%   2.18%
    Block B0      Sum of the two levels                            3.0%   1.98%   2.15%
@@ -225,7 +225,7 @@ The feed points are kept in ``signoff/mbx_top.power.toml``,
 ``signoff/mbx_top_b0.power.toml`` and ``signoff/mbx_slice.power.toml`` and
 are generated from the floorplans by ``make power-sources`` and
 ``make top-b0-power-sources``. On the sign-off workload at TT each slice draws 32.8 mW (run
-``mbx_slice_signoff_5``).
+``release_1_0``).
 
 6 Scan
 ======
@@ -249,9 +249,8 @@ shift at 100 MHz.
 The chains hold 47,381 flops in all, and no chain ends on the first stage of
 a synchronizer. The test-port wires to the eastern slices carry a repeater
 every 120 um. All 17 chains of both routed tops shift without a mismatch
-in the gate-level shift simulation (runs ``check_final_7`` and
-``check_final_b0_2``), and the slice's four chains in its own (run
-``check_final_2``). The scan flops (``SDFH``) have only an inverted
+in the gate-level shift simulation, and the slice's four chains in its own
+(run ``release_1_0``). The scan flops (``SDFH``) have only an inverted
 output, so the data is inverted at every flop of a chain, and the chip's
 test patterns must follow the netlist.
 
@@ -322,10 +321,10 @@ net its pins, box for box, beside the pins where the straps meet the die
 edge (``flow/scripts/top_supply_pins.tcl``, after the grid is built), so
 the DEF, the GDS and the abstract show the same pins. The same pins made on
 a copy of A0's signed-off database (``make top-supply-pins-copy``) pass
-sign-off as before (run ``mbx_top_signoff_10``). The databases signed off
-before that change (runs ``mbx_top_signoff_9`` and
-``mbx_top_b0_signoff_3``) have the edge pins only, and their views had the
-M9 pins added by the views session.
+sign-off as before (run ``mbx_top_signoff_10``), and both release databases
+carry them. The databases signed off before that change (runs
+``mbx_top_signoff_9`` and ``mbx_top_b0_signoff_3``) have the edge pins
+only, and their views had the M9 pins added by the views session.
 
 The written SDC files are self-contained. Each port delay names as its
 reference pin the register clock pin nearest the mean clock arrival of its
@@ -335,12 +334,13 @@ netlist times the budgets of section 4 as the block's sign-off does.
 7.3 Runs
 --------
 
-The slice's views were rebuilt from the signed-off slice of run
-``mbx_slice_route_6`` (run ``views_2``); its abstract and its three
-models are byte for byte those that the tops read in
-``build/mbx_slice/views``. The views of both tops were built from their
-first ECO rounds, the databases of runs ``mbx_top_signoff_9`` and
-``mbx_top_b0_signoff_2`` (run ``views_3``).
+The views of all three levels were built from the release databases (run
+``release_1_0``). Against the earlier working views of the same databases
+(run ``views_3``), the tops' GDS and LEF differ by the M9 supply pins, B0's
+Liberty models list the timing groups of the two reset ports in the other
+order with the same values, and every other file is the same but for
+dates. The slice's abstract and models are byte for byte those that the
+release's tops read in ``build/mbx_slice/views``.
 
 8 Estimates
 ===========
@@ -387,7 +387,7 @@ writing it back (DRT-0300, run ``mbx_top_b0_eco_3``). The pin comparison
 script reads the final DEFs of both ECO rounds and passes: every north,
 south and west pin has the same name, layer and box to the database unit,
 the east pins keep their order and y coordinates, and no pin was added or
-lost (run ``views_3``). It refuses its bad cases (one pin moved by one
+lost (run ``release_1_0``, as in run ``views_3``). It refuses its bad cases (one pin moved by one
 database unit, two east pins swapped). B0's equivalence with the frozen RTL
 passes in its own sign-off configuration (run ``mbx_top_b0_signoff_2``).
 
@@ -396,10 +396,7 @@ passes in its own sign-off configuration (run ``mbx_top_b0_signoff_2``).
 
 The following items are open at hand-off.
 
-- No release has been made. The signed-off databases were built stage by
-  stage in a working copy (section 1). Release 1.0, one clean
-  ``make release`` of all three levels at commit ``fb3d1ca``, is running
-  across working periods (run record ``release_1_0``); its figures replace
-  those of this document when it has ended.
+- The command's release bars on the release build of release 1.0 had not
+  ended at this writing (run ``release_1_0``).
 - The 48 SRAMs have typical-only views, so the figures of section 8 are
   estimates.

@@ -4,7 +4,7 @@
    ==========================================================================
 
 =============================================
-Release 1.0 (in progress)
+Release 1.0
 =============================================
 
 1 Release commit and run
@@ -13,11 +13,13 @@ Release 1.0 (in progress)
 The release commit is ``fb3d1ca``. It was cloned into a folder of its own
 in the build machine's cache area, beside the folder that holds the
 working copy's build/, with an empty build/ inside it, and started there
-in the background:
+in the background. Each working period ran the same command in the same
+clone, with its own period number:
 
 .. code-block:: text
 
-   STAGE_PERIOD=1 make release
+   STAGE_PERIOD=1 make release      (24 December 22:03 UTC)
+   STAGE_PERIOD=2 make release      (25 December 03:04 UTC)
 
 ``make release`` runs ``make -j3 -k signoff RESUME=1`` (every level built
 to GDS with the ECO round, judged by the sign-off command and by the own
@@ -25,23 +27,26 @@ scripts), then the views of all three levels with the pin maps, then
 ``signoff run --release`` on each level that passed. Every stage runs
 through ``scripts/stage.sh``, which logs it in ``build/stages/stages.log``,
 and ``scripts/mem_sample.sh`` samples the machine's used memory every 30 s.
-A working period that ends before the run stops it; the next period runs
-the same make in the same clone with ``STAGE_PERIOD`` set to its number,
-and every stage that ended with status 0 is kept.
+A stage that ended with status 0 is kept by the next period, and a stage
+that a stop cut off runs again from its start. Nothing in the clone was
+edited by hand. The make targets themselves write the pin map copies
+``doc/pins_a0.csv`` and ``doc/pins_b0.csv`` in the clone.
 
 Thread counts are those of the signed-off builds: A0 8, B0 6, the slice's
-build 8 and its sign-off 1. The detailed routes and the tops' sign-off runs
-take one lock and run one at a time; the other stages of the two tops run
-side by side.
+build 8 and its sign-off 1. The detailed routes, the ECO route, the markers
+and open-net steps and the tops' sign-off runs take one lock and run one
+at a time. The other stages of the two tops run side by side.
 
 2 Stages
 ========
 
 The table below was made by ``python3 scripts/stage_table.py
 build/stages/stages.log --memory build/stages/memory.log`` in the clone
-at 02:33 UTC on 25 December, in working period 1. A stage with "no end"
-was still running then; the stop at the end of the period cuts it off, and
-it runs again from its start in period 2.
+at 07:41 UTC on 25 December, in working period 2. B0's ECO route was running when working period 1 ended. The stop
+cut it off, and it ran again from its start in period 2 (its first row has
+no end). That stage reads the repair's database and writes its own only at
+its end, and the rerun wrote its marker report anew, so nothing of the cut
+run was used.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -190,57 +195,515 @@ it runs again from its start in period 2.
      - 0
      - 3289
      - 1
+   * - a0-eco-route
+     - 0:00:00
+     - 12-25 03:04:20
+     - 12-25 04:01:36
+     - 0:57:16
+     - 8
+     - 0
+     - 18919
+     - 2
+   * - b0-eco-route
+     - 0:57:16
+     - 12-25 04:01:36
+     - 12-25 04:53:26
+     - 0:51:50
+     - 6
+     - 0
+     - 17555
+     - 2
+   * - a0-eco-markers
+     - 0:51:50
+     - 12-25 04:53:26
+     - 12-25 05:22:57
+     - 0:29:31
+     - 8
+     - 0
+     - 21155
+     - 2
+   * - b0-eco-markers
+     - 0:29:31
+     - 12-25 05:22:57
+     - 12-25 05:23:01
+     - 0:00:04
+     - 6
+     - 0
+     - 419
+     - 2
+   * - a0-eco-finish
+     - -
+     - 12-25 05:22:57
+     - 12-25 05:29:38
+     - 0:06:41
+     - 8
+     - 0
+     - 4259
+     - 2
+   * - b0-eco-finish
+     - -
+     - 12-25 05:23:01
+     - 12-25 05:29:39
+     - 0:06:38
+     - 6
+     - 0
+     - 4143
+     - 2
+   * - a0-eco-opens
+     - 0:00:00
+     - 12-25 05:29:38
+     - 12-25 05:30:14
+     - 0:00:36
+     - 8
+     - 0
+     - 1204
+     - 2
+   * - b0-eco-opens
+     - 0:00:35
+     - 12-25 05:30:14
+     - 12-25 05:30:50
+     - 0:00:36
+     - 6
+     - 0
+     - 1185
+     - 2
+   * - pin-compare
+     - -
+     - 12-25 05:30:50
+     - 12-25 05:30:52
+     - 0:00:02
+     - 1
+     - 0
+     - 16
+     - 2
+   * - a0-signoff
+     - 0:00:36
+     - 12-25 05:30:50
+     - 12-25 06:13:45
+     - 0:42:55
+     - 8
+     - 0
+     - 12394
+     - 2
+   * - a0-check-flat-timing
+     - -
+     - 12-25 06:13:45
+     - 12-25 06:24:46
+     - 0:11:01
+     - 2
+     - 0
+     - 3381
+     - 2
+   * - b0-signoff
+     - 0:42:55
+     - 12-25 06:13:45
+     - 12-25 07:01:25
+     - 0:47:40
+     - 6
+     - 0
+     - 12438
+     - 2
+   * - a0-check-clock-insertion
+     - -
+     - 12-25 06:24:46
+     - 12-25 06:30:42
+     - 0:05:56
+     - 2
+     - 0
+     - 3390
+     - 2
+   * - a0-check-slvt
+     - -
+     - 12-25 06:30:42
+     - 12-25 06:30:44
+     - 0:00:02
+     - 2
+     - 0
+     - 461
+     - 2
+   * - a0-check-utilization
+     - -
+     - 12-25 06:30:44
+     - 12-25 06:30:47
+     - 0:00:03
+     - 2
+     - 0
+     - 460
+     - 2
+   * - a0-scan-shift-slice
+     - -
+     - 12-25 06:30:47
+     - 12-25 06:31:17
+     - 0:00:30
+     - 2
+     - 0
+     - 388
+     - 2
+   * - a0-scan-shift-top
+     - -
+     - 12-25 06:31:17
+     - 12-25 06:35:06
+     - 0:03:49
+     - 2
+     - 0
+     - 2186
+     - 2
+   * - a0-reset-x
+     - -
+     - 12-25 06:35:06
+     - 12-25 06:35:10
+     - 0:00:04
+     - 2
+     - 0
+     - 108
+     - 2
+   * - bad-check-flat-timing-bad
+     - -
+     - 12-25 06:35:10
+     - 12-25 06:38:14
+     - 0:03:04
+     - 2
+     - 0
+     - 3337
+     - 2
+   * - bad-check-clock-insertion-bad
+     - -
+     - 12-25 06:38:14
+     - 12-25 06:41:04
+     - 0:02:50
+     - 2
+     - 0
+     - 3314
+     - 2
+   * - bad-check-slvt-bad
+     - -
+     - 12-25 06:41:04
+     - 12-25 06:41:04
+     - 0:00:00
+     - 2
+     - 0
+     - 13
+     - 2
+   * - bad-check-utilization-bad
+     - -
+     - 12-25 06:41:04
+     - 12-25 06:41:05
+     - 0:00:01
+     - 2
+     - 0
+     - 127
+     - 2
+   * - bad-scan-shift-bad
+     - -
+     - 12-25 06:41:05
+     - 12-25 06:41:36
+     - 0:00:31
+     - 2
+     - 0
+     - 388
+     - 2
+   * - bad-reset-x-bad
+     - -
+     - 12-25 06:41:36
+     - 12-25 06:41:39
+     - 0:00:03
+     - 2
+     - 0
+     - 108
+     - 2
+   * - b0-check-flat-timing
+     - -
+     - 12-25 07:01:25
+     - 12-25 07:12:18
+     - 0:10:53
+     - 2
+     - 0
+     - 3363
+     - 2
+   * - b0-check-clock-insertion
+     - -
+     - 12-25 07:12:18
+     - 12-25 07:18:11
+     - 0:05:53
+     - 2
+     - 0
+     - 3412
+     - 2
+   * - b0-check-slvt
+     - -
+     - 12-25 07:18:11
+     - 12-25 07:18:13
+     - 0:00:02
+     - 2
+     - 0
+     - 443
+     - 2
+   * - b0-check-utilization
+     - -
+     - 12-25 07:18:13
+     - 12-25 07:18:15
+     - 0:00:02
+     - 2
+     - 0
+     - 444
+     - 2
+   * - b0-scan-shift-top
+     - -
+     - 12-25 07:18:15
+     - 12-25 07:21:41
+     - 0:03:26
+     - 2
+     - 0
+     - 2180
+     - 2
+   * - views-slice
+     - -
+     - 12-25 07:21:41
+     - 12-25 07:24:58
+     - 0:03:17
+     - 1
+     - 0
+     - 761
+     - 2
+   * - views-a0
+     - -
+     - 12-25 07:24:58
+     - 12-25 07:28:41
+     - 0:03:43
+     - 1
+     - 0
+     - 1220
+     - 2
+   * - views-b0
+     - -
+     - 12-25 07:28:41
+     - 12-25 07:32:16
+     - 0:03:35
+     - 1
+     - 0
+     - 1215
+     - 2
+   * - slice-release
+     - -
+     - 12-25 07:32:16
+     - -
+     - -
+     - 1
+     - no end
+     - -
+     - 2
+   * - b0-release
+     - 0:00:00
+     - 12-25 07:32:16
+     - -
+     - -
+     - 6
+     - no end
+     - -
+     - 2
 
-Peak used memory of the machine: 27931 MB at 12-25 01:50:36 (537 samples; largest processes openroad.bin:27152 process_api:10 bash:4).
+Kept at the start of period 2, having ended earlier: slice-build, slice-signoff, b0-place, a0-place, a0-cts, b0-cts, a0-grt, b0-grt, a0-route, b0-route, a0-final, b0-final, a0-eco-repair, b0-eco-repair.
 
-3 Results so far
-================
+Peak used memory of the machine in period 1: 27931 MB at 12-25 01:50:36 (561 samples; largest processes openroad.bin:27152 process_api:10 bash:4).
+Peak used memory of the machine in period 2: 24457 MB at 12-25 06:23:31 (554 samples; largest processes openroad.bin:9794 python3:6538 openroad.bin:2636).
 
-Slice. The release build of the slice gave the same final DEF and
-netlist as the signed-off slice build (run ``mbx_slice_signoff_6``), byte
-for byte; its parasitics differ only in the date line. Its sign-off run
-ended ``SIGNOFF PASS mbx_slice: 27 passed`` with the record check's 16
-figures unchanged:
+3 Verdicts
+==========
+
+Every level gave SIGNOFF PASS with its recorded figures unchanged. The
+verdict lines of the three runs are in ``runs/release_1_0.txt``, taken
+from the release's make logs. These are their last lines:
 
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 3725 s
-   PASS  mutants      2 of 2 items passed, 5180 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS mbx_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
-The lock check was not applicable in the clone (N/A): the command found
-no folder of locked limits beside the clone to compare with. It was placed
-beside the clone after the slice's run, so the tops' runs and the release
-runs compare the lock. The lock check of the slice's configuration at the
-release commit, run apart in the working copy (``signoff run
-signoff/mbx_slice.toml --only lock``), passed 2 of 2 items.
+   PASS  drc          3 of 3 items passed, 2569 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mbx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Base builds of the tops. The final DEF of each top's base build is the
-same line for line as the base build under its signed-off ECO round (B0:
-run ``mbx_top_b0_eco_5``; A0: run ``mbx_top_route_6``, under runs
-``mbx_top_eco_7`` and ``mbx_top_eco_8``), except for the supply pins,
-which now include the M9 straps (run ``mbx_top_signoff_10``). A0's router
-went through the same marker counts pass for pass as in run
-``mbx_top_route_6`` (16,297 down to 24) and took 1 h 16 min at a 27.5 GB
-peak.
+   PASS  drc          3 of 3 items passed, 2854 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mbx_top_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-A0's ECO repair printed the same repair lines as run ``mbx_top_eco_8``
-(tap delay buffers taken out, hold buffers inserted, the trunk patch and
-the count of nets routed again).
+The slice's lock check was not applicable (N/A): the command found no
+folder of locked limits beside the clone, which was placed there after the
+slice's run. The lock check of the slice's configuration at the release
+commit, run apart in the working copy (``signoff run
+signoff/mbx_slice.toml --only lock``), passed 2 of 2 items. Both tops'
+runs compared the lock and passed it.
 
-Memory. The peak used memory of the machine in period 1 is given under
-the table. The lock kept the two routes apart: B0's route (19.4 GB) ran
-beside A0's wait and the slice's sign-off (6.3 GB), and A0's route
-(27.5 GB) beside B0's final report and ECO repair (4.1 and 3.8 GB).
+The figures of each run's report were compared key by key with those of
+the signed-off runs (``mbx_slice_signoff_6``, ``mbx_top_signoff_9``,
+``mbx_top_b0_signoff_3``). They are equal in every key but the bench's
+simulation time (slice 31.7 s against 33.3 s, A0 44.4 s against 33.5 s,
+B0 25.8 s against 33.4 s), which depends on the machine's load. The main
+figures are given in the following table.
 
-4 Open
-======
+.. table:: Release figures (sign-off command)
 
-Not yet run at the end of period 1: B0's ECO route (running at the stop,
-so it runs again from its start), A0's ECO route, both markers steps,
-final reports and open-net checks, both tops' sign-off runs, the pin
-comparison, the own scripts on both tops and their bad inputs, the views
-of all three levels, and the release bars of the three levels. Verdicts,
-own-script results, views and any figure that differs from the signed-off
-runs are added when the run has ended.
+   ======================= =============== =============== ===============
+   Figure                  ``mbx_slice``   A0              B0
+   ======================= =============== =============== ===============
+   Setup slack, SS         +2.3 ps         +8.2 ps         +6.3 ps
+   Hold slack, FF          +5.0 ps         +7.8 ps         +8.8 ps
+   Static IR drop, worst   0.59%           1.68%           1.65%
+   Router markers          0               0               0
+   DRC markers judged      0               0               0
+   Power, workload at TT   32.8 mW         270.7 mW        270.6 mW
+   ======================= =============== =============== ===============
+
+4 Own scripts
+=============
+
+The own scripts ran in the release after each top's sign-off, on the same
+databases, and every one passed with the figures that the README states
+for the signed-off runs (``check_final_6``, ``check_final_7``,
+``check_final_b0_2``). The lines below are from their logs in the clone.
+
+.. code-block:: text
+
+   A0
+   FLAT TIMING PASS func slow: setup 8.2 ps, hold 28.5 ps (top parasitics extracted)
+   FLAT TIMING PASS func fast: setup 350.6 ps, hold 7.6 ps (top parasitics extracted)
+   FLAT TIMING PASS shift slow: setup 872.5 ps, hold 44.0 ps (top parasitics extracted)
+   FLAT TIMING PASS shift fast: setup 1009.1 ps, hold 10.3 ps (top parasitics extracted)
+   CLOCK INSERTION PASS func slow: insertion 465.2 to 560.7 ps, skew 95.6 ps, 47366 sinks (top parasitics extracted)
+   CLOCK INSERTION PASS func fast: insertion 305.2 to 377.3 ps, skew 72.1 ps, 47366 sinks (top parasitics extracted)
+   SLVT PASS: 2 level(s) within 35%           (slice 0.3% of 21071, top 1.8% of 42573)
+   UTILIZATION PASS                           (slice 54.7%, six plain channels 10.008 um, no rows)
+   SCAN-SHIFT PASS                            (slice, 4 chains)
+   SCAN-SHIFT PASS                            (top, 17 chains)
+   RESET-X PASS: control outputs known from 8 cycles into reset to 400 cycles after release
+
+   B0
+   FLAT TIMING PASS func slow: setup 6.3 ps, hold 26.7 ps (top parasitics extracted)
+   FLAT TIMING PASS func fast: setup 371.9 ps, hold 7.3 ps (top parasitics extracted)
+   FLAT TIMING PASS shift slow: setup 901.4 ps, hold 36.9 ps (top parasitics extracted)
+   FLAT TIMING PASS shift fast: setup 1032.0 ps, hold 10.3 ps (top parasitics extracted)
+   CLOCK INSERTION PASS func slow: insertion 469.7 to 555.2 ps, skew 85.5 ps, 47366 sinks (top parasitics extracted)
+   CLOCK INSERTION PASS func fast: insertion 304.4 to 372.8 ps, skew 68.4 ps, 47366 sinks (top parasitics extracted)
+   SLVT PASS: 2 level(s) within 35%           (slice 0.3% of 21071, top 2.0% of 41668)
+   UTILIZATION PASS                           (slice 54.7%, six plain channels 4.008 um, no rows)
+   SCAN-SHIFT PASS                            (top, 17 chains)
+
+   Pin comparison, on the two ECO rounds' final DEFs
+   A0 die 505.624 x 314.550 um, B0 die 480.343 x 314.550 um, B0 is 5.000% narrower
+   A0 pins: 1453 (east 70, north 672, south 674, supply 2, west 35)
+   PIN COMPARE PASS: north, south and west pins equal to the database unit, east pins in A0 order and y on the B0 edge, none added or lost
+
+The text in parentheses summarizes the lines above each verdict. Each own
+script also ran on its bad input and failed there, as it must (stages
+``bad-*``, each ending with status 0).
+
+5 Databases against the signed-off runs
+=======================================
+
+The release databases were compared file by file with those of the
+signed-off runs, which the working copy still holds.
+
+.. table:: Release results against the signed-off runs
+
+   ==================== ============================= =================================================
+   Result               Signed-off run                Release
+   ==================== ============================= =================================================
+   Slice DEF, netlist   ``mbx_slice_signoff_6``       same byte for byte
+   Slice parasitics     ``mbx_slice_signoff_6``       same but for the date line
+   A0 base DEF          ``mbx_top_route_6``           same but for the supply pins
+   B0 base DEF          ``mbx_top_b0_eco_5`` (base)   same but for the supply pins
+   A0 ECO netlist, SDC  ``mbx_top_eco_8``             same byte for byte
+   A0 ECO parasitics    ``mbx_top_eco_8``             same but for the date line
+   A0 ECO DEF           ``mbx_top_eco_8``             same outside the PINS section
+   B0 ECO netlist, SDC  ``mbx_top_b0_eco_5``          same byte for byte
+   B0 ECO parasitics    ``mbx_top_b0_eco_5``          same but for the date line
+   B0 ECO DEF           ``mbx_top_b0_eco_5``          same outside the PINS section
+   ==================== ============================= =================================================
+
+The one difference is the supply pins. The grid step of the release commit
+makes every M9 strap of VDD and VSS a pin of its net (run
+``mbx_top_signoff_10``), so the PINS section of each top's DEF holds the
+same 1,453 pins with the M9 boxes added to the two supply pins. Both
+routers ran the same marker counts pass for pass as the signed-off runs
+(A0's base route 16,297 down to 24, A0's ECO route ending at 660 markers
+that the markers step cleared, B0's ECO route ending at none).
+
+6 Views
+=======
+
+The views of all three levels were built from the release databases
+(stages ``views-slice``, ``views-a0`` and ``views-b0``, 3 to 4 minutes
+each): GDS, LEF, Liberty and parasitics at the slow, typical and fast
+corners, netlist, the SDC of both modes and the pin map of each level. The
+pin map copies that make writes, ``doc/pins_a0.csv`` and
+``doc/pins_b0.csv``, came out the same as the committed ones, so the clone
+has no changed file.
+
+Each view was compared with the working views of the signed-off
+databases (run ``views_3``). The differences and their causes are listed
+in the following table. Every other file is the same byte for byte.
+
+.. table:: Views against run views_3
+
+   ============================ =================================================================
+   View                         Difference
+   ============================ =================================================================
+   Parasitics, every level      the date line
+   GDS, slice                   the date fields, the layouts comparing equal in KLayout's
+                                layout diff
+   GDS, A0 and B0               186 (A0) and 177 (B0) boxes on the M9 pin layer and two labels,
+                                the M9 supply pins of the database
+   LEF, A0 and B0               the same M9 boxes, in one port of each supply pin instead of
+                                one port per strap
+   Liberty, B0                  the timing groups of ``cfg_rst_n`` and ``core_rst_n`` against
+                                ``core_clk`` and ``cfg_clk`` are written in the other order,
+                                with the same values
+   ============================ =================================================================
+
+The supply pins are the one change of the release commit that the build
+reads (run ``mbx_top_signoff_10``). The LEF of run ``views_3`` had the
+same M9 boxes, which its abstract step added for the abstract alone. The
+order of a pin's timing groups in a written timing model is not fixed from
+one run to the next. Sorted line by line, each B0 Liberty file is the same
+as that of run ``views_3``.
+
+7 Release bars
+==============
+
+At 07:41 UTC the release bars were running: the slice's
+(``slice-release``, one thread) beside B0's (``b0-release``, 6 threads,
+under the lock), with A0's (``a0-release``) waiting for the lock. Their
+verdicts are added to this record when they end. Each level had passed
+the release bars on its earlier database built stage by stage (runs
+``mbx_slice_release_1``, ``mbx_top_release_1``,
+``mbx_top_b0_release_1``), which the release build repeats but for the
+supply pins.
+
+8 Memory
+========
+
+The peak used memory of the machine in each period is given under the
+stage table. The lock kept the detailed routes apart. B0's base route
+(19.4 GB) ran beside A0's wait and the slice's sign-off (6.3 GB), and
+A0's base route (27.5 GB) beside B0's final report and ECO repair (4.1 and
+3.8 GB). In period 2 the two ECO routes (18.9 and 17.6 GB) and A0's
+markers step (21.2 GB) ran one at a time, and each sign-off run of a top
+(12.4 GB) ran under the lock. A0's ran beside the pin comparison alone,
+and B0's beside A0's own scripts, which set the period's peak.
+
+9 Not checked
+=============
+
+The DRC deck ran on the windows that the command draws, as in every
+sign-off run: 36 of the slice's 144, 327 of A0's 1,632 and 314 of B0's
+1,568. The equivalence checks rest 362 of the slice's 15,401 and 84 of
+each top's 27,448 compare points on 20,000 random cycles instead of a
+proof, as in the signed-off runs. The memory samples are 30 s apart, so a
+shorter peak can be missed. The views' timing models were not read back,
+and their SDC files were not timed against the sign-off runs. The logs and
+reports of the flat timing, clock insertion, SLVT and utilization scripts
+were compared with those of the same scripts on the signed-off databases,
+which the working copy keeps, and are the same but for the report paths
+that the flat timing logs name. The scan shift and four-state logs were
+compared by their verdicts and chain counts alone.

@@ -93,15 +93,15 @@ check_final_5,own checks on run mbx_top_eco_6 (skew 95.2 ps SS; flat timing; SLV
 mbx_top_eco_7,ECO round 1 (router pin access with trunk held; clk_root_out M5 patch; round 2 not run),8.2,0,,,0,,
 mbx_top_signoff_8,sign-off after ECO round 1 of run mbx_top_eco_7 (only the emptied pending rows fail; figures recorded),8.2,0,7.8,,0,6835,
 mbx_top_b0_eco_5,B0 ECO round 1 (route in its own process; pin access first; 0 markers; round 2 not run),6.3,0,,,0,,
-check_final_6,own checks on run mbx_top_eco_7 (skew 95.6 ps SS; flat timing func pass; shift FF, SLVT, utilization, scan not finished),8.2,,7.6,,,,
+check_final_6,"own checks on run mbx_top_eco_7 (skew 95.6 ps SS; flat timing func pass; shift FF, SLVT, utilization, scan not finished)",8.2,,7.6,,,,
 check_final_7,own checks on run mbx_top_eco_7 completed (flat shift FF hold 10.3 ps; SLVT 1.8%; utilization 54.7%; 17 chains shift clean),8.2,,7.6,,,,
 mbx_top_signoff_9,sign-off of run mbx_top_eco_7 without pending rows: SIGNOFF PASS (record unchanged),8.2,0,7.8,,0,6835,
 mbx_top_b0_signoff_2,B0 sign-off of run mbx_top_b0_eco_5 (--record): every design check passes; only the emptied pending rows fail,6.3,0,8.8,,0,6742,
-views_3,hand-off views of slice, A0 round 1 (mbx_top_eco_7) and B0 round 1 (mbx_top_b0_eco_5); pin compare on the rounds passes,,,,,,,
+views_3,"hand-off views of slice, A0 round 1 (mbx_top_eco_7) and B0 round 1 (mbx_top_b0_eco_5); pin compare on the rounds passes",,,,,,,
 check_final_b0_2,own checks on run mbx_top_b0_eco_5 (skew 85.5 ps SS; flat timing func and shift met; SLVT 2.0%; utilization 54.7%; 17 chains shift clean),6.3,,7.3,,,,
 mbx_top_b0_signoff_3,sign-off of run mbx_top_b0_eco_5 without pending rows: SIGNOFF PASS (record unchanged),6.3,0,8.8,,0,6742,
 mbx_top_eco_8,ECO round 1 rebuilt with the present scripts (route in its own process): DEF/netlist/SPEF equal to run mbx_top_eco_7,8.2,0,,,0,,
 mbx_top_release_1,signoff run --release on A0 round 1 (run mbx_top_eco_8): SIGNOFF PASS with release bars,8.2,0,7.8,,0,6835,
 mbx_top_b0_release_1,signoff run --release on B0 round 1 (run mbx_top_b0_eco_5): SIGNOFF PASS with release bars,6.3,0,8.8,,0,6742,
 mbx_top_signoff_10,sign-off of run mbx_top_eco_8 with M9 supply pins added (supply-pin trial): SIGNOFF PASS (record unchanged),8.2,0,7.8,,0,6835,
-release_1_0,release 1.0 from commit fb3d1ca (make release in a clean clone; in progress: slice SIGNOFF PASS record unchanged; tops building),,,,,,,
+release_1_0,"release 1.0 from commit fb3d1ca (make release in a clean clone, periods 1 and 2): SIGNOFF PASS at all three levels with records unchanged; own checks and pin compare pass; views built; release bars running",8.2,0,7.8,,0,6835,

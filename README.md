@@ -20,35 +20,44 @@ below names the run that made it. Runs are recorded in `runs/` and listed
 in `runs/runs.csv`, and sign-off figures are the command's own
 (`runs/signoff.csv`).
 
-- **mbx_slice: SIGNOFF PASS** (run `mbx_slice_signoff_6`, 28 checks),
-  rebuilt on a new build machine from committed files: the command's record
-  check found all 16 recorded figures of run `mbx_slice_signoff_5`
-  unchanged. It also passes `signoff run --release` (run
-  `mbx_slice_release_1`). B0 uses the same slice.
-- **mbx_top (A0): SIGNOFF PASS** (run `mbx_top_signoff_9`, 30 checks) on
-  ECO round 1 of run `mbx_top_eco_7`: routing 0 markers, DRC clean on the
-  sampled windows, setup +8.2 ps, hold +7.8 ps, worst slew 308.2 ps, IR
-  drop 1.60% / 1.68% against 2%. The record check found the figures of run
-  `mbx_top_signoff_8` unchanged. Every own check passes on the same
-  database: flat skew 95.6 ps at SS, flat timing in both modes at SS and
-  FF, SLVT, utilization and all 17 scan chains (runs `check_final_6`,
-  `check_final_7`). That round was made with the ECO scripts of commit
-  da25eb2, whose detailed route ran in the repair's process. Rebuilt with
-  the present scripts (run `mbx_top_eco_8`), it gave the same DEF,
-  netlist, SDC and parasitics byte for byte, and a GDS that differs only in
-  its date fields. That database also passes `signoff run --release` (run
-  `mbx_top_release_1`).
-- **mbx_top_b0: SIGNOFF PASS** (run `mbx_top_b0_signoff_3`, 30 checks) on
-  ECO round 1 of run `mbx_top_b0_eco_5`, made with the present scripts:
-  routing 0 markers, DRC clean on the sampled windows, setup +6.3 ps, hold
-  +8.8 ps, worst slew 312.1 ps, IR drop 1.39% / 1.65%. Run
-  `mbx_top_b0_signoff_2` had passed every design check and failed only on
-  the pending rows for routing, slew and the record, which were then
-  removed; it recorded the figures that run 3 found unchanged. It also
-  passes `signoff run --release` (run `mbx_top_b0_release_1`).
-  Every own check passes, flat skew 85.5 ps at SS among them (run
-  `check_final_b0_2`), and B0's kept pins sit at A0's coordinates (run
-  `views_3`).
+**Release 1.0** is made from commit fb3d1ca: one `make release` in a clean
+clone of that commit, resumed across two working periods (record
+`runs/release_1_0.rst`, run `release_1_0`). Every level gave SIGNOFF PASS
+with the command's record check finding its recorded figures unchanged,
+every own script passed, B0's kept pins sit at A0's coordinates, and the
+views of all three levels were built from the release databases.
+The command's release bars (`signoff run --release`) on the release
+build were still running at this commit.
+
+- **mbx_slice: SIGNOFF PASS** (27 checks, run `release_1_0`; the record
+  check's 16 figures unchanged). Its DEF and netlist are those of the
+  signed-off build of run `mbx_slice_signoff_6` byte for byte. The lock
+  check was not applicable in the clone, which had no locked limits beside
+  it when the slice ran, and passed when run apart on the same commit.
+  B0 uses the same slice.
+- **mbx_top (A0): SIGNOFF PASS** (30 checks, run `release_1_0`) on ECO
+  round 1: routing 0 markers, DRC clean on the sampled windows, setup
+  +8.2 ps, hold +7.8 ps, worst slew 308.2 ps, IR drop 1.60% / 1.68%
+  against 2%, record unchanged. Flat skew 95.6 ps at SS, flat timing in
+  both modes at SS and FF, SLVT, utilization and all 17 scan chains pass
+  on the same database. The database is that of run `mbx_top_eco_8` (and
+  `mbx_top_eco_7` before it) but for the M9 supply pins, which the grid
+  step now makes (run `mbx_top_signoff_10`).
+- **mbx_top_b0: SIGNOFF PASS** (30 checks, run `release_1_0`) on ECO
+  round 1: routing 0 markers, DRC clean on the sampled windows, setup
+  +6.3 ps, hold +8.8 ps, worst slew 312.1 ps, IR drop 1.39% / 1.65%,
+  record unchanged. Flat skew 85.5 ps at SS and every other own check
+  pass. The database is that of run `mbx_top_b0_eco_5` but for the M9
+  supply pins. B0's kept pins sit at A0's coordinates (pin comparison in
+  the release).
+
+Before the release, each level had passed sign-off and `signoff run
+--release` on databases built stage by stage in a working copy (runs
+`mbx_slice_signoff_6`, `mbx_slice_release_1`, `mbx_top_signoff_9`,
+`mbx_top_release_1`, `mbx_top_b0_signoff_3`, `mbx_top_b0_release_1`). The
+release gave the same figures key by key.
+Figures that rest on the fakeram macros use their typical-only views with a
+10% derate and are estimates.
 
 Changes to the top's clock and ECO since A0's earlier sign-off, each aimed
 at the skew or at B0's router stop:
@@ -81,45 +90,38 @@ at the skew or at B0's router stop:
   them. This is a known
   weakness of the retry, not yet changed.
 
-Each level passes the command's release bars, but release 1.0 has not been
-made: the verdicts above come from databases built stage by stage. Release
-1.0 is running from commit fb3d1ca (`make release` in a clean clone,
-resumed across working periods; record `runs/release_1_0.rst`). At this
-commit its slice has passed sign-off (SIGNOFF PASS, the record check's 16
-figures unchanged, the slice's DEF and netlist the same as the signed-off
-build's), and the tops are being built.
-Figures that rest on the fakeram macros use their typical-only views with a
-10% derate and are estimates.
-
 ## Targets and results
+
+The targets are measured in release 1.0 (run `release_1_0`) where the
+table names it, with the same figures as the signed-off runs before it.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | mbx_slice_signoff_5, mbx_slice_signoff_6 |
-| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +8.2 ps (SS), hold +7.8 ps (FF); B0 setup +6.3 ps, hold +8.8 ps; ECO round 1, func and shift, extracted | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
-| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +8.2 ps, FF hold +7.6 ps, shift FF hold +10.3 ps; B0 func SS setup +6.3 ps, FF hold +7.3 ps, shift FF hold +10.3 ps | check_final_7, check_final_b0_2 |
-| Stores per 1,000 cycles, sustained | 4000 or more | 4000 | bench run `workload` |
-| Store-to-wake latency, uncontended | 14 cycles or less | 13 | bench run `latency` |
-| Core port input and output delay | 500 ps | constrained in func, met | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
-| Wake output delay | 560 ps | constrained in func, met | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
-| Configuration stream delay | 1.25 ns | constrained in func, met | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
-| core_clk insertion, block | 595 ps or less | A0 465.2 to 560.7 ps at SS over 47,366 register and SRAM clock pins, slices included (305.2 to 377.3 ps at FF); B0 469.7 to 555.2 ps (304.4 to 372.8 ps) | check_final_6, check_final_b0_2 |
-| core_clk skew, block | 100 ps or less | A0 95.6 ps at SS, 72.1 ps at FF; B0 85.5 ps at SS, 68.4 ps at FF | check_final_6, check_final_b0_2 |
-| Slice tree | 220 ps budget | 188.1 ps mean at SS from the slice pin, skew 40.9 ps | mbx_slice_signoff_5 |
-| Top slew | 320 ps | no pin over; worst A0 308.2 ps, B0 312.1 ps | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
-| SLVT share | 35% or less per level | slice 0.3%, top A0 1.8%, B0 2.0% | check_final_7, check_final_b0_2 |
-| Slice utilization | 52% at start, 55% or less routed | 53.2% placed, 54.7% routed | mbx_slice_route_5, mbx_slice_signoff_5 |
-| Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | check_final_7, check_final_b0_2 |
-| Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | mbx_top_signoff_6 |
-| B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes to the database unit, east pins in order (ECO rounds' final DEFs) | views_3 |
-| Static IR drop, slice | 1.0% | 0.59% (4.1 mV), fed at the top's M7 crossings | mbx_slice_signoff_5 |
-| Static IR drop, top | 2.0% | A0 VDD 1.60% (11.2 mV), VSS 1.68% (11.8 mV); B0 1.39% and 1.65% | mbx_top_signoff_9, mbx_top_b0_signoff_2 |
-| Power, workload at TT | none | slice 32.8 mW; block A0 270.7 mW, B0 270.6 mW, each counting 262.5 mW in the slices | mbx_slice_signoff_5, mbx_top_signoff_9, mbx_top_b0_signoff_2 |
+| Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | release_1_0 |
+| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +8.2 ps (SS), hold +7.8 ps (FF); B0 setup +6.3 ps, hold +8.8 ps; ECO round 1, func and shift, extracted | release_1_0 |
+| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +8.2 ps, FF hold +7.6 ps, shift FF hold +10.3 ps; B0 func SS setup +6.3 ps, FF hold +7.3 ps, shift FF hold +10.3 ps | release_1_0 |
+| Stores per 1,000 cycles, sustained | 4000 or more | 4000 (bench run `workload`) | release_1_0 |
+| Store-to-wake latency, uncontended | 14 cycles or less | 13 (bench run `latency`) | release_1_0 |
+| Core port input and output delay | 500 ps | constrained in func, met | release_1_0 |
+| Wake output delay | 560 ps | constrained in func, met | release_1_0 |
+| Configuration stream delay | 1.25 ns | constrained in func, met | release_1_0 |
+| core_clk insertion, block | 595 ps or less | A0 465.2 to 560.7 ps at SS over 47,366 register and SRAM clock pins, slices included (305.2 to 377.3 ps at FF); B0 469.7 to 555.2 ps (304.4 to 372.8 ps) | release_1_0 |
+| core_clk skew, block | 100 ps or less | A0 95.6 ps at SS, 72.1 ps at FF; B0 85.5 ps at SS, 68.4 ps at FF | release_1_0 |
+| Slice tree | 220 ps budget | 188.1 ps mean at SS from the slice pin, skew 40.9 ps | release_1_0 |
+| Top slew | 320 ps | no pin over; worst A0 308.2 ps, B0 312.1 ps | release_1_0 |
+| SLVT share | 35% or less per level | slice 0.3%, top A0 1.8%, B0 2.0% | release_1_0 |
+| Slice utilization | 52% at start, 55% or less routed | 53.2% placed, 54.7% routed | mbx_slice_route_5 (placed), release_1_0 (routed) |
+| Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | release_1_0 |
+| Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | release_1_0 |
+| B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes to the database unit, east pins in order (ECO rounds' final DEFs) | release_1_0 |
+| Static IR drop, slice | 1.0% | 0.59% (4.1 mV), fed at the top's M7 crossings | release_1_0 |
+| Static IR drop, top | 2.0% | A0 VDD 1.60% (11.2 mV), VSS 1.68% (11.8 mV); B0 1.39% and 1.65% | release_1_0 |
+| Power, workload at TT | none | slice 32.8 mW; block A0 270.7 mW, B0 270.6 mW, each counting 262.5 mW in the slices | release_1_0 |
 | Slice cells | about 24,000 (estimate) | 19,480 at synthesis, 22,854 routed with taps; `LOCAL_LINES` = 128 | mbx_slice_route_6 |
 | Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 44,756 instances after the ECO rounds | mbx_top_eco_3 |
-| Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean in A0 and B0; slice 4 chains (check_final_2) | check_final_7, check_final_b0_2, check_final_2 |
-| Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | CI, mbx_slice_signoff_5 |
-| Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 | CI |
+| Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean in A0 and B0; slice 4 chains | release_1_0 |
+| Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | release_1_0, CI |
+| Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 | release_1_0, CI |
 
 ## Open items
 
@@ -128,18 +130,17 @@ Figures that rest on the fakeram macros use their typical-only views with a
 - `make signoff` runs one ECO round on each top and judges it; a second
   round (`make top-eco2`, `top-b0-eco2`) is kept for a database that the
   first leaves short, and was not run with the present scripts.
-- Release 1.0 (one clean `make release` of all three levels, at one
-  commit, resumed across working periods) has not finished. Each level has
-  passed the release bars on its database built stage by stage
-  (`mbx_slice_release_1`, `mbx_top_release_1`, `mbx_top_b0_release_1`),
-  but none of those databases comes from one clean run.
+- The release bars of release 1.0 (`signoff run --release` on each level
+  of the release build) had not ended at this commit. Each level passed
+  them on its earlier database built stage by stage (runs
+  `mbx_slice_release_1`, `mbx_top_release_1`, `mbx_top_b0_release_1`).
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
-- The top's grid step now makes the M9 straps supply pins
-  (`flow/scripts/top_supply_pins.tcl`); the same pins on a copy of A0's
-  signed-off database passed sign-off (run `mbx_top_signoff_10`). The
-  databases of runs `mbx_top_signoff_9` and `mbx_top_b0_signoff_3` were
-  built before it and have the die-edge supply pins only.
+- The top's grid step makes the M9 straps supply pins
+  (`flow/scripts/top_supply_pins.tcl`), so the release databases, their
+  GDS and their LEF carry them. The databases of runs `mbx_top_signoff_9`
+  and `mbx_top_b0_signoff_3`, built before it, have the die-edge supply
+  pins only.
 
 ## Layout of the repository
 
