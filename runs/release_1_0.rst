@@ -624,10 +624,11 @@ signed-off runs, which the working copy still holds.
 The one difference is the supply pins. The grid step of the release commit
 makes every M9 strap of VDD and VSS a pin of its net (run
 ``mbx_top_signoff_10``), so the PINS section of each top's DEF holds the
-same 1,453 pins with the M9 boxes added to the two supply pins. Both
-routers ran the same marker counts pass for pass as the signed-off runs
-(A0's base route 16,297 down to 24, A0's ECO route ending at 660 markers
-that the markers step cleared, B0's ECO route ending at none).
+same 1,453 pins with the M9 boxes added to the two supply pins. A0's base
+route, both ECO routes and A0's markers step went through the same marker
+counts pass for pass as in the signed-off runs (A0's base route 16,297
+down to 24, A0's ECO route ending at 660 markers that the markers step
+cleared, B0's ECO route ending at none).
 
 6 Views
 =======
