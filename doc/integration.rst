@@ -25,18 +25,16 @@ The sign-off state of each level is given in the following table.
    ================ ================================== =========================
    Level            Verdict                            Run
    ================ ================================== =========================
-   ``mbx_slice``    SIGNOFF PASS                       ``release_1_0``
-   ``mbx_top`` A0   SIGNOFF PASS                       ``release_1_0``
-   ``mbx_top`` B0   SIGNOFF PASS                       ``release_1_0``
+   ``mbx_slice``    SIGNOFF PASS, release bars passed  ``release_1_0``
+   ``mbx_top`` A0   SIGNOFF PASS, release bars passed  ``release_1_0``
+   ``mbx_top`` B0   SIGNOFF PASS, release bars passed  ``release_1_0``
    ================ ================================== =========================
 
 The verdicts are those of release 1.0, one ``make release`` of all three
 levels from a clean clone of commit ``fb3d1ca``, resumed across two working
 periods (run ``release_1_0``). Each top is signed off on its first ECO
-round, and the own checks pass on the same databases. The command's release bars on the
-release build had not ended at this writing. Each level passed them on its
-earlier database (runs ``mbx_slice_release_1``, ``mbx_top_release_1``,
-``mbx_top_b0_release_1``).
+round, and the own checks pass on the same databases. Each level also
+passes the command's release bars on the release build.
 The release databases are those signed off before in a working copy (runs
 ``mbx_slice_signoff_6``, ``mbx_top_signoff_9`` on ECO round
 ``mbx_top_eco_7``, ``mbx_top_b0_signoff_3`` on ``mbx_top_b0_eco_5``),
@@ -396,7 +394,5 @@ passes in its own sign-off configuration (run ``mbx_top_b0_signoff_2``).
 
 The following items are open at hand-off.
 
-- The command's release bars on the release build of release 1.0 had not
-  ended at this writing (run ``release_1_0``).
 - The 48 SRAMs have typical-only views, so the figures of section 8 are
   estimates.

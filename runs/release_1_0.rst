@@ -21,6 +21,10 @@ clone, with its own period number:
    STAGE_PERIOD=1 make release      (24 December 22:03 UTC)
    STAGE_PERIOD=2 make release      (25 December 03:04 UTC)
 
+The run ended in period 2 at 08:54 UTC, and make printed ``release: make
+exit status 0``. Every stage ended with status 0, and SIGNOFF PASS was
+given at every level, both in sign-off and at the release bars.
+
 ``make release`` runs ``make -j3 -k signoff RESUME=1`` (every level built
 to GDS with the ECO round, judged by the sign-off command and by the own
 scripts), then the views of all three levels with the pin maps, then
@@ -42,7 +46,7 @@ at a time. The other stages of the two tops run side by side.
 
 The table below was made by ``python3 scripts/stage_table.py
 build/stages/stages.log --memory build/stages/memory.log`` in the clone
-at 07:41 UTC on 25 December, in working period 2. B0's ECO route was running when working period 1 ended. The stop
+at 09:05 UTC on 25 December, after the run had ended. B0's ECO route was running when working period 1 ended. The stop
 cut it off, and it ran again from its start in period 2 (its first row has
 no end). That stage reads the repair's database and writes its own only at
 its end, and the rerun wrote its marker report anew, so nothing of the cut
@@ -483,29 +487,38 @@ run was used.
      - 0
      - 1215
      - 2
-   * - slice-release
-     - -
-     - 12-25 07:32:16
-     - -
-     - -
-     - 1
-     - no end
-     - -
-     - 2
    * - b0-release
      - 0:00:00
      - 12-25 07:32:16
-     - -
-     - -
+     - 12-25 08:18:11
+     - 0:45:55
      - 6
-     - no end
+     - 0
+     - 12309
+     - 2
+   * - slice-release
      - -
+     - 12-25 07:32:16
+     - 12-25 08:36:37
+     - 1:04:21
+     - 1
+     - 0
+     - 6334
+     - 2
+   * - a0-release
+     - 0:45:55
+     - 12-25 08:18:11
+     - 12-25 08:54:52
+     - 0:36:41
+     - 8
+     - 0
+     - 12933
      - 2
 
 Kept at the start of period 2, having ended earlier: slice-build, slice-signoff, b0-place, a0-place, a0-cts, b0-cts, a0-grt, b0-grt, a0-route, b0-route, a0-final, b0-final, a0-eco-repair, b0-eco-repair.
 
 Peak used memory of the machine in period 1: 27931 MB at 12-25 01:50:36 (561 samples; largest processes openroad.bin:27152 process_api:10 bash:4).
-Peak used memory of the machine in period 2: 24457 MB at 12-25 06:23:31 (554 samples; largest processes openroad.bin:9794 python3:6538 openroad.bin:2636).
+Peak used memory of the machine in period 2: 24658 MB at 12-25 08:24:37 (701 samples; largest processes python3:11030 openroad.bin:6583 python3:2972).
 
 3 Verdicts
 ==========
@@ -672,14 +685,26 @@ as that of run ``views_3``.
 7 Release bars
 ==============
 
-At 07:41 UTC the release bars were running: the slice's
-(``slice-release``, one thread) beside B0's (``b0-release``, 6 threads,
-under the lock), with A0's (``a0-release``) waiting for the lock. Their
-verdicts are added to this record when they end. Each level had passed
-the release bars on its earlier database built stage by stage (runs
-``mbx_slice_release_1``, ``mbx_top_release_1``,
-``mbx_top_b0_release_1``), which the release build repeats but for the
-supply pins.
+``signoff run --release`` ran on each level of the release build, the
+slice beside B0 and then A0, the tops one at a time under the lock. Each
+passed with nothing left unrun:
+
+.. code-block:: text
+
+   SIGNOFF PASS mbx_top_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mbx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS mbx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's lock check ran here and passed. The three runs went side by
+side, so their lines are interleaved in the make log. The check summaries
+in ``runs/release_1_0.txt`` are taken from each run's report instead. The
+figures of each report are equal key by key to those of the release runs
+on the earlier databases (``mbx_slice_release_1``, ``mbx_top_release_1``,
+``mbx_top_b0_release_1``), but for the bench's simulation time. At the
+release bars the mutants are scored by each level's own bench alone. The
+slice's link bench catches 26 of 30 mutants of all kinds and 18 of 20 of
+control, over the floors of 85% and 70%, with the same six survivors as
+in ``mbx_slice_release_1``. They are listed in the README as open.
 
 8 Memory
 ========
@@ -691,7 +716,8 @@ A0's base route (27.5 GB) beside B0's final report and ECO repair (4.1 and
 3.8 GB). In period 2 the two ECO routes (18.9 and 17.6 GB) and A0's
 markers step (21.2 GB) ran one at a time, and each sign-off run of a top
 (12.4 GB) ran under the lock. A0's ran beside the pin comparison alone,
-and B0's beside A0's own scripts, which set the period's peak.
+and B0's beside A0's own scripts (24.5 GB in all). The period's peak,
+24.7 GB, came when A0's release bars ran beside the slice's.
 
 9 Not checked
 =============

@@ -104,4 +104,4 @@ mbx_top_eco_8,ECO round 1 rebuilt with the present scripts (route in its own pro
 mbx_top_release_1,signoff run --release on A0 round 1 (run mbx_top_eco_8): SIGNOFF PASS with release bars,8.2,0,7.8,,0,6835,
 mbx_top_b0_release_1,signoff run --release on B0 round 1 (run mbx_top_b0_eco_5): SIGNOFF PASS with release bars,6.3,0,8.8,,0,6742,
 mbx_top_signoff_10,sign-off of run mbx_top_eco_8 with M9 supply pins added (supply-pin trial): SIGNOFF PASS (record unchanged),8.2,0,7.8,,0,6835,
-release_1_0,"release 1.0 from commit fb3d1ca (make release in a clean clone, periods 1 and 2): SIGNOFF PASS at all three levels with records unchanged; own checks and pin compare pass; views built; release bars running",8.2,0,7.8,,0,6835,
+release_1_0,"release 1.0 from commit fb3d1ca (make release in a clean clone, periods 1 and 2, make exit 0): SIGNOFF PASS and release bars passed at slice, A0 and B0 with records unchanged; own checks and pin compare pass; views built",8.2,0,7.8,,0,6835,

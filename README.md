@@ -20,14 +20,15 @@ below names the run that made it. Runs are recorded in `runs/` and listed
 in `runs/runs.csv`, and sign-off figures are the command's own
 (`runs/signoff.csv`).
 
-**Release 1.0** is made from commit fb3d1ca: one `make release` in a clean
+**Release 1.0** was made from commit fb3d1ca: one `make release` in a clean
 clone of that commit, resumed across two working periods (record
 `runs/release_1_0.rst`, run `release_1_0`). Every level gave SIGNOFF PASS
 with the command's record check finding its recorded figures unchanged,
 every own script passed, B0's kept pins sit at A0's coordinates, and the
-views of all three levels were built from the release databases.
-The command's release bars (`signoff run --release`) on the release
-build were still running at this commit.
+views of all three levels were built from the release databases. Each
+level then passed the command's release bars (`signoff run --release`)
+on the release build with nothing left unrun. The run ended with make's
+exit status 0.
 
 - **mbx_slice: SIGNOFF PASS** (27 checks, run `release_1_0`; the record
   check's 16 figures unchanged). Its DEF and netlist are those of the
@@ -121,7 +122,7 @@ table names it, with the same figures as the signed-off runs before it.
 | Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 44,756 instances after the ECO rounds | mbx_top_eco_3 |
 | Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean in A0 and B0; slice 4 chains | release_1_0 |
 | Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | release_1_0, CI |
-| Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 | release_1_0, CI |
+| Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 with the top's bench, 26 and 18 by its own bench alone (release bars) | release_1_0, CI |
 
 ## Open items
 
@@ -130,10 +131,14 @@ table names it, with the same figures as the signed-off runs before it.
 - `make signoff` runs one ECO round on each top and judges it; a second
   round (`make top-eco2`, `top-b0-eco2`) is kept for a database that the
   first leaves short, and was not run with the present scripts.
-- The release bars of release 1.0 (`signoff run --release` on each level
-  of the release build) had not ended at this commit. Each level passed
-  them on its earlier database built stage by stage (runs
-  `mbx_slice_release_1`, `mbx_top_release_1`, `mbx_top_b0_release_1`).
+- Six mutants of the slice survive its own link bench at the release bars
+  (run `release_1_0`, as in `mbx_slice_release_1`): four of all kinds in
+  the core port's entry bookkeeping (`rtl/mbx_core_port.sv` lines 205,
+  285 and 342) and a clock gate's clock pin (`rtl/mbx_clock_gate.sv`), and
+  two of control, the link receiver's parity drop (`rtl/mbx_link_rx.sv`
+  line 63) and the core port's arm dispatch (`rtl/mbx_core_port.sv` line
+  207). Both scores pass their floors, but the link bench needs tests
+  that reach those lines.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
 - The top's grid step makes the M9 straps supply pins
