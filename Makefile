@@ -209,15 +209,15 @@ endef
 
 # Flat timing, flat insertion and skew, SLVT share, utilization and
 # channels, the scan shift simulations and the four-state reset check
-OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt check-utilization
+OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt check-utilization check-spares
 
 signoff-own: signoff-top
-	$(call own_stages,a0,$(OWN_CHECKS) scan-shift-slice scan-shift-top reset-x)
+	$(call own_stages,a0,$(OWN_CHECKS) check-spares-slice scan-shift-slice scan-shift-top reset-x)
 
 # The same scripts on the B0 top, with their reports in folders of their own
 B0_CHECKS = CHECK_SIGNOFF_TOP=build/signoff/mbx_top_b0 CHECK_TOP_RESULTS=build/mbx_top_b0/results/asap7/mbx_top \
             FLAT_DIR=build/checks_flat_b0 CLOCK_DIR=build/checks_clock_b0 SLVT_DIR=build/checks_slvt_b0 \
-            UTILIZATION_DIR=build/checks_utilization_b0 \
+            UTILIZATION_DIR=build/checks_utilization_b0 SPARES_LEVEL=b0 \
             SCAN_TOP_RESULTS=build/mbx_top_b0/results/asap7/mbx_top SCAN_TOP_OUT=build/scan_shift_top_b0
 
 signoff-own-b0: signoff-top-b0
@@ -226,7 +226,7 @@ signoff-own-b0: signoff-top-b0
 # Each own script must still fail on its bad input.
 signoff-own-bad: signoff-own
 	$(call own_stages,bad,check-flat-timing-bad check-clock-insertion-bad check-slvt-bad check-utilization-bad \
-	    scan-shift-bad reset-x-bad)
+	    check-spares-bad scan-shift-bad scan-shift-spare-bad reset-x-bad)
 
 # --------------------------------------------------------------------------
 # Release

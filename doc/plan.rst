@@ -1131,3 +1131,123 @@ can be locked as a goal on ``die_area_um2``.
    Area                159,044 um2
    Slice outline       113.400 x 113.400 um
    =================== ====================
+
+19 Spare cells
+==============
+
+Every level carries spare cells in its base layers, so that a fix found
+after the base masks are made can go into the metal masks of a later
+stepping. The spares stand in clusters on a regular grid over the level's
+standard-cell rows. A fix of a few gates and one register fits in one
+cluster or in two neighbouring ones.
+
+19.1 Cluster
+------------
+
+A cluster holds cells of kinds that the design already uses, all in RVT,
+which gives most of the design's cells. The contents of the two kinds of
+cluster are given in the following table (areas from the kit's LEF).
+
+.. table:: Spare clusters
+
+   ========================= ======= ======= ============
+   Cell                      Full    Small   Area (um2)
+   ========================= ======= ======= ============
+   ``INVx2``                 2       1       0.058
+   ``BUFx2``                 1       0       0.073
+   ``NAND2x1``               2       1       0.087
+   ``NOR2x1``                2       1       0.087
+   ``AOI22x1``               1       1       0.146
+   ``OAI22x1``               1       0       0.146
+   ``XOR2x1``                1       0       0.175
+   ``AO22x1`` (a mux with    1       1       0.131
+   one inverter)
+   ``SDFHx1``                1       1       0.365
+   ``TIELOx1``               1       1       0.044
+   ``TIEHIx1``               1       1       0.044
+   Cells                     14      8
+   Area (um2)                1.59    0.96
+   ========================= ======= ======= ============
+
+The kit has no mux cell in RVT, so the mux function is an ``AO22x1`` with
+one of the cluster's inverters on the select. ``SDFHx1`` is the scan flop
+that every register of the design becomes.
+
+Each input of a spare, the flop's clock, scan enable and scan input
+included, is tied low by the cluster's ``TIELOx1``, and every output is
+left open. The spares are then no load of the clock tree and draw no
+dynamic power. The ``TIEHIx1`` is itself a spare, for an input that a
+change must hold high.
+
+19.2 Grid and count
+-------------------
+
+The clusters are created after global placement, once the scan chains are
+stitched, so that no spare is on a chain. Each stands at a point of a
+regular grid over the rows, moved to the nearest clear spot within half a
+pitch. A spot is clear when it lies 3 um or more from every macro or slice
+(a 2 um halo and a margin of 1 um) and from the edges of the rows, where
+the pin rows are. At the top the spot also keeps 4 um from the trunk's
+centre line and from the four H-tree columns (section 13). The grid of each
+level is given in the following table.
+
+.. table:: Spare grid
+
+   ====================== ====================== ====================== ======================
+   Item                   Slice                  Top, A0                Top, B0
+   ====================== ====================== ====================== ======================
+   Area covered           core rows              band rows              band rows
+   Grid                   4 x 4                  16 x 3                 16 x 3
+   Pitch (um)             28.2 x 28.2            about 29.9 x 25.3      about 28.7 x 25.3
+   Full clusters          16                     30                     30
+   Small clusters         0                      18                     18
+   Spare cells            224                    564                    564
+   Spare area (um2)       25.4                   65                     65
+   ====================== ====================== ====================== ======================
+
+With these pitches every standard cell of the band lies within about
+20 um of a cluster (22 um next to the trunk's centre line, where the middle
+row of clusters stands 4 um off it). The margins north and south of the
+slices hold only the core ports' buffers in their pin rows and get no
+clusters.
+
+The crossbars' region (section 11.3) takes the small cluster. Its wiring
+sets the top's detailed-route time, so its clusters carry fewer cells and
+pins. The plan is judged on A0 at placement and global route, against the
+overflow, the congestion over the crossbars and the worst paths of the
+build without spares, before any detailed route.
+
+About 1% of each level's instances is spare. The slice's count is set by
+its area instead, since the routed slice must stay at 55% or less. In
+release 1.0 it was at 54.7% of its 12,737 um2 core, which leaves about
+38 um2. The spares are held to 28 um2, so that about 10 um2 is left for
+the variation of repair and tree between builds. The slice's 16 full
+clusters take 25.4 um2 (0.20% of the core) and are about 1.0% of its
+22,854 routed instances. The top's 564 spares are about 1.3% of its 44,756
+instances.
+
+19.3 Protection and names
+-------------------------
+
+The gates, the tie cells and the tie nets are marked dont_touch, so that
+no repair sizes, buffers or removes them. The flops are left free, because
+the tree builder stops on a dont_touch flop (ODB-0370). A flop with a tied
+clock is no sink of the tree and lies on no timing path, so repair does
+not touch it either. Supplies are connected before the mark, because
+``global_connect`` skips a dont_touch cell.
+
+A spare is named ``spare_cCC_rR_KIND_N``: column CC and row R of its
+cluster's grid point, the cell kind in lower case and an index within the
+cluster. The tie net of the cluster is ``spare_cCC_rR_tielo``. A spare
+counts as unused while every input it has is on that net and its outputs
+are open. One that a change has wired is ordinary logic to every check.
+
+``scripts/spare_inventory.py`` lists the spares of a final database (name,
+kind, location, cluster, unused or used) into ``doc/spares_slice.csv``,
+``doc/spares_a0.csv`` and ``doc/spares_b0.csv``. It fails when a spare has
+been resized or removed, when a gate or tie cell has lost its dont_touch,
+or when a cluster has lost a tie cell. The scan-plan check, the scan
+shift simulations, the SLVT share, the utilization and the clock insertion
+script count the unused spares on a line of their own. The scan checks
+still fail on any other flop that is on no chain, a wired spare flop
+included.

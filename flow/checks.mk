@@ -144,3 +144,32 @@ check-utilization-bad:
 	grep -q "utilization 61.7% exceeds 55%" build/checks_utilization_bad/utilization.log
 	grep -q "channel u_slice1 | u_slice2 is 14.008 um wide, over 12 um" build/checks_utilization_bad/utilization.log
 	grep -q "channel u_slice5 | u_slice6 is not plain" build/checks_utilization_bad/utilization.log
+
+# --------------------------------------------------------------------------
+# Spare-cell inventory
+# --------------------------------------------------------------------------
+
+# Written from each level's final database into doc/, where it is kept
+SPARES_LEVEL   ?= a0
+SPARES_DIR     ?= build/checks_spares
+
+.PHONY: check-spares check-spares-slice check-spares-bad
+
+check-spares:
+	mkdir -p $(SPARES_DIR)
+	set -o pipefail; $(PYTHON) scripts/spare_inventory.py $(CHECK_TOP_ODB) --level "$(SPARES_LEVEL) top" \
+	  --min-clusters 40 --out doc/spares_$(SPARES_LEVEL).csv | tee $(SPARES_DIR)/spares_$(SPARES_LEVEL).log
+
+check-spares-slice:
+	mkdir -p $(SPARES_DIR)
+	set -o pipefail; $(PYTHON) scripts/spare_inventory.py $(CHECK_SLICE_ODB) --level slice \
+	  --min-clusters 16 --out doc/spares_slice.csv | tee $(SPARES_DIR)/spares_slice.log
+
+# A resized spare and a removed one
+check-spares-bad:
+	mkdir -p build/checks_spares_bad
+	! $(PYTHON) scripts/spare_inventory.py tests/cases/spare_inventory_bad/spares.def --level bad \
+	    > build/checks_spares_bad/spares.log
+	cat build/checks_spares_bad/spares.log
+	grep -q "spare_c01_r0_nand2x1_1 is a NAND2x2_ASAP7_75t_R, not the nand2x1 of its name" build/checks_spares_bad/spares.log
+	grep -q "spare_c01_r0 lacks its cells \[2\]" build/checks_spares_bad/spares.log

@@ -139,8 +139,9 @@ check-floorplan:
 
 # The planted case must fail, and on each of its faults: a bank turned
 # outward, a macro without halo, a core-port pin on the south edge, a pin
-# and the routing limit on M7, a plain flop, an oversized outline and a scan
-# flop left off the chains.
+# and the routing limit on M7, a plain flop, an oversized outline, a scan
+# flop left off the chains and a wired spare flop left off them. Its unused
+# spare flop and tie cell are counted apart and fail nothing.
 SLICE_BAD_CASE := tests/cases/slice_bad_floorplan
 
 check-floorplan-bad:
@@ -155,3 +156,5 @@ check-floorplan-bad:
 	grep -q "is not a scan flop" $(SLICE_WORK)/check_floorplan_bad.log
 	grep -q "outline is oversized" $(SLICE_WORK)/check_floorplan_bad.log
 	grep -q "cmd_arg_q.*is on no chain" $(SLICE_WORK)/check_floorplan_bad.log
+	grep -q "spare_c01_r0_sdfhx1_0 is on no chain" $(SLICE_WORK)/check_floorplan_bad.log
+	grep -q "unused spare cells: 2, of which 1 flops" $(SLICE_WORK)/check_floorplan_bad.log

@@ -22,7 +22,7 @@ SCAN_TOP_OUT         ?= build/scan_shift_top
 
 SCAN_SHIFT := $(PYTHON) scripts/scan_shift/scan_shift.py --jobs $(SCAN_JOBS)
 
-.PHONY: scan-models scan-shift-slice scan-shift-top scan-shift-bad scan-trace-top
+.PHONY: scan-models scan-shift-slice scan-shift-top scan-shift-bad scan-shift-spare-bad scan-trace-top
 
 build/scan_slice/mbx_slice_route.v: $(SCAN_SLICE_ROUTE_ODB)
 	mkdir -p $(dir $@)
@@ -71,3 +71,16 @@ scan-shift-bad: $(SCAN_SLICE_NETLIST)
 	    test -n "$$chain" && \
 	    grep -Eq "^CHAIN +$$chain .* FAIL$$" build/scan_shift_bad/check.log && \
 	    test $$(grep -c '^CHAIN .* FAIL$$' build/scan_shift_bad/check.log) -eq 1
+
+# A spare flop wired to the clock but on no chain: the trace must fail on
+# the count of scan flops against the flops on chains.
+scan-shift-spare-bad: $(SCAN_SLICE_NETLIST)
+	rm -rf build/scan_shift_spare_bad
+	mkdir -p build/scan_shift_spare_bad
+	sed -f tests/cases/scan_shift_bad/spare_clocked.sed $(SCAN_SLICE_NETLIST) > build/scan_shift_spare_bad/mbx_slice.v
+	! cmp -s $(SCAN_SLICE_NETLIST) build/scan_shift_spare_bad/mbx_slice.v
+	! $(SCAN_SHIFT) build/scan_shift_spare_bad/mbx_slice.v --top mbx_slice --out build/scan_shift_spare_bad \
+	    --trace-only > build/scan_shift_spare_bad/check.log
+	cat build/scan_shift_spare_bad/check.log
+	grep -q '^trace: .*flops on chains against .* scan flops' build/scan_shift_spare_bad/check.log
+	grep -q '^SCAN-SHIFT FAIL' build/scan_shift_spare_bad/check.log

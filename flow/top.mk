@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 .PHONY: top-views top-synth top-early top-floorplan top-place top-place-report \
         top-band-check top-pin-map top-pin-map-bad top-image \
         top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-route top-eco-markers top-eco-finish top-eco-opens top-eco2 top-eco2-repair top-layout top-clock-report top-route-image \
-        top-supply-pins-copy
+        top-supply-pins-copy top-spare-trial top-spare-trial-signoff
 
 # --------------------------------------------------------------------------
 # Provisional slice abstract, until the slice flow writes its own views
@@ -154,6 +154,29 @@ top-eco2-repair:
 	  ECO_SOURCE_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
 	  ECO_SOURCE_DRC=$(abspath $(TOP_ECO_RESULTS)/final_route_drc.rpt) \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO2_RESULTS)) ECO_SETUP_MARGIN=10
+
+# A trial metal-only change on a copy of the first ECO round's final
+# database: one net through a pair of spare inverters, routed with the
+# trunk held, in a flow variant of its own. Its sign-off run keeps the base
+# layers frozen against the ECO round's database (top-spare-trial-signoff).
+TOP_TRIAL_VARIANT := spare_trial
+TOP_TRIAL_RESULTS := $(TOP_WORK)/results/asap7/mbx_top/$(TOP_TRIAL_VARIANT)
+
+top-spare-trial:
+	rm -rf $(TOP_TRIAL_RESULTS)
+	mkdir -p $(TOP_TRIAL_RESULTS)
+	set -o pipefail; $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=$(TOP_TRIAL_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_trial.tcl RUN_LOG_NAME_STEM=spare_trial TRIAL_RADIUS=15 \
+	  ECO_SOURCE_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_SOURCE_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
+	  ECO_RESULTS_DIR=$(abspath $(TOP_TRIAL_RESULTS))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-route TOP_ECO_VARIANT=$(TOP_TRIAL_VARIANT)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-markers TOP_ECO_VARIANT=$(TOP_TRIAL_VARIANT)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-finish TOP_ECO_VARIANT=$(TOP_TRIAL_VARIANT)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-opens TOP_ECO_VARIANT=$(TOP_TRIAL_VARIANT)
+
+top-spare-trial-signoff:
+	signoff run signoff/mbx_top_spare_trial.toml -D eco_variant=$(TOP_TRIAL_VARIANT) -j $(TOP_CORES) \
+	  --out build/signoff/mbx_top_spare_trial
 
 # The supply pins of top_supply_pins.tcl, which the grid step makes, on a
 # copy of the first ECO round's final database, in a flow variant of its own

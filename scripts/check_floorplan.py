@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 try:
     import odb
 except ImportError:
@@ -297,9 +300,15 @@ def check_layers(block, settings):
 def check_scan(block):
     flops = 0
     scan = 0
+    spare_flops = 0
+    spare_cells = 0
     plain = []
     for inst in block.getInsts():
         name = inst.getMaster().getName()
+        if spares.unused_in_database(inst):
+            spare_cells += 1
+            spare_flops += bool(FLOP.match(name))
+            continue
         if not FLOP.match(name):
             continue
         flops += 1
@@ -312,6 +321,7 @@ def check_scan(block):
         else:
             plain.append(f"{inst.getName()} ({name})")
     note(f"{scan} of {flops} flops are scan flops")
+    note(f"unused spare cells: {spare_cells}, of which {spare_flops} flops, on no chain")
     for entry in plain[:10]:
         fail(f"flop {entry} is not a scan flop")
     if len(plain) > 10:
@@ -354,7 +364,8 @@ def reached_pins(net, pin_name):
 
 
 def check_chains(block):
-    flops = {inst.getName(): inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    flops = {inst.getName(): inst for inst in block.getInsts()
+             if SCAN_FLOP.match(inst.getMaster().getName()) and not spares.unused_in_database(inst)}
     on_chain = {}
     lengths = []
     for chain in range(CHAINS):

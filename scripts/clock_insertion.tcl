@@ -39,10 +39,13 @@ set slice_budget   [setting CLOCK_SLICE_BUDGET_PS 220]
 # reaches in this mode are listed, since they have no insertion to measure.
 set sinks {}
 set unclocked {}
+set spares {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set names [lmap found [get_property $pin clocks] {get_name $found}]
   if {$clock in $names} {
     lappend sinks $pin
+  } elseif {![llength $names] && [regexp {(^|/)spare_c[0-9]+_r[0-9]+_sdf} [get_full_name $pin]]} {
+    lappend spares [get_full_name $pin]
   } elseif {![llength $names]} {
     lappend unclocked [get_full_name $pin]
   }
@@ -137,6 +140,9 @@ foreach {title part} [list Earliest [lrange $ranked 0 2] Latest [lrange $ranked 
   foreach entry $part {
     puts [format "  %-8s %8.1f  %s" $title [lindex $entry 0] [lindex $entry 1]]
   }
+}
+if {[llength $spares]} {
+  puts "  spare flops, clock tied off: [llength $spares]"
 }
 if {[llength $unclocked]} {
   puts "  registers reached by no clock in this mode: [llength $unclocked], such as [lrange [lsort $unclocked] 0 7]"

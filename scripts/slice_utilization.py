@@ -7,6 +7,9 @@ import collections
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 try:
     import odb
 except ImportError:
@@ -82,6 +85,8 @@ def check_utilization(block, limit):
             kind = "macros"
         elif master.getType() == "CORE_WELLTAP":
             kind = "taps"
+        elif spares.cluster_of(inst.getName()):
+            kind = "spare cells"
         elif name.startswith("SDF"):
             kind = "scan flops"
         else:
@@ -95,7 +100,7 @@ def check_utilization(block, limit):
     utilization = 100.0 * used / core_area
     print(f"{block.getName()}: core {um(block, core.dx()):.2f} x {um(block, core.dy()):.2f} um, {core_area:.1f} um2")
     print(f"  {'Item':<28} {'Count':>7} {'Area (um2)':>11} {'Share':>7}")
-    for kind in ("scan flops", "other standard cells", "taps", "macros", "fill and decap (left out)"):
+    for kind in ("scan flops", "other standard cells", "spare cells", "taps", "macros", "fill and decap (left out)"):
         print(f"  {kind:<28} {counts[kind]:>7} {areas[kind]:>11.1f} {100.0 * areas[kind] / core_area:>6.1f}%")
     print(f"  {'Utilization':<28} {'':>7} {used:>11.1f} {utilization:>6.1f}%")
 

@@ -8,6 +8,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 LIMIT_PCT = 35.0
 
 # Cells without logic, which the share leaves out
@@ -73,12 +76,14 @@ def netlist_masters(path):
     with open(path) as stream:
         text = stream.read()
     modules = {}
+    spare_counts = {}
     module = None
     for statement, line in statements(text, path):
         first = statement[0]
         if first == "module":
             module = statement[1]
             modules[module] = collections.Counter()
+            spare_counts[module] = collections.Counter()
         elif module is None:
             raise Unreadable(f"{path}:{line}: '{first}' outside a module")
         elif first == "endmodule":
@@ -88,6 +93,8 @@ def netlist_masters(path):
         elif (re.match(r"[A-Za-z_\\]", first) and len(statement) >= 4
               and re.match(r"[A-Za-z_\\]", statement[1]) and statement[2] == "("):
             modules[module][first] += 1
+            if spares.cluster_of(statement[1]):
+                spare_counts[module][first] += 1
         else:
             raise Unreadable(f"{path}:{line}: cannot read the statement '{' '.join(statement[:6])} ...'")
     if not modules:
@@ -98,15 +105,18 @@ def netlist_masters(path):
     if len(tops) != 1:
         raise Unreadable(f"{path}: {len(tops)} top modules ({', '.join(tops)})")
 
-    def flatten(name, factor, found):
+    def flatten(name, factor, found, spare_found):
         for master, count in modules[name].items():
             if master in modules:
-                flatten(master, factor * count, found)
+                flatten(master, factor * count, found, spare_found)
             else:
                 found[master] += factor * count
+                spare_found[master] += factor * spare_counts[name][master]
         return found
 
-    return tops[0], flatten(tops[0], 1, collections.Counter())
+    found, spare_found = collections.Counter(), collections.Counter()
+    flatten(tops[0], 1, found, spare_found)
+    return tops[0], found, spare_found
 
 
 # --------------------------------------------------------------------------
@@ -124,9 +134,12 @@ def database_masters(path):
         raise Unreadable(f"{path}: no design in the database")
     block = db.getChip().getBlock()
     found = collections.Counter()
+    spare_found = collections.Counter()
     for inst in block.getInsts():
         found[inst.getMaster().getName()] += 1
-    return block.getName(), found
+        if spares.cluster_of(inst.getName()):
+            spare_found[inst.getMaster().getName()] += 1
+    return block.getName(), found, spare_found
 
 
 # --------------------------------------------------------------------------
@@ -135,9 +148,9 @@ def database_masters(path):
 
 def share(path):
     if path.endswith(".odb"):
-        design, masters = database_masters(path)
+        design, masters, spare_masters = database_masters(path)
     elif path.endswith(".v"):
-        design, masters = netlist_masters(path)
+        design, masters, spare_masters = netlist_masters(path)
     else:
         raise Unreadable(f"{path}: neither a netlist (.v) nor a database (.odb)")
 
@@ -165,6 +178,12 @@ def share(path):
     print(f"  {'Total':<12} {total:>8}")
     for what, count in sorted(left_out.items()):
         print(f"  left out: {count} {what}")
+    spare_flavours = collections.Counter()
+    for master, count in spare_masters.items():
+        match = STANDARD_CELL.match(master)
+        spare_flavours[FLAVOURS[match.group(1)] if match else master] += count
+    listed = ", ".join(f"{count} {flavour}" for flavour, count in sorted(spare_flavours.items()))
+    print(f"  spare cells, in the total: {sum(spare_flavours.values())} ({listed or 'none'})")
     return design, 100.0 * flavours["SLVT"] / total, total
 
 

@@ -82,6 +82,16 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/slice_global_place.tcl
 export POST_RESIZE_TCL       = $(SLICE_SCRIPTS)/slice_place_repair.tcl
+
+# Spare cells
+# A 4 x 4 grid of 28 um over the core, 16 clusters of 12 cells and two tie
+# cells. The routed slice had 38 um2 left under its 55% in release 1.0, so
+# the spares are held to 28 um2 and leave about 10 um2 for repair.
+export SPARE_PITCH          = 28 28
+export SPARE_CLUSTER        = INVx2 INVx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 SDFHx1
+export SPARE_CLEARANCE      = 3
+export SPARE_EDGE_CLEARANCE = 3
+export SPARE_AREA_LIMIT     = 28
 export CHECK_SDC_FILES       = $(MBX_ROOT)/constraints/mbx_slice.flow.sdc \
                                $(MBX_ROOT)/constraints/mbx_slice.func.sdc \
                                $(MBX_ROOT)/constraints/mbx_slice.shift.sdc

@@ -100,7 +100,24 @@ export GPL_KEEP_OVERFLOW      = 0
 
 # The top's flops are stitched into the chains by location once global
 # placement has put them, ahead of the repair that buffers the new wires.
-export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/top_scan_chains.tcl
+# The spare clusters follow, so that they stay off the chains.
+export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/top_global_place.tcl
+
+# Spare cells
+# The grid covers the band: 16 columns of 30.6 um and 3 rows of 25.3 um,
+# so that every band cell has a cluster within 20 um. The crossbars' region
+# takes the small cluster, because its wiring sets the detailed-route time.
+# The middle row keeps 4 um off the trunk's centre line and H-tree columns.
+SPARE_FULL  = INVx2 INVx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 SDFHx1
+SPARE_SMALL = INVx2 NAND2x1 NOR2x1 AOI22x1 AO22x1 SDFHx1
+export SPARE_PITCH           = 30 25.3
+export SPARE_CLUSTER         = $(SPARE_FULL)
+export SPARE_SMALL_CLUSTER   = $(SPARE_SMALL)
+export SPARE_SMALL_REGION    = crossbars
+export SPARE_CLEARANCE       = 3
+export SPARE_EDGE_CLEARANCE  = 3
+export SPARE_TRUNK_CLEARANCE = 4
+export SPARE_AREA_LIMIT      = 100
 
 export POST_RESIZE_TCL        = $(TOP_SCRIPTS)/top_place_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_SCRIPTS)/top_region_release.tcl

@@ -116,6 +116,33 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
 set stream [open $setup_report]
 set setup_text [string trim [read $stream]]
 close $stream
+
+# Unused spare flops have their clock tied off, so check_setup lists them
+# as unclocked. A warning that lists spare flop clock pins alone is counted
+# apart. Any other pin in it, or any other warning, still fails.
+set kept_sections {}
+set spare_pins 0
+foreach section [regexp -all -inline {Warning:[^\n]*(?:\n(?!Warning:)[^\n]*)*} $setup_text] {
+  set pins [lrange [split [string trim $section] "\n"] 1 end]
+  set spares_only [expr {[llength $pins] > 0}]
+  foreach pin $pins {
+    if {![regexp {^\s*spare_c\d+_r\d+_sdf\w+/CLK\s*$} $pin]} {
+      set spares_only 0
+    }
+  }
+  if {$spares_only && [string match "*unclocked register/latch pins*" $section]} {
+    incr spare_pins [llength $pins]
+  } else {
+    lappend kept_sections $section
+  }
+}
+if {$spare_pins} {
+  utl::info FLW 934 "check_setup: $spare_pins unclocked pins are the clocks of unused spare flops."
+}
+if {$setup_text ne "" && ![llength [regexp -all -inline {Warning:} $setup_text]]} {
+  lappend kept_sections $setup_text
+}
+set setup_text [string trim [join $kept_sections "\n"]]
 if {$setup_text ne ""} {
   puts $setup_text
   ::place_checks::fail "check_setup reports problems, see $setup_report."

@@ -2,14 +2,20 @@
 # netlist.py -- gate netlist reader and scan chain tracer
 # ==========================================================================
 
+import os
 import re
+import sys
 from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import spares  # noqa: E402
 
 # Cells that pass the scan data on, and whether they invert it
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
+OUTPUT_PINS = {"Y", "Q", "QN", "L", "H"}
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-F_xXzZ]+|\d+|[\[\]{}():;,.=#]")
 
@@ -337,15 +343,36 @@ class Tracer:
         return module._drivers
 
     def scan_flop_count(self, module_name=None):
-        """Scan flops of the module and of every block in it"""
+        """Scan flops of the module and of every block in it, unused spares left out"""
         module = self.modules[module_name or self.top]
         count = 0
         for cell, name, pins in module.instances:
-            if SCAN_FLOP.match(cell):
+            if SCAN_FLOP.match(cell) and not unused_spare(name, pins):
                 count += 1
             elif cell in self.modules:
                 count += self.scan_flop_count(cell)
         return count
+
+    def spare_flop_count(self, module_name=None):
+        """Unused spare flops of the module and of every block in it"""
+        module = self.modules[module_name or self.top]
+        count = 0
+        for cell, name, pins in module.instances:
+            if FLOP.match(cell) and unused_spare(name, pins):
+                count += 1
+            elif cell in self.modules:
+                count += self.spare_flop_count(cell)
+        return count
+
+
+def unused_spare(name, pins):
+    """A spare whose inputs are all on its cluster's tie net and whose outputs are open"""
+    def net_of(bits):
+        bits = [bit for bit in (bits or []) if bit is not None]
+        return bits[0] if len(bits) == 1 else None
+    inputs = [net_of(bits) for pin, bits in pins.items() if pin not in OUTPUT_PINS]
+    outputs = [net_of(bits) for pin, bits in pins.items() if pin in OUTPUT_PINS]
+    return spares.unused(name, inputs, outputs)
 
 
 def rename_clashing_instances(source, target, modules):

@@ -151,6 +151,7 @@ def main():
         tracer = Tracer(modules, arguments.top)
         chains = sorted(tracer.trace(), key=lambda chain: chain.index)
         flop_count = tracer.scan_flop_count()
+        spare_count = tracer.spare_flop_count()
     except NetlistError as error:
         fail(f"trace: {error}")
 
@@ -167,6 +168,7 @@ def main():
         if chain.end != f"scan_out[{chain.index}]":
             problems.append(f"chain {chain.index} ends at {chain.end}")
     print(f"TRACE {len(chains)} chains, {total} flops on chains, {flop_count} scan flops")
+    print(f"TRACE {spare_count} unused spare flops, on no chain")
     for name in arguments.locate:
         places = [(chain.index, chain.flops.index(name)) for chain in chains if name in chain.flops]
         if not places:

@@ -53,10 +53,13 @@ VIAS 10 ;
     - VIA45_1_2_58_58 + RECT M4 ( -52 -12 ) ( 52 12 ) + RECT M5 ( -60 -23 ) ( 60 23 ) + RECT V4 ( 17 -12 ) ( 41 12 ) + RECT V4 ( -41 -12 ) ( -17 12 ) ;
     - via5_6_120_288_1_2_58_322 + VIARULE M6_M5widePWR1p152 + CUTSIZE 24 288  + LAYERS M5 V5 M6  + CUTSPACING 34 34  + ENCLOSURE 19 0 0 0  + ROWCOL 1 2  ;
 END VIAS
-COMPONENTS 9 ;
+COMPONENTS 12 ;
     - busy_q$_SDFF_PN0_ SDFHx1_ASAP7_75t_R + PLACED ( 49356 5670 ) FN ;
     - cmd_arg_q\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 51084 14310 ) N ;
     - cmd_arg_q\[1\]$_DFF_P_ DFFHQNx1_ASAP7_75t_R + PLACED ( 50976 11610 ) N ;
+    - spare_c00_r0_sdfhx1_0 SDFHx1_ASAP7_75t_R + PLACED ( 30024 20250 ) N ;
+    - spare_c00_r0_tielox1_1 TIELOx1_ASAP7_75t_R + PLACED ( 31428 20250 ) N ;
+    - spare_c01_r0_sdfhx1_0 SDFHx1_ASAP7_75t_R + PLACED ( 60048 20250 ) N ;
     - u_data_banks/g_bank\[0\].u_sram/u_macro fakeram_256x64 + FIXED ( 270 49488 ) FN + HALO 2000 2000 2000 2000 ;
     - u_data_banks/g_bank\[1\].u_sram/u_macro fakeram_256x64 + FIXED ( 270 7488 ) FN + HALO 2000 2000 2000 2000 ;
     - u_data_banks/g_bank\[2\].u_sram/u_macro fakeram_256x64 + FIXED ( 96390 71088 ) N + HALO 2000 2000 2000 2000 ;
@@ -114,9 +117,10 @@ PINS 12 ;
         + LAYER M5 ( -12 -96 ) ( 12 96 )
         + FIXED ( 58380 96 ) N ;
 END PINS
-NETS 12 ;
-    - cmd_valid ( PIN cmd_valid ) + USE SIGNAL ;
-    - core_clk ( PIN core_clk ) ( cmd_arg_q\[1\]$_DFF_P_ CLK ) ( cmd_arg_q\[0\]$_DFF_P_ CLK ) ( busy_q$_SDFF_PN0_ CLK ) ( u_watch/u_values/u_macro clk ) ( u_home/u_masks/u_macro clk ) ( u_data_banks/g_bank\[3\].u_sram/u_macro clk )
+NETS 13 ;
+    - cmd_valid ( PIN cmd_valid ) ( spare_c01_r0_sdfhx1_0 D ) + USE SIGNAL ;
+    - spare_c00_r0_tielo ( spare_c00_r0_tielox1_1 L ) ( spare_c00_r0_sdfhx1_0 D ) ( spare_c00_r0_sdfhx1_0 SE ) ( spare_c00_r0_sdfhx1_0 SI ) ( spare_c00_r0_sdfhx1_0 CLK ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( cmd_arg_q\[1\]$_DFF_P_ CLK ) ( cmd_arg_q\[0\]$_DFF_P_ CLK ) ( busy_q$_SDFF_PN0_ CLK ) ( spare_c01_r0_sdfhx1_0 CLK ) ( u_watch/u_values/u_macro clk ) ( u_home/u_masks/u_macro clk ) ( u_data_banks/g_bank\[3\].u_sram/u_macro clk )
       ( u_data_banks/g_bank\[2\].u_sram/u_macro clk ) ( u_data_banks/g_bank\[1\].u_sram/u_macro clk ) ( u_data_banks/g_bank\[0\].u_sram/u_macro clk ) + USE CLOCK ;
     - hreq_valid ( PIN hreq_valid ) + USE SIGNAL ;
     - hupd_valid ( PIN hupd_valid ) + USE SIGNAL ;
@@ -125,7 +129,7 @@ NETS 12 ;
     - wake_valid ( PIN wake_valid ) + USE SIGNAL ;
     - xreq_valid ( PIN xreq_valid ) + USE SIGNAL ;
     - xupd_valid ( PIN xupd_valid ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( busy_q$_SDFF_PN0_ SE ) ( cmd_arg_q\[0\]$_DFF_P_ SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( busy_q$_SDFF_PN0_ SE ) ( cmd_arg_q\[0\]$_DFF_P_ SE ) ( spare_c01_r0_sdfhx1_0 SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( busy_q$_SDFF_PN0_ SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( busy_q$_SDFF_PN0_ QN ) + USE SIGNAL ;
 END NETS

@@ -1,0 +1,137 @@
+# ==========================================================================
+# spare_inventory.py -- spare-cell inventory of a final database
+# ==========================================================================
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
+try:
+    import odb
+except ImportError:
+    # Plain Python has no database access, so run again inside OpenROAD.
+    os.execvp("openroad", ["openroad", "-exit", "-no_splash", "-python", __file__] + sys.argv[1:])
+
+PLATFORM = "/opt/orfs/flow/platforms/asap7"
+PLATFORM_LEFS = ("asap7_tech_1x_201209", "asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a",
+                 "asap7sc7p5t_28_SL_1x_220121a", "fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32")
+INDEX = re.compile(r"_(\d+)$")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL  {message}")
+
+
+def load(path, lefs):
+    if not os.path.isfile(path):
+        raise FileNotFoundError(f"{path} does not exist")
+    db = odb.dbDatabase.create()
+    if path.endswith(".odb"):
+        odb.read_db(db, path)
+    elif path.endswith(".def"):
+        for name in PLATFORM_LEFS:
+            odb.read_lef(db, f"{PLATFORM}/lef/{name}.lef")
+        for lef in lefs:
+            odb.read_lef(db, lef)
+        odb.read_def(db.getTech(), path)
+    else:
+        raise ValueError(f"{path}: neither a database (.odb) nor a DEF (.def)")
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        raise ValueError(f"{path}: no design was read")
+    return db.getChip().getBlock()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="spare-cell inventory of a final database")
+    parser.add_argument("design", help="final database (.odb) or DEF")
+    parser.add_argument("--level", required=True, help="level named in the inventory's title")
+    parser.add_argument("--out", help="inventory to write (.csv)")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF for a DEF")
+    parser.add_argument("--min-clusters", type=int, default=1)
+    arguments = parser.parse_args()
+
+    block = load(arguments.design, arguments.lef)
+    dbu = block.getDbUnitsPerMicron()
+    rows = []
+    clusters = collections.defaultdict(list)
+    kinds = collections.Counter()
+    areas = collections.Counter()
+    used = 0
+    for inst in block.getInsts():
+        name = inst.getName()
+        cluster = spares.cluster_of(name)
+        if cluster is None:
+            continue
+        master = inst.getMaster()
+        kind = master.getName()
+        state = "unused" if spares.unused_in_database(inst) else "used"
+        used += state == "used"
+        box = inst.getBBox()
+        rows.append((cluster, int(INDEX.search(name).group(1)), name, kind,
+                     box.xMin() / dbu, box.yMin() / dbu, state))
+        clusters[cluster].append(name)
+        kinds[kind] += 1
+        areas[kind] += master.getWidth() * master.getHeight() / dbu / dbu
+
+        # A spare keeps the kind of its name: a resized one fails.
+        if not kind.lower().startswith(spares.kind_of(name)):
+            fail(f"{name} is a {kind}, not the {spares.kind_of(name)} of its name")
+        if not inst.isPlaced():
+            fail(f"{name} is not placed")
+        held = inst.isDoNotTouch() or spares.kind_of(name).startswith("sdf")
+        if arguments.design.endswith(".odb") and not held:
+            fail(f"{name} is not dont_touch, so repair may size or remove it")
+
+    # Every cluster holds its cells 0 to n - 1 and both tie cells: a gap
+    # is a spare that repair removed.
+    for cluster, names in sorted(clusters.items()):
+        indices = sorted(int(INDEX.search(name).group(1)) for name in names)
+        missing = sorted(set(range(max(indices) + 1)) - set(indices))
+        if missing:
+            fail(f"{cluster} lacks its cells {missing}")
+        for tie in spares.TIE_KINDS:
+            if not any(spares.kind_of(name) == tie for name in names):
+                fail(f"{cluster} has no {tie}")
+    if len(clusters) < arguments.min_clusters:
+        fail(f"{len(clusters)} clusters, fewer than {arguments.min_clusters}")
+
+    total_area = sum(areas.values())
+    print(f"{block.getName()} ({arguments.level}): {len(clusters)} clusters, {len(rows)} spare cells, "
+          f"{total_area:.1f} um2, {used} used")
+    print(f"  {'Kind':<26} {'Cells':>6} {'Area (um2)':>11}")
+    for kind in sorted(kinds):
+        print(f"  {kind:<26} {kinds[kind]:>6} {areas[kind]:>11.2f}")
+
+    if arguments.out:
+        with open(arguments.out, "w") as stream:
+            stream.write("# ==========================================================================\n")
+            stream.write(f"# {os.path.basename(arguments.out)} -- {arguments.level} spare cells, "
+                         "generated by scripts/spare_inventory.py\n")
+            stream.write("# ==========================================================================\n")
+            stream.write("name,kind,x_um,y_um,cluster,state\n")
+            for cluster, index, name, kind, x, y, state in sorted(rows):
+                stream.write(f"{name},{kind},{x:.3f},{y:.3f},{cluster},{state}\n")
+        print(f"  written to {arguments.out}")
+
+    if failures:
+        print(f"SPARES FAIL: {'; '.join(failures)}")
+        sys.exit(1)
+    print("SPARES PASS")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except SystemExit:
+        raise
+    except BaseException as problem:
+        print(f"SPARES FAIL: {type(problem).__name__}: {problem}")
+        sys.exit(1)
