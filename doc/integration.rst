@@ -389,7 +389,35 @@ lost (run ``release_1_0``, as in run ``views_3``). It refuses its bad cases (one
 database unit, two east pins swapped). B0's equivalence with the frozen RTL
 passes in its own sign-off configuration (run ``mbx_top_b0_signoff_2``).
 
-10 Open items
+10 Spare cells
+==============
+
+Every level holds spare cells in its base layers for a metal-only change,
+one made in the metal masks of a later stepping while the base masks stay
+(*Baikal-MBX plan*, section 19). The spares stand in clusters on a grid
+over the standard-cell rows: 16 full clusters in the slice, and 30 full and
+18 small clusters in the band of each top, the small ones over the
+crossbars. A full cluster holds two ``INVx2``, a ``BUFx2``, two
+``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an
+``XOR2x1``, an ``AO22x1``, an ``SDFHx1`` scan flop, a ``TIELOx1`` and a
+``TIEHIx1``, all RVT. The inventories ``doc/spares_slice.csv``,
+``doc/spares_a0.csv`` and ``doc/spares_b0.csv`` give each spare's name,
+cell, lower-left corner and cluster, and are written from the final
+databases by ``scripts/spare_inventory.py``.
+
+An unused spare has every input on its cluster's tie net
+(``spare_cCC_rR_tielo``) and its outputs open. The gates, tie cells and
+tie nets are dont_touch. To use a spare, the change takes its input pins
+off the tie net and wires them to the logic, clears the dont_touch of the
+cells it uses, takes the wires off every net whose pins changed, and
+routes those nets again with the placement, the fill and the clock trunk
+as they are. ``make top-spare-trial`` does so on a copy of the A0 top: it
+drives one net with slack through the two inverters of the nearest full
+cluster and routes it in a flow variant of its own, and ``make
+top-spare-trial-signoff`` judges the copy with the base layers frozen
+against the database it started from.
+
+11 Open items
 =============
 
 The following items are open at hand-off.

@@ -15,7 +15,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final
-.PHONY: slice-abstract slice-abstract-placed slice-views-write slice-place-report slice-cts-report slice-image
+.PHONY: slice-abstract slice-abstract-placed slice-views-write slice-place-report slice-cts-report slice-image slice-route-image
 .PHONY: check-floorplan check-floorplan-bad
 
 # --------------------------------------------------------------------------
@@ -127,6 +127,9 @@ slice-cts-report:
 
 slice-image:
 	openroad -exit -no_splash -python flow/scripts/slice_image.py $(SLICE_PLACED_ODB) runs/mbx_slice_place.png
+
+slice-route-image:
+	openroad -exit -no_splash -python flow/scripts/slice_image.py $(SLICE_RESULTS)/6_final.odb runs/mbx_slice_route.png
 
 # --------------------------------------------------------------------------
 # Floorplan check

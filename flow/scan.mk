@@ -72,8 +72,8 @@ scan-shift-bad: $(SCAN_SLICE_NETLIST)
 	    grep -Eq "^CHAIN +$$chain .* FAIL$$" build/scan_shift_bad/check.log && \
 	    test $$(grep -c '^CHAIN .* FAIL$$' build/scan_shift_bad/check.log) -eq 1
 
-# A spare flop wired to the clock but on no chain: the trace must fail on
-# the count of scan flops against the flops on chains.
+# A spare flop wired to the clock but on no chain: the trace must name it
+# as a scan flop on no chain.
 scan-shift-spare-bad: $(SCAN_SLICE_NETLIST)
 	rm -rf build/scan_shift_spare_bad
 	mkdir -p build/scan_shift_spare_bad
@@ -82,5 +82,5 @@ scan-shift-spare-bad: $(SCAN_SLICE_NETLIST)
 	! $(SCAN_SHIFT) build/scan_shift_spare_bad/mbx_slice.v --top mbx_slice --out build/scan_shift_spare_bad \
 	    --trace-only > build/scan_shift_spare_bad/check.log
 	cat build/scan_shift_spare_bad/check.log
-	grep -q '^trace: .*flops on chains against .* scan flops' build/scan_shift_spare_bad/check.log
+	grep -q '^trace: mbx_slice: 1 scan flops on no chain, first spare_c01_r1_sdfhx1_0' build/scan_shift_spare_bad/check.log
 	grep -q '^SCAN-SHIFT FAIL' build/scan_shift_spare_bad/check.log

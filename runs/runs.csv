@@ -105,3 +105,6 @@ mbx_top_release_1,signoff run --release on A0 round 1 (run mbx_top_eco_8): SIGNO
 mbx_top_b0_release_1,signoff run --release on B0 round 1 (run mbx_top_b0_eco_5): SIGNOFF PASS with release bars,6.3,0,8.8,,0,6742,
 mbx_top_signoff_10,sign-off of run mbx_top_eco_8 with M9 supply pins added (supply-pin trial): SIGNOFF PASS (record unchanged),8.2,0,7.8,,0,6835,
 release_1_0,"release 1.0 from commit fb3d1ca (make release in a clean clone, periods 1 and 2, make exit 0): SIGNOFF PASS and release bars passed at slice, A0 and B0 with records unchanged; own checks and pin compare pass; views built",8.2,0,7.8,,0,6835,
+mbx_slice_route_7,"slice with 16 spare clusters (224 cells, 25.4 um2) to GDS: placed 53.4%, routed 54.9%",,,,0,0,6993,
+mbx_slice_signoff_7,sign-off of run mbx_slice_route_7 (spare cells): SIGNOFF PASS (record unchanged),0.4,0,8.4,,0,3420,
+spare_plan_1,"spare grid judged on A0 at placement and global route against a build without spares: overflow 0 both, usage 14.85% vs 14.83%, worst path unchanged",19.6,0,,0,not routed,,

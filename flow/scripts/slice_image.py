@@ -18,6 +18,8 @@ MACRO = (50, 80, 170)
 HALO = (190, 205, 235)
 PIN = (210, 30, 30)
 CLOCK = (200, 0, 160)
+SPARE = (0, 170, 60)
+SPARE_NAME = re.compile(r"^spare_c\d+_r\d+_")
 
 db_path, png_path = sys.argv[1], sys.argv[2]
 db = odb.dbDatabase.create()
@@ -44,6 +46,7 @@ for row in block.getRows():
 # the routed slice. Clock buffers and gates are drawn last, over the rest.
 macros = []
 clock_cells = []
+spares = []
 for inst in block.getInsts():
     master = inst.getMaster()
     name = master.getName()
@@ -51,6 +54,8 @@ for inst in block.getInsts():
         macros.append(inst)
     elif re.match(r"^(FILLER|TAPCELL|DECAP)", name):
         continue
+    elif SPARE_NAME.match(inst.getName()):
+        spares.append(inst)
     elif re.match(r"^S?DFF|^SDF", name):
         fill(inst.getBBox(), FLOP)
     elif name.startswith("ICG") or (name.startswith("BUF") and
@@ -61,6 +66,8 @@ for inst in block.getInsts():
         fill(inst.getBBox(), LOGIC)
 for inst in clock_cells:
     fill(inst.getBBox(), CLOCK, grow=1)
+for inst in spares:
+    fill(inst.getBBox(), SPARE, grow=1)
 
 for inst in macros:
     halo = inst.getHalo()

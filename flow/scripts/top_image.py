@@ -18,6 +18,8 @@ SLICE = (50, 80, 170)
 REGION = (230, 140, 20)
 PIN = (210, 30, 30)
 CLOCK = (200, 0, 160)
+SPARE = (0, 170, 60)
+SPARE_NAME = re.compile(r"^spare_c\d+_r\d+_")
 
 db_path, png_path = sys.argv[1], sys.argv[2]
 db = odb.dbDatabase.create()
@@ -53,6 +55,7 @@ for row in block.getRows():
 # decap cells are left out, so that the logic stands out in the routed top.
 slices = []
 clock_buffers = []
+spares = []
 for inst in block.getInsts():
     master = inst.getMaster()
     name = master.getName()
@@ -60,6 +63,8 @@ for inst in block.getInsts():
         slices.append(inst)
     elif re.match(r"^(FILLER|TAPCELL|DECAP)", name):
         continue
+    elif SPARE_NAME.match(inst.getName()):
+        spares.append(inst)
     elif re.match(r"^S?DFF|^SDF", name):
         fill(inst.getBBox(), FLOP)
     elif name.startswith("ICG") or (name.startswith("BUF") and
@@ -70,6 +75,8 @@ for inst in block.getInsts():
         fill(inst.getBBox(), LOGIC)
 for inst in clock_buffers:
     fill(inst.getBBox(), CLOCK, grow=1)
+for inst in spares:
+    fill(inst.getBBox(), SPARE, grow=1)
 
 for inst in slices:
     fill(inst.getBBox(), SLICE)

@@ -215,7 +215,8 @@ class Tracer:
         for net in module.ports.get("scan_out", ("output", []))[1]:
             outputs[net] = int(re.search(r"\[(\d+)\]$", net).group(1)) if "[" in net else 0
 
-        scan_flops = {name for cell, name, pins in module.instances if SCAN_FLOP.match(cell)}
+        scan_flops = {name for cell, name, pins in module.instances
+                      if SCAN_FLOP.match(cell) and not unused_spare(name, pins)}
         other_flops = [name for cell, name, pins in module.instances
                        if FLOP.match(cell) and not SCAN_FLOP.match(cell)]
         chains = []
