@@ -20,6 +20,39 @@ below names the run that made it. Runs are recorded in `runs/` and listed
 in `runs/runs.csv`, and sign-off figures are the command's own
 (`runs/signoff.csv`).
 
+**Spare cells (toward release 1.1).** Main carries spare cells in the
+base layers of every level, for metal-only changes (doc/plan.rst, section
+19): clusters of RVT gates, a scan flop and tie cells on a grid over the
+rows, inputs tied low and outputs open. Release 1.1 is not yet made. The
+slice with spares is built and signed off (**SIGNOFF PASS**, run
+`mbx_slice_signoff_7`), and the spare grid was judged on A0 at placement
+and global route against a build without spares (run `spare_plan_1`). A0
+and B0 with spares have not yet passed sign-off, so every top figure below
+is still that of release 1.0.
+
+The spares of each level are given in the following table (areas from the
+kit's LEF; inventories in `doc/spares_slice.csv`, `doc/spares_a0.csv` and
+`doc/spares_b0.csv`).
+
+| Level | Clusters | Cells | Area | Share | Run |
+| --- | --- | --- | --- | --- | --- |
+| slice | 16 full | 224 (about 1.0% of instances) | 25.4 um2 | 0.20% of the core; routed 54.9% | mbx_slice_signoff_7 |
+| top A0 | 30 full, 18 small over the crossbars | 564 (about 1.3%) | 65.0 um2 | 0.04% of the die | spare_plan_1 (placed) |
+| top B0 | 30 full, 18 small | 564 (planned) | 65.0 um2 | | not yet built |
+
+| Cell | Slice | Top A0 |
+| --- | --- | --- |
+| INVx2 | 32 | 78 |
+| BUFx2 | 16 | 30 |
+| NAND2x1 | 32 | 78 |
+| NOR2x1 | 32 | 78 |
+| AOI22x1 | 16 | 48 |
+| OAI22x1 | 16 | 30 |
+| XOR2x1 | 16 | 30 |
+| AO22x1 (mux with an inverter) | 16 | 48 |
+| SDFHx1 | 16 | 48 |
+| TIELOx1, TIEHIx1 | 16 each | 48 each |
+
 **Release 1.0** was made from commit fb3d1ca: one `make release` in a clean
 clone of that commit, resumed across two working periods (record
 `runs/release_1_0.rst`, run `release_1_0`). Every level gave SIGNOFF PASS
@@ -91,6 +124,20 @@ at the skew or at B0's router stop:
   them. This is a known
   weakness of the retry, not yet changed.
 
+### Building release 1.0
+
+Release 1.0 stays buildable from its own commit, without spares. In a clean
+clone of the repository:
+
+    git checkout fb3d1ca
+    make release
+
+The run rebuilds all three levels, their views and the pin comparison, and
+runs the sign-off command at the release bars. It took about nine hours on
+this machine's 15 cores over two working periods; a stopped run is resumed
+by the same command with `STAGE_PERIOD=2` (record `runs/release_1_0.rst` in
+that commit).
+
 ## Targets and results
 
 The targets are measured in release 1.0 (run `release_1_0`) where the
@@ -131,14 +178,17 @@ table names it, with the same figures as the signed-off runs before it.
 - `make signoff` runs one ECO round on each top and judges it; a second
   round (`make top-eco2`, `top-b0-eco2`) is kept for a database that the
   first leaves short, and was not run with the present scripts.
-- Six mutants of the slice survive its own link bench at the release bars
-  (run `release_1_0`, as in `mbx_slice_release_1`): four of all kinds in
-  the core port's entry bookkeeping (`rtl/mbx_core_port.sv` lines 205,
-  285 and 342) and a clock gate's clock pin (`rtl/mbx_clock_gate.sv`), and
-  two of control, the link receiver's parity drop (`rtl/mbx_link_rx.sv`
-  line 63) and the core port's arm dispatch (`rtl/mbx_core_port.sv` line
-  207). Both scores pass their floors, but the link bench needs tests
-  that reach those lines.
+- Six mutants of the slice survive at the release bars (run `release_1_0`,
+  as in `mbx_slice_release_1`), where the top-level testbench alone scores
+  the slice. No short test can catch them, and none was added (run
+  `slice_mutants_1`): the core port's guards at `rtl/mbx_core_port.sv`
+  lines 205, 207, 285 and 342 are redundant logic that no input can make
+  matter, the clock gate's inverted clock (`rtl/mbx_clock_gate.sv`) gives
+  the same result at every rising edge in a zero-delay simulation, and the
+  link receiver's parity drop (`rtl/mbx_link_rx.sv` line 63) is caught by
+  the slice's link bench but cannot be reached from the top's ports. The
+  all-kinds score is at its floor (26 of 30), so one more survivor in
+  another draw would fail the release.
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
 - The top's grid step makes the M9 straps supply pins
