@@ -10,7 +10,7 @@ Baikal-MBX design review
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets (R1 to R10). Findings made later in the design
 that changed the architecture or the specification are held to the same form
-(R11 to R16). Every finding is listed in the following table with its fix and
+(R11 to R18). Every finding is listed in the following table with its fix and
 the test or run that covers it. Sections refer to *Baikal-MBX plan* and
 *Baikal-MBX interface*. A test in ``code`` is a run of the top-level
 testbench, selected by ``+test=``, and a name such as ``mbx_slice_cts_6`` is a
@@ -291,6 +291,40 @@ run yet and names the run that will cover it.
        ps of hold (``mbx_top_signoff_9``) and B0 with 6.3 and 8.8 ps
        (``mbx_top_b0_signoff_3``), with the same figures in release 1.0
        (``release_1_0``). Closed for timing in both revisions.
+   * - R17
+     - Spare cells for metal-only changes (plan, section 19), worked
+       through on the slice. A spare marked dont_touch refuses its tie net
+       (ODB-0373), and ``global_connect`` skips every marked cell
+       (ODB-0383), so marked before their supplies were joined the 224
+       spares of the slice would have had open supply pins. A dont_touch
+       spare flop stops the tree builder (ODB-0370). The slice's routed
+       area had 38 um2 left under 55%, less than the 1% of its instances
+       in full clusters would take with a margin for repair.
+     - medium
+     - Supplies are joined first and the gates, tie cells and tie nets
+       marked last; the flops stay free, with their clocks tied low, so no
+       tree or repair sees them. The slice takes 16 clusters, 25.4 um2, and
+       its spare area is capped at 28 um2.
+     - ``mbx_slice_signoff_7``: SIGNOFF PASS with 224 spares, routed at
+       54.9%, inventory with every gate and tie cell dont_touch.
+       ``spare_plan_1``: A0 with 564 spares placed and globally routed
+       without overflow, worst path unchanged.
+   * - R18
+     - The spare flops' tied clocks are unclocked register pins, so
+       ``check_setup`` in the placement checks failed the first placement
+       with spares, and the scan trace failed on 16 scan flops on no
+       chain. Relaxed by name alone, either check would also pass a wired
+       spare, or an ordinary flop that lost its clock.
+     - medium
+     - An unused spare (every input on its cluster's tie net, outputs
+       open) is counted on a line of its own by the placement checks, the
+       scan-plan check, the scan trace, the SLVT, utilization and clock
+       insertion scripts. Any other unclocked or unchained flop still
+       fails, a wired spare flop included.
+     - ``mbx_slice_signoff_7`` (placement check with one ordinary flop
+       unclocked fails; 16 spare flops counted apart). ``make
+       check-floorplan-bad`` (wired spare flop on no chain),
+       ``scan-shift-spare-bad``, ``check-spares-bad``.
 
 The same review found the 13-edge stage count, the alternating-parity
 throughput pattern, the band crossing of about 1,360 wires, the macro sizes

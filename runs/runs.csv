@@ -108,3 +108,4 @@ release_1_0,"release 1.0 from commit fb3d1ca (make release in a clean clone, per
 mbx_slice_route_7,"slice with 16 spare clusters (224 cells, 25.4 um2) to GDS: placed 53.4%, routed 54.9%",,,,0,0,6993,
 mbx_slice_signoff_7,sign-off of run mbx_slice_route_7 (spare cells): SIGNOFF PASS (record unchanged),0.4,0,8.4,,0,3420,
 spare_plan_1,"spare grid judged on A0 at placement and global route against a build without spares: overflow 0 both, usage 14.85% vs 14.83%, worst path unchanged",19.6,0,,0,not routed,,
+slice_mutants_1,"slice mutants on the draw of release 1.0: 26/30 and 19/20 both benches, 26/30 and 18/20 top bench alone; six survivors examined, none catchable by a short test",,,,,,,
