@@ -27,7 +27,10 @@ rows, inputs tied low and outputs open. Release 1.1 is not yet made. The
 slice with spares is built and signed off (**SIGNOFF PASS**, run
 `mbx_slice_signoff_7`), and the spare grid was judged on A0 at placement
 and global route against a build without spares (run `spare_plan_1`). A0
-and B0 with spares have not yet passed sign-off, so every top figure below
+with spares is routed (run `mbx_top_route_7`, 21 router markers left for
+the ECO round) and in its ECO round; B0 with spares is placed and globally
+routed without overflow (run `mbx_top_b0_route_4`) and in detailed route.
+Neither top with spares has passed sign-off yet, so every top figure below
 is still that of release 1.0.
 
 The spares of each level are given in the following table (areas from the
