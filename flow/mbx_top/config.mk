@@ -175,10 +175,12 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # nets that still carry markers again.
 export DETAILED_ROUTE_END_ITERATION ?= 15
 
-# The ECO routes compute pin access in the router, with the held trunk as
-# special nets (run mbx_top_signoff_6, no marker beside the trunk). The
-# other mode, pin access first and read by the router, is B0's.
-export ECO_PIN_ACCESS        ?= router
+# Pin access is computed in the repair step, before the trunk is held, and
+# the ECO routes read it. A router that computes it beside the held trunk
+# stopped writing it back on B0 (DRT-0300, run mbx_top_b0_eco_3), and on A0
+# with spare cells it crashed there, in dbITerm::setAccessPoint, after its
+# retry of a pin without access point (run mbx_top_eco_9).
+export ECO_PIN_ACCESS        ?= separate
 
 # --------------------------------------------------------------------------
 # Final report and GDS

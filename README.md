@@ -28,7 +28,9 @@ slice with spares is built and signed off (**SIGNOFF PASS**, run
 `mbx_slice_signoff_7`), and the spare grid was judged on A0 at placement
 and global route against a build without spares (run `spare_plan_1`). A0
 with spares is routed (run `mbx_top_route_7`, 21 router markers left for
-the ECO round) and in its ECO round; B0 with spares is placed and globally
+the ECO round). Its first ECO route crashed while writing pin access back
+(run `mbx_top_eco_9`), so A0 now computes pin access in the repair step as
+B0 does, and its ECO round runs again; B0 with spares is placed and globally
 routed without overflow (run `mbx_top_b0_route_4`) and in detailed route.
 Neither top with spares has passed sign-off yet, so every top figure below
 is still that of release 1.0.
@@ -113,10 +115,12 @@ at the skew or at B0's router stop:
   and reads a regular wire at the layer's default width whatever its wire
   rule, so a route after pin access in the same process spaced signal
   nets against a 24 nm trunk where the drawn wire is 72 nm (251 markers,
-  run `mbx_top_signoff_7`). A0 lets the router compute pin access with the
-  trunk held as special nets (`ECO_PIN_ACCESS router`); B0 computes it in
-  the repair step (`ECO_PIN_ACCESS separate`), since B0's router stopped
-  writing its own pin access back (DRT-0300, run `mbx_top_b0_eco_3`).
+  run `mbx_top_signoff_7`). In release 1.0 A0 let the router compute pin
+  access with the trunk held as special nets (`ECO_PIN_ACCESS router`) and
+  B0 computed it in the repair step (`ECO_PIN_ACCESS separate`), since B0's
+  router stopped writing its own pin access back (DRT-0300, run
+  `mbx_top_b0_eco_3`). Main now does the latter on both tops, since A0's
+  router with spare cells crashed there (run `mbx_top_eco_9`).
 - Held trunk nets whose shapes on a rectangle-only layer do not merge into
   one rectangle get a patch of their bounding box (the M5 jog of
   `clk_root_out` from A0's base route).
