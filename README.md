@@ -35,7 +35,9 @@ routed without overflow (run `mbx_top_b0_route_4`) and in detailed route.
 Neither top with spares has passed sign-off yet, so every top figure below
 is still that of release 1.0.
 
-The spares of each level are given in the following table (areas from the
+The picture `runs/mbx_top_route_7.png` shows A0's base route with spares
+(green clusters in the band; made by `flow/scripts/top_image.py`). The
+spares of each level are given in the following table (areas from the
 kit's LEF; inventories in `doc/spares_slice.csv`, `doc/spares_a0.csv` and
 `doc/spares_b0.csv`).
 
