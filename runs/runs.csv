@@ -110,5 +110,5 @@ mbx_slice_signoff_7,sign-off of run mbx_slice_route_7 (spare cells): SIGNOFF PAS
 spare_plan_1,"spare grid judged on A0 at placement and global route against a build without spares: overflow 0 both, usage 14.85% vs 14.83%, worst path unchanged",19.6,0,,0,not routed,,
 slice_mutants_1,"slice mutants on the draw of release 1.0: 26/30 and 19/20 both benches, 26/30 and 18/20 top bench alone; six survivors examined, none catchable by a short test",,,,,,,
 mbx_top_route_7,"A0 with 48 spare clusters (564 cells): placed +6.9 ps at SS, global route 0 overflow and +19.6 ps after repair, detailed route 21 markers (105 min at 8 threads); ECO round 1 repair from -27.6 ps setup and -21.2 ps hold extracted",-27.6,-237.8,-21.2,0,21,,
-mbx_top_b0_route_4,"B0 with 48 spare clusters (564 cells): placed +4.6 ps at SS, global route 0 overflow and +20.1 ps after repair; detailed route running",20.1,0,,0,,,
+mbx_top_b0_route_4,"B0 with 48 spare clusters (564 cells): placed +4.6 ps at SS, global route 0 overflow and +20.1 ps after repair, detailed route 21 markers (181 min at 6 threads beside A0's ECO runs)",20.1,0,,0,21,,
 mbx_top_eco_9,"A0 ECO round 1 with spare cells, pin access in the router: repair to +5.2 ps, route crashed writing pin access back (dbITerm::setAccessPoint) after a DRT-1231 retry; nothing written",5.2,,,,,,

@@ -30,8 +30,8 @@ and global route against a build without spares (run `spare_plan_1`). A0
 with spares is routed (run `mbx_top_route_7`, 21 router markers left for
 the ECO round). Its first ECO route crashed while writing pin access back
 (run `mbx_top_eco_9`), so A0 now computes pin access in the repair step as
-B0 does, and its ECO round runs again; B0 with spares is placed and globally
-routed without overflow (run `mbx_top_b0_route_4`) and in detailed route.
+B0 does, and its ECO round runs again; B0 with spares is routed with 21 router
+markers left for its ECO round (run `mbx_top_b0_route_4`).
 Neither top with spares has passed sign-off yet, so every top figure below
 is still that of release 1.0.
 
