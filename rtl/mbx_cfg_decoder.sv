@@ -43,6 +43,7 @@ module mbx_cfg_decoder (
   logic        idle_sync;
   logic        reset_seen_sync;
   logic        core_lost;
+  logic [1:0]  link_fresh_q;
   logic        in_ready_q;
   logic        out_valid_q;
   logic        accept;
@@ -75,6 +76,17 @@ module mbx_cfg_decoder (
 
   // The core domain is in reset, or has been reset since the request rose
   assign core_lost = !core_rst_n || reset_seen_sync;
+
+  // After a reset of either domain the synchronized flags still show the
+  // state from before it for two edges. The link is trusted again only when
+  // both synchronizers hold samples taken after the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_rst_n) begin
+      link_fresh_q <= 2'b00;
+    end else begin
+      link_fresh_q <= {link_fresh_q[0], 1'b1};
+    end
+  end
 
   // Command word
   assign accept = cfg_in_valid && cfg_in_ready;
@@ -136,7 +148,7 @@ module mbx_cfg_decoder (
     end else begin
       state_q       <= state_next;
       cmd_request   <= (state_next == REQUEST);
-      in_ready_q    <= (state_next == IDLE) && idle_sync && !acknowledge_sync && core_rst_n;
+      in_ready_q    <= (state_next == IDLE) && link_fresh_q[1] && idle_sync && !acknowledge_sync && core_rst_n;
       out_valid_q   <= (state_next == RESPOND);
     end
   end

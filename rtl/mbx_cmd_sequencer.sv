@@ -57,6 +57,8 @@ module mbx_cmd_sequencer (
   state_t      state_next;
   logic        request_sync;
   logic        capture;
+  logic        request_dropped_q;
+  logic        answer;
   logic        command_clk;
   logic [3:0]  op_q;
   logic [2:0]  slice_q;
@@ -101,9 +103,26 @@ module mbx_cmd_sequencer (
     end
   end
 
+  // A request that falls while its command runs was withdrawn by a
+  // configuration reset. The command completes without an acknowledge, and
+  // a request that is high again at the end is a new command.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_dropped_q <= 1'b1;
+    end else if (capture) begin
+      request_dropped_q <= 1'b0;
+    end else if (!request_sync) begin
+      request_dropped_q <= 1'b1;
+    end
+  end
+
+  assign answer = request_sync && !request_dropped_q;
+
   // The command fields have been held since the request rose, so they are
   // stable whenever the synchronized request is high. A configuration reset
-  // blocks the capture before that side can clear its request.
+  // blocks the capture only while its copy here is low, so a request from
+  // before that reset can still be taken, and is then withdrawn during its
+  // command.
   assign capture = (state_q == IDLE) && request_sync && !core_reset_seen && cfg_rst_n && bus_ready;
 
   mbx_clock_gate u_command_gate (
@@ -169,7 +188,7 @@ module mbx_cmd_sequencer (
         end
       end
       DONE: begin
-        if (!request_sync) begin
+        if (!request_sync || request_dropped_q) begin
           state_next = IDLE;
         end
       end
@@ -190,7 +209,7 @@ module mbx_cmd_sequencer (
     end else begin
       state_q         <= state_next;
       bus_cmd_valid   <= issue;
-      cmd_acknowledge <= (state_next == DONE) && cfg_rst_n;
+      cmd_acknowledge <= (state_next == DONE) && answer && cfg_rst_n;
       core_idle       <= (state_next == IDLE) && bus_ready && !core_reset_seen;
     end
   end

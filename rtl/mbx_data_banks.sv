@@ -11,6 +11,7 @@ module mbx_data_banks #(
 
   input  logic [3:0]         line_banks,
   input  logic               line_write,
+  input  logic               line_zeroing,
   input  logic [SLOT_BITS:0] line_address,
   input  logic [63:0]        line_write_data,
   output logic               line_stall,
@@ -40,6 +41,7 @@ module mbx_data_banks #(
   logic [3:0] line_select_q;
 
   logic [3:0]       retry_access;
+  logic             retry_unzeroed;
   logic [3:0]       load_wants;
   logic             load_blocked;
   logic             load_go;
@@ -60,6 +62,13 @@ module mbx_data_banks #(
   assign load_blocked = load_valid && (retry_valid_q || |(load_wants & line_banks));
   assign load_go      = load_valid && !load_blocked;
   assign load_access  = load_wants & {4{load_go}};
+
+  // A retry that wins over a zeroing install may read a half of the new
+  // line that still holds the old line's words, and the tags already show
+  // the new line. That read is answered with zero, the new line's value.
+  assign retry_unzeroed = line_zeroing &&
+                          (retry_address_q[SLOT_BITS:1] == line_address[SLOT_BITS:1]) &&
+                          (retry_address_q[0] || !line_address[0]);
 
   // Retry register
   always_ff @(posedge clk) begin
@@ -107,7 +116,7 @@ module mbx_data_banks #(
   always_ff @(posedge clk) begin
     done_hit_q    <= retry_valid_q ? retry_hit_q : load_hit;
     done_tag_q    <= retry_valid_q ? retry_tag_q : load_tag;
-    done_select_q <= retry_access | load_access;
+    done_select_q <= (retry_access & {4{!retry_unzeroed}}) | load_access;
     line_select_q <= line_access & {4{!line_write}};
   end
 

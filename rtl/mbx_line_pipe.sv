@@ -48,6 +48,7 @@ module mbx_line_pipe #(
 
   output logic [3:0]           bank_request,
   output logic                 bank_write,
+  output logic                 bank_zeroing,
   output logic [SLOT_BITS:0]   bank_address,
   output logic [63:0]          bank_write_data,
   input  logic                 bank_stall,
@@ -265,6 +266,7 @@ module mbx_line_pipe #(
                                         (4'b0001 << p1_word_q[1:0]) & {4{p1_access}};
 
   assign bank_write      = p1_update_q || p1_allocate_q;
+  assign bank_zeroing    = p1_valid_q && p1_allocate_q;
   assign bank_address    = {p1_slot_q, p1_allocate_q ? zero_phase_q : p1_word_q[2]};
   assign bank_write_data = p1_data_q;
 

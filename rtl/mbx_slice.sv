@@ -115,6 +115,7 @@ module mbx_slice #(
 
   logic [3:0]         bank_request;
   logic               bank_write;
+  logic               bank_zeroing;
   logic [SLOT_BITS:0] bank_address;
   logic [63:0]        bank_write_data;
   logic               bank_stall;
@@ -360,6 +361,7 @@ module mbx_slice #(
     .tag_slot           (tag_slot),
     .bank_request       (bank_request),
     .bank_write         (bank_write),
+    .bank_zeroing       (bank_zeroing),
     .bank_address       (bank_address),
     .bank_write_data    (bank_write_data),
     .bank_stall         (bank_stall),
@@ -391,6 +393,7 @@ module mbx_slice #(
     .rst_n           (rst_n),
     .line_banks      (bank_request),
     .line_write      (bank_write),
+    .line_zeroing    (bank_zeroing),
     .line_address    (bank_address),
     .line_write_data (bank_write_data),
     .line_stall      (bank_stall),
