@@ -115,8 +115,10 @@ table.
 other response.
 
 The response latencies in the following table are design values that the
-testbench checks. An arm response waits for the line pipeline, so a later
-load or store response can wait behind it.
+testbench checks. They hold for a request with no earlier response still to
+come. Because responses return in order, a response also waits for the
+responses of earlier requests, and an arm response waits for the line
+pipeline.
 
 .. table:: Response latency (cycles from acceptance)
 
@@ -126,6 +128,7 @@ load or store response can wait behind it.
    store     2              2 plus the wait for a link credit
    load      4              5 under any update traffic (R7)
    arm       5              8, or more only behind commands and updates
+   reserved  2              2
    ========= ============== ============================================
 
 3.3 Ready
@@ -135,8 +138,17 @@ load or store response can wait behind it.
 home's subscriber-mask clear has finished, at most 270 cycles after
 ``core_rst_n`` is released. It is also low while the port's response queue is
 full, or while the store link has no credit or a store still waits for one
-in the port's two-entry store buffer. Under the sustained workload
-(section 8) it stays high.
+in the port's two-entry store buffer. Ready is also low while a request
+waits in the port's two-entry request queue, as an arm does while the line
+pipeline takes a command, an update's turn, a load retry or a zeroing
+install first.
+
+Ready is a register that does not look at ``coreN_req_valid``, so every
+edge at which ready is high counts as an acceptance when the port reserves
+its response entries. Ready is low at edge *k+1* when ready was high at
+edge *k* and nothing was taken there, and three requests are without a
+response at edge *k+1*. Under the sustained workload (section 8) ready stays
+high.
 
 The response queue has four entries. A request holds an entry from the edge
 at which it is accepted to the edge at which its response is given, so at no
@@ -192,7 +204,9 @@ the following table.
 
 An arm to a present line first tests the condition against the current word.
 If it holds, the arm responds fired, the slice pulses its wake with the slot,
-and the watch is left disarmed. Otherwise the watch is armed, replacing any
+and the watch is left disarmed. That wake is sampled four edges after the
+arm's acceptance when uncontended, and at least one edge before the arm's
+response. Otherwise the watch is armed, replacing any
 earlier watch of that line, and the arm responds ok. An arm to a line that is
 not present responds miss and changes nothing.
 
@@ -289,12 +303,20 @@ core domain before the clear has finished waits for it.
 A configuration reset clears the decoder and the configuration side of the
 crossing. A command that has already reached the core domain runs to
 completion there, and its response is dropped. A command still in the
-configuration domain is lost.
+configuration domain is lost. Seen at the ports, a command accepted before
+the configuration reset acts either completes or is lost, and a status read
+tells which. Every command accepted after the reset is answered with its own
+result.
 
-No port accepts a transfer while the logic behind it is in reset:
-``coreN_req_ready`` is low until the mask clear has finished, and
-``cfg_in_ready`` is low while either domain is in reset, while the core
-domain is clearing, and until the core-side sequencer is idle.
+``coreN_req_ready`` is low until the mask clear has finished.
+``cfg_in_ready`` is low while the configuration domain is in reset, while
+the core domain is clearing, and until the core-side sequencer is idle. The
+configuration side learns of a core reset through synchronizers, so
+``cfg_in_ready`` is sampled low from the fourth or fifth ``cfg_clk`` edge
+after ``core_rst_n`` falls, or from the seventh at the latest when the pulse
+spans no ``cfg_clk`` edge. A command accepted before then is either
+answered fault or waits for the clear and runs. Either outcome can occur,
+depending on the phase of the two clocks.
 
 7 Ordering and collisions
 =========================
@@ -325,10 +347,15 @@ following table.
    Unsubscribe against stores to the line          Updates delivered before the removal are applied; later
                                                    ones are dropped and counted
    Arm against unsubscribe                         After the removal the arm responds miss
+   Load or arm against a subscribe of its line     Miss before the install. After it, the load reads and the
+                                                   arm tests the zeroed copy with any later updates, never
+                                                   another line's words
+   Update and slice command of one line waiting    Order free; both are applied
+   together at a slice
    Subscribe to a full set                         Response full; no way, no mask change
    Repeated subscribe                              Same slot, words and watch unchanged, response ok
    Command caught by a core reset                  Response fault
-   Command caught by a configuration reset         Completes in the core domain; response dropped
+   Command caught by a configuration reset         Completes in the core domain or is lost; response dropped
    Link word with a parity error                   Dropped at the receiver and counted; its credit returns
    =============================================== ===========================================================
 
@@ -342,7 +369,8 @@ core *h* stores only to lines of home *h*, and the even and odd cores issue
 on alternate cycles. No loads or arms are issued in the measurement window.
 
 The latency from a store's acceptance to the wake at a subscriber is 13
-cycles without contention, against a limit of 14.
+cycles without contention, against a limit of 14. Under contention the
+latency has no bound, and every store is still delivered.
 
 9 Slice boundary
 ================
@@ -371,7 +399,7 @@ levels at most (a write enable or a credit counter), except ``slice_id``,
    ``xupd_valid``       in    1     Update into this slice
    ``xupd_flit``        in    80    Link word
    ``xupd_credit``      out   1     One credit returned
-   ``cmd_valid``        in    1     Command broadcast
+   ``cmd_valid``        in    1     Command broadcast, one-cycle pulse
    ``cmd_op``           in    3     Slice command (table below)
    ``cmd_target``       in    3     Slice that executes the command
    ``cmd_line``         in    12    Line number
@@ -405,9 +433,13 @@ entries, which are given in the following table.
    Update, crossbar to slice      4       Slice update FIFO
    ============================== ======= ============================
 
+A store to a line whose subscriber mask is zero is not multicast.
+
 The slice commands are given in the following table. Only the slice whose
 ``slice_id`` equals ``cmd_target`` executes a command and responds. The
-sequencer issues one command and waits for its response.
+sequencer issues one command and waits for its response. The slot field of
+``rsp_data`` is zero unless the code is ok, so a lookup of an absent line
+gives ``{drops, 1'b0, 7'd0}``.
 
 .. table:: Slice commands
 

@@ -222,7 +222,20 @@ an update it meets.
 Subscribe runs install at the subscriber, then sets the mask bit at the home,
 then responds. Unsubscribe clears the mask bit first and then removes the
 line. An install that finds the line present returns its slot and leaves the
-words and the watch unchanged. The outcome of every pair of requests that
+words and the watch unchanged.
+
+An install that allocates a way sets the tag at the end of stage L1, so a
+load looks the new line up from the next cycle, but its eight words are
+zeroed only in the next two cycles, one half of the slot (four banks) at a
+time. A load that lost a bank retries and wins over the line pipeline, which
+stalls the zeroing write, so a retry can reach a half of the slot that still
+holds the earlier line's words. The data banks compare each retry with the
+zeroing write in the same cycle and answer a retry of a half that is not yet
+zeroed with zero, which is the new line's value. A new load never reaches
+the banks while a zeroing install is pending: the install requests all four
+banks, and in a cycle where a retry stalls it, a new load waits behind that
+retry and retries itself in the next cycle. Every load therefore waits at
+most one cycle, and the load bound of 5 cycles is kept. The outcome of every pair of requests that
 meet on one line, slot or resource is given in *Baikal-MBX interface*,
 section 7.
 
@@ -431,7 +444,31 @@ sign-off limits.
 
 ``cfg_clk`` is asynchronous to ``core_clk``. The configuration crossing is a
 request and acknowledge handshake with held data in both directions, with a
-two-flop synchronizer on the request and on the acknowledge.
+two-flop synchronizer on the request and on the acknowledge. The decoder
+raises the request with the command fields held, the sequencer captures the
+command and raises the acknowledge with the response fields held when the
+command is done, and the decoder takes the response, drops the request and
+waits for the acknowledge to fall and for the sequencer's idle flag.
+
+A reset of either domain breaks this cycle part-way, so neither side acts on
+a flag synchronized before it. The sequencer acknowledges only a command
+whose request stayed high while it ran. A request that falls during the
+command was withdrawn by a configuration reset, so the command completes
+without an acknowledge, and a request that is high at its end is taken as a
+new command. After a reset of either domain (its own, or its copy of the
+core reset) the decoder acts only on synchronized samples of the acknowledge
+and idle flags taken from the second ``cfg_clk`` edge after the reset's last
+edge. A request withdrawn by a configuration reset rose at least one
+``cfg_clk`` cycle before that last edge. If the sequencer captures it, its
+idle flag falls within four ``core_clk`` edges (5 ns, one edge more than the
+synchronizer and the capture when the first stage is metastable) of the
+request's rise, which is 2.5 ns before the first sample that the decoder
+trusts.
+
+The command fields and the response fields are held data registers without
+reset. They change only when the decoder accepts a command and when the
+sequencer loads a result, so a reset of either domain leaves the held words
+of a handshake in flight intact.
 
 8.2 Resets
 ----------
@@ -441,6 +478,16 @@ Each passes through a two-flop synchronizer in its own domain and is then
 synchronous, because ASAP7 scan flops have no asynchronous reset. Each domain
 also synchronizes the other domain's reset pin, so that the handshake on the
 side that is not reset returns to idle.
+
+A core reset sets a flag in the sequencer that is reported to the decoder
+and cleared only when the sequencer has seen the request low. While it is
+set, the sequencer takes no request, and the decoder answers the command
+that it is waiting for with fault and drops its request. The decoder thereby
+learns of a core reset that its own copy of the pin missed, and a request
+raised before the reset is never taken up after it. The core domain's copy
+of ``cfg_rst_n`` only holds the capture and the acknowledge while it is low,
+so a pulse that only the core domain sees delays the handshake and changes
+nothing else.
 
 The synchronized core reset is registered once more before it reaches any
 core-domain logic. Each slice has this register at its edge, which gives the
@@ -463,21 +510,28 @@ The reset of one domain alone acts as given in the following table.
    =============== ============================== ================================ ================================
    Reset           Clears                         Operation caught                 Ports held
    =============== ============================== ================================ ================================
-   ``core_rst_n``  Every core-domain register.    Requests are lost without a      ``coreN_req_ready`` low until
-                   Local lines become absent,     response. A command in the core  the mask clear ends, at most 270
-                   watches are disarmed, and      domain is abandoned and answered cycles after release.
-                   queues, credits and drop       fault. A command arriving before ``cfg_in_ready`` low during the
-                   counters return to their reset the clear has ended waits.       reset and the clear.
-                   values. Each home then clears
-                   its 256 mask words.
+   ``core_rst_n``  Every core-domain register     Requests are lost without a      ``coreN_req_ready`` low until
+                   but held data. Local lines     response. A command in the core  the mask clear ends, at most 270
+                   become absent, watches are     domain is abandoned and answered cycles after release.
+                   disarmed, and queues, credits  fault. A command arriving before ``cfg_in_ready`` low from the
+                   and drop counters return to    the clear has ended waits.       fourth to seventh ``cfg_clk``
+                   their reset values. Each home                                   edge after the pin falls until
+                   then clears its 256 mask                                        the clear ends.
+                   words.
    ``cfg_rst_n``   The decoder and the            A command in the core domain     ``cfg_in_ready`` low during the
                    configuration side of the      runs to completion and its       reset and until the core-side
-                   crossing.                      response is dropped. A command   sequencer is idle.
+                   crossing, but held data.       response is dropped. A command   sequencer is idle.
                                                   still in the configuration
                                                   domain is lost.
    =============== ============================== ================================ ================================
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset, except
+that the configuration side learns of a core reset through synchronizers.
+``cfg_in_ready`` is sampled low from the fourth or fifth ``cfg_clk`` edge
+after ``core_rst_n`` falls through the decoder's copy of the pin, and from
+the seventh at the latest through the sequencer's idle flag when the pulse
+spans no ``cfg_clk`` edge. A command accepted before then is answered fault or waits
+for the clear and runs (*Baikal-MBX interface*, section 6).
 
 9 Sizing
 ========

@@ -43,7 +43,7 @@ module mbx_cfg_decoder (
   logic        idle_sync;
   logic        reset_seen_sync;
   logic        core_lost;
-  logic [1:0]  link_fresh_q;
+  logic [2:0]  link_fresh_q;
   logic        in_ready_q;
   logic        out_valid_q;
   logic        accept;
@@ -78,13 +78,14 @@ module mbx_cfg_decoder (
   assign core_lost = !core_rst_n || reset_seen_sync;
 
   // After a reset of either domain the synchronized flags still show the
-  // state from before it for two edges. The link is trusted again only when
-  // both synchronizers hold samples taken after the reset.
+  // state from before it. They are trusted again only on samples taken from
+  // the second edge after the reset, so that a request dropped by the reset
+  // has had 5 ns to reach the sequencer and clear its idle flag.
   always_ff @(posedge clk) begin
     if (!rst_n || !core_rst_n) begin
-      link_fresh_q <= 2'b00;
+      link_fresh_q <= 3'b000;
     end else begin
-      link_fresh_q <= {link_fresh_q[0], 1'b1};
+      link_fresh_q <= {link_fresh_q[1:0], 1'b1};
     end
   end
 
@@ -148,7 +149,7 @@ module mbx_cfg_decoder (
     end else begin
       state_q       <= state_next;
       cmd_request   <= (state_next == REQUEST);
-      in_ready_q    <= (state_next == IDLE) && link_fresh_q[1] && idle_sync && !acknowledge_sync && core_rst_n;
+      in_ready_q    <= (state_next == IDLE) && link_fresh_q[2] && idle_sync && !acknowledge_sync && core_rst_n;
       out_valid_q   <= (state_next == RESPOND);
     end
   end
