@@ -312,9 +312,9 @@ result.
 ``cfg_in_ready`` is low while the configuration domain is in reset, while
 the core domain is clearing, and until the core-side sequencer is idle. The
 configuration side learns of a core reset through synchronizers, so
-``cfg_in_ready`` is sampled low from the fourth or fifth ``cfg_clk`` edge
-after ``core_rst_n`` falls, or from the seventh at the latest when the pulse
-spans no ``cfg_clk`` edge. A command accepted before then is either
+``cfg_in_ready`` is sampled low from the fifth ``cfg_clk`` edge after
+``core_rst_n`` falls at the latest, or from the seventh when the pulse spans
+no ``cfg_clk`` edge. A command accepted before then is either
 answered fault or waits for the clear and runs. Either outcome can occur,
 depending on the phase of the two clocks.
 

@@ -514,7 +514,7 @@ The reset of one domain alone acts as given in the following table.
                    but held data. Local lines     response. A command in the core  the mask clear ends, at most 270
                    become absent, watches are     domain is abandoned and answered cycles after release.
                    disarmed, and queues, credits  fault. A command arriving before ``cfg_in_ready`` low from the
-                   and drop counters return to    the clear has ended waits.       fourth to seventh ``cfg_clk``
+                   and drop counters return to    the clear has ended waits.       fifth to seventh ``cfg_clk``
                    their reset values. Each home                                   edge after the pin falls until
                    then clears its 256 mask                                        the clear ends.
                    words.
@@ -527,10 +527,10 @@ The reset of one domain alone acts as given in the following table.
 
 No port accepts a transfer while the logic behind it is in reset, except
 that the configuration side learns of a core reset through synchronizers.
-``cfg_in_ready`` is sampled low from the fourth or fifth ``cfg_clk`` edge
-after ``core_rst_n`` falls through the decoder's copy of the pin, and from
-the seventh at the latest through the sequencer's idle flag when the pulse
-spans no ``cfg_clk`` edge. A command accepted before then is answered fault or waits
+``cfg_in_ready`` is sampled low from the fifth ``cfg_clk`` edge after
+``core_rst_n`` falls at the latest, through the decoder's copy of the pin,
+and from the seventh through the sequencer's idle flag when the pulse spans
+no ``cfg_clk`` edge. A command accepted before then is answered fault or waits
 for the clear and runs (*Baikal-MBX interface*, section 6).
 
 9 Sizing

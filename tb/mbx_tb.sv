@@ -724,6 +724,8 @@ module mbx_tb;
   int cfg_release_edge;
   bit cfg_down;
 
+  real core_edge_time;
+
   // ------------------------------------------------------------------------
   // Core side: accept, predict, check
   // ------------------------------------------------------------------------
@@ -1087,7 +1089,8 @@ module mbx_tb;
   end
 
   always @(posedge core_clk) begin
-    cycle = cycle + 1;
+    cycle          = cycle + 1;
+    core_edge_time = $realtime;
 
     if (core_reset_edge >= 0 && cycle == core_reset_edge + 4) begin
       flush_core_side();
@@ -1238,16 +1241,116 @@ module mbx_tb;
     cfg_out_ready = (noise32() % 100) >= cfg_stall_pct;
   endtask
 
+  // ------------------------------------------------------------------------
+  // Configuration port under direct control
+  // ------------------------------------------------------------------------
+
+  // Reset pulses placed within a cycle need the port driven by the test
+  // itself. While cfg_direct is set, every response is taken at once and
+  // both handshakes are recorded for the test to judge.
+  localparam int DIRECT_DEPTH = 16;
+
+  bit          cfg_direct;
+  int          direct_accepts;
+  int          direct_answers;
+  logic [31:0] direct_accept_word [DIRECT_DEPTH];
+  int          direct_accept_edge [DIRECT_DEPTH];
+  logic [31:0] direct_answer_word [DIRECT_DEPTH];
+  int          direct_answer_edge [DIRECT_DEPTH];
+
+  // The configuration side learns of a core reset through synchronizers,
+  // so ready may still be high at the first cfg_clk edges after the core
+  // domain's reset has acted. From the fifth such edge until the mask
+  // clear has ended it must be low. A command answered with fault shows
+  // that the configuration side has seen the reset, so from then on no
+  // synchronizer delay excuses ready either.
+  localparam int GUARD_EDGES = 4;
+
+  bit  guard_on;
+  real guard_acts;
+  int  guard_edges;
+  int  guard_edges_acted;
+  int  guard_fault_edge;
+  int  guard_last_high;
+  int  guard_last_high_acted;
+
+  task automatic direct_clear();
+    direct_accepts        = 0;
+    direct_answers        = 0;
+    guard_on              = 1'b0;
+    guard_edges           = 0;
+    guard_edges_acted     = 0;
+    guard_fault_edge      = -1;
+    guard_last_high       = -1;
+    guard_last_high_acted = 0;
+  endtask
+
+  task automatic direct_edge();
+    // ready against a core reset
+    if (guard_on && (core_domain_down || (core_reset_edge >= 0 && cycle < core_reset_edge + 4))) begin
+      guard_edges++;
+      if ($realtime > guard_acts)
+        guard_edges_acted++;
+      if (cfg_in_ready) begin
+        if (guard_edges_acted > GUARD_EDGES)
+          fail($sformatf("cfg_in_ready high %0d cfg edges after the core domain's reset acted, before its mask clear ended",
+                         guard_edges_acted));
+        if (guard_fault_edge >= 0)
+          fail($sformatf("cfg_in_ready high %0d cfg edges after a command was answered fault, before the mask clear ended",
+                         cfg_cycle - guard_fault_edge));
+        guard_last_high       = guard_edges;
+        guard_last_high_acted = guard_edges_acted;
+      end
+    end
+
+    // handshakes
+    if (cfg_in_valid && cfg_in_ready) begin
+      if (direct_accepts < DIRECT_DEPTH) begin
+        direct_accept_word[direct_accepts] = cfg_in_data;
+        direct_accept_edge[direct_accepts] = cfg_cycle;
+      end
+      direct_accepts++;
+    end
+    if (cfg_out_valid && cfg_out_ready) begin
+      if (direct_answers < DIRECT_DEPTH) begin
+        direct_answer_word[direct_answers] = cfg_out_data;
+        direct_answer_edge[direct_answers] = cfg_cycle;
+      end
+      direct_answers++;
+      if (guard_on && cfg_out_data[25:24] == CODE_FAULT && guard_fault_edge < 0)
+        guard_fault_edge = cfg_cycle;
+    end
+  endtask
+
+  // Hands the port back to the command sequence
+  task automatic direct_release();
+    cfg_in_valid  = 1'b0;
+    cfg_direct    = 1'b0;
+    guard_on      = 1'b0;
+    cfg_state     = CFG_IDLE;
+    cfg_pending   = 1'b0;
+    cfg_ready_due = -1;
+    cfg_held      = 1'b0;
+  endtask
+
   always @(posedge cfg_clk) begin
     cfg_cycle = cfg_cycle + 1;
-    if (monitors_armed)
-      cfg_edge();
+    if (monitors_armed) begin
+      if (cfg_direct)
+        direct_edge();
+      else
+        cfg_edge();
+    end
   end
 
-  // Driven after the falling edge, as on the core side
+  // Driven after the falling edge, in the time step in which the core side
+  // drives its inputs. A step of its own would cost the simulator a sixth
+  // of its time. With the bench's phases the core side's step comes 1.04 ns
+  // after the cfg_clk falling edge, still ahead of the rising one.
   always @(negedge cfg_clk) begin
-    #(CFG_PERIOD_NS / 8.0);
-    if (monitors_armed)
+    @(negedge core_clk);
+    #(period_ns / 8.0);
+    if (monitors_armed && !cfg_direct)
       cfg_drive();
   end
 
@@ -2552,6 +2655,65 @@ module mbx_tb;
         end
     quiesce();
     check_all_copies();
+
+    install_loads();
+    check_all_copies();
+  endtask
+
+  // A line takes the way that a line with data in every word has just
+  // left, while its slice loads a present line and then the new line on
+  // consecutive cycles. A load answered ok must read zero.
+  task automatic install_loads();
+    int slice;
+    int former;
+    int line;
+    int other;
+    int other_word;
+    int first_word;
+    int slot;
+    int base;
+    int trials;
+
+    settle_cycles = 24;
+    trials        = 16;
+    for (int trial = 0; trial < trials; trial++) begin
+      if (trial % 8 == 0) begin
+        slice  = (trial == 0) ? 1 : 6;
+        former = unused_line(slice, 9 + trial, 1'b0, slice + 3);
+        subscribe(slice, former);
+        other = -1;
+        for (int index = 0; index < sets && other < 0; index++)
+          for (int way = 0; way < ways; way++)
+            if (tag_valid[slice][index][way] && index != set_of(former))
+              other = tag_line[slice][index][way];
+      end
+      slot = find_slot(slice, former);
+
+      // every word of the leaving line nonzero
+      for (int word = 0; word < words; word++)
+        store((slice + 5) % CORES, former, word, random64() | 64'h1);
+      quiesce();
+      unsubscribe(slice, former);
+
+      // subscribe, with the loads swept across the install
+      line = former;
+      while (line_mask[line] != 8'd0 || line == former)
+        line = (((line >> 8) + 1) % 16 << 8) | (set_of(former) << 3) | ((line + 3) % 8);
+      other_word = (trial < 8) ? 0 : 2;
+      first_word = (trial < 8) ? 3 : 6;
+      cfg_start_shadow(command_word(CMD_SUBSCRIBE, slice, line), 32'hffff_ffff);
+      while (cfg_pending)
+        @(negedge core_clk);
+      base = cycle + 4 + trial % 8;
+      push(slice, OP_LOAD, other, other_word, 64'd0, 8'd0, 2'd0, MODE_EXACT, base, 1'b0, 0);
+      for (int i = 0; i < 4; i++)
+        push(slice, OP_LOAD, line, (first_word + i) % 8, 64'd0, 8'd0, 2'd0, MODE_LOOSE, base + 1 + i, 1'b0, 0);
+      cfg_wait();
+      drain();
+      if (find_slot(slice, line) != slot)
+        fail($sformatf("install race: line %03h did not take the way that line %03h left", line, former));
+      former = line;
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -2585,6 +2747,28 @@ module mbx_tb;
     for (int way = 0; way < ways; way++)
       if (!tag_valid[slice][index][way])
         return index * 4 + way;
+    return -1;
+  endfunction
+
+  // A line of no subscriber in a set of the slice with a free way, or an
+  // empty set, searched from first_set on
+  function automatic int unused_line(input int slice, input int first_set, input bit empty_set, input int home);
+    int index;
+    int line;
+    int used;
+    for (int n = 0; n < sets; n++) begin
+      index = (first_set + n) % sets;
+      used  = 0;
+      for (int way = 0; way < ways; way++)
+        if (tag_valid[slice][index][way])
+          used++;
+      if (used < ways && !(empty_set && used != 0))
+        for (int upper = 15; upper >= 0; upper--) begin
+          line = (upper << 8) | (index << 3) | (home % 8);
+          if (line_mask[line] == 8'd0)
+            return line;
+        end
+    end
     return -1;
   endfunction
 
@@ -2659,6 +2843,138 @@ module mbx_tb;
     drain();
     quiesce();
     check_all_copies();
+
+    // short pulses across the acceptance of a command
+    for (int trial = 0; trial < 16; trial++)
+      cfg_pulse(trial);
+  endtask
+
+  // Subscribe A is taken at an idle port at edge n, while cfg_rst_n falls
+  // between half a cycle before and a cycle after that edge and stays low
+  // across one cfg_clk edge, or two in odd trials. Subscribe B, to an empty
+  // set of another slice, is offered from the pin's release. A may complete
+  // or be lost, but B must get its own answer, and the status of both lines
+  // must agree with the answers.
+  task automatic cfg_pulse(input int trial);
+    int          slice_a;
+    int          slice_b;
+    int          line_a;
+    int          line_b;
+    int          slot_a;
+    int          slot_b;
+    int          taken_edge;
+    int          b_edge;
+    int          deadline;
+    real         fall_at;
+    real         spanned;
+    real         width;
+    bit          offer_b;
+    bit          a_answered;
+    bit          b_answered;
+    bit          completed;
+    logic [31:0] word_a;
+    logic [31:0] word_b;
+    logic [31:0] expect_a;
+    logic [31:0] expect_b;
+    logic [31:0] present_a;
+    logic [31:0] absent_a;
+
+    // lines and expected answers
+    slice_a  = trial % CORES;
+    slice_b  = (trial + 3) % CORES;
+    line_a   = unused_line(slice_a, trial * 5, 1'b0, trial + 1);
+    line_b   = unused_line(slice_b, trial * 5 + 16, 1'b1, trial + 6);
+    if (line_a < 0 || line_b < 0 || set_of(line_a) == set_of(line_b))
+      fail("cfg reset pulse: no free lines left for the trial");
+    slot_a   = free_slot(slice_a, line_a);
+    slot_b   = free_slot(slice_b, line_b);
+    word_a   = command_word(CMD_SUBSCRIBE, slice_a, line_a);
+    word_b   = command_word(CMD_SUBSCRIBE, slice_b, line_b);
+    expect_a = response_word(CMD_SUBSCRIBE, CODE_OK, slot_a, 8'd0, 0);
+    expect_b = response_word(CMD_SUBSCRIBE, CODE_OK, slot_b, 8'd0, 0);
+
+    // pulse placement, in ns after edge n
+    fall_at = -1.2 + 0.243 * trial;
+    spanned = (fall_at < 0.0) ? 0.0 : CFG_PERIOD_NS;
+    width   = spanned - fall_at + 0.3 + 0.1 * ((trial * 7) % 14) + CFG_PERIOD_NS * (trial % 2);
+
+    wait (cfg_state == CFG_IDLE && !cfg_pending);
+    @(negedge cfg_clk);
+    direct_clear();
+    cfg_direct    = 1'b1;
+    cfg_out_ready = 1'b1;
+    cfg_in_valid  = 1'b0;
+    taken_edge    = cfg_cycle + 1;
+    offer_b       = 1'b0;
+    fork
+      begin
+        #(CFG_PERIOD_NS / 2.0 + fall_at);
+        cfg_rst_n = 1'b0;
+        #(width);
+        cfg_rst_n    = 1'b1;
+        offer_b      = 1'b1;
+        cfg_in_valid = 1'b1;
+        cfg_in_data  = word_b;
+      end
+      begin
+        #(CFG_PERIOD_NS / 8.0);
+        cfg_in_valid = 1'b1;
+        cfg_in_data  = word_a;
+        @(negedge cfg_clk);
+        #(CFG_PERIOD_NS / 8.0);
+        if (!offer_b)
+          cfg_in_valid = 1'b0;
+      end
+    join
+
+    // B is offered until taken, then answered
+    deadline = cfg_cycle + 400;
+    while (direct_accepts < 2 && cfg_cycle < deadline)
+      @(negedge cfg_clk);
+    #(CFG_PERIOD_NS / 8.0);
+    cfg_in_valid = 1'b0;
+    b_edge = (direct_accepts < 2) ? deadline : direct_accept_edge[1];
+    while ((direct_answers == 0 || direct_answer_edge[(direct_answers - 1) % DIRECT_DEPTH] <= b_edge) &&
+           cfg_cycle < deadline)
+      @(negedge cfg_clk);
+
+    // what was taken and answered
+    if (direct_accepts == 0 || direct_accept_word[0] != word_a || direct_accept_edge[0] != taken_edge)
+      fail($sformatf("subscribe %08h offered at an idle port was not taken at the next edge", word_a));
+    if (direct_accepts != 2 || direct_accept_word[1] != word_b)
+      fail($sformatf("after a configuration reset pulse, %0d commands were taken, expected %08h and then %08h",
+                     direct_accepts, word_a, word_b));
+    a_answered = 1'b0;
+    b_answered = 1'b0;
+    for (int k = 0; k < direct_answers && k < DIRECT_DEPTH; k++)
+      if (direct_answer_edge[k] <= b_edge && direct_answer_word[k] == expect_a && !a_answered)
+        a_answered = 1'b1;
+      else if (direct_answer_edge[k] > b_edge && direct_answer_word[k] == expect_b && !b_answered)
+        b_answered = 1'b1;
+      else
+        fail($sformatf("reset pulse %.2f ns after edge n, %.2f ns low: answer %08h at edge n+%0d, %s",
+                       fall_at, width, direct_answer_word[k], direct_answer_edge[k] - taken_edge,
+                       $sformatf("expected %08h for %08h taken at edge n+%0d", expect_b, word_b, b_edge - taken_edge)));
+    if (!b_answered)
+      fail($sformatf("subscribe %08h taken after a configuration reset pulse was never answered", word_b));
+    direct_release();
+
+    // status of both lines
+    if (b_answered)
+      void'(shadow_command(word_b));
+    present_a = response_word(CMD_STATUS, CODE_OK, slot_a, line_mask[line_a] | (8'd1 << slice_a), drops[slice_a]);
+    absent_a  = response_word(CMD_STATUS, CODE_ABSENT, 0, line_mask[line_a], drops[slice_a]);
+    cfg_start(command_word(CMD_STATUS, slice_a, line_a), 32'd0, 32'd0);
+    cfg_wait();
+    completed = cfg_result == present_a;
+    if (completed)
+      void'(shadow_command(word_a));
+    else if (cfg_result != absent_a || a_answered)
+      fail($sformatf("status of line %03h after its subscribe met a reset pulse answered %08h, expected %08h%s",
+                     line_a, cfg_result, present_a, a_answered ? "" : $sformatf(" or %08h", absent_a)));
+    status(slice_b, line_b);
+    $display("cfg reset pulse %0d: %5.2f ns after edge n, %4.2f ns low; A %s, B taken at edge n+%0d",
+             trial, fall_at, width, completed ? "completed" : "lost", b_edge - taken_edge);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2764,6 +3080,106 @@ module mbx_tb;
       load(3, lines[1], 2);
       drain();
     end
+
+    // short pulses with a command offered on every cfg_clk cycle
+    for (int trial = 0; trial < 8; trial++)
+      core_pulse(trial + 1, 0.15 + 0.1 * trial, (trial % 3 == 1) ? 0.2 : 0.85 - 0.08 * trial, trial % 2 == 0,
+                 trial % CORES, lines[trial]);
+  endtask
+
+  // A core reset pulse across width core_clk edges and one cfg_clk edge.
+  // The pin falls a fraction lead of the gap before that cfg_clk edge, and
+  // rises a fraction tail of a period after its last core_clk edge. A status
+  // is offered on every cfg_clk cycle from the fall, or from the release,
+  // until one is taken after the mask clear. direct_edge guards ready.
+  task automatic core_pulse(input int width, input real lead, input real tail, input bit offer_at_fall,
+                            input int slice, input int line);
+    real         cfg_next;
+    real         core_before;
+    real         fall;
+    real         rise;
+    int          flush_edge;
+    int          clear_edge;
+    int          release_edge;
+    int          deadline;
+    bit          taken_after;
+    logic [31:0] word;
+    logic [31:0] fault_word;
+    logic [31:0] empty_word;
+
+    drain();
+    wait (cfg_state == CFG_IDLE && !cfg_pending);
+    @(negedge cfg_clk);
+    direct_clear();
+    cfg_direct    = 1'b1;
+    cfg_out_ready = 1'b1;
+    cfg_in_valid  = 1'b0;
+    word          = command_word(CMD_STATUS, slice, line);
+    fault_word    = response_word(CMD_STATUS, CODE_FAULT, 0, 8'd0, 0);
+    empty_word    = response_word(CMD_STATUS, CODE_ABSENT, 0, 8'd0, 0);
+
+    // no core_clk edge between the fall and the next cfg_clk edge
+    cfg_next    = $realtime + CFG_PERIOD_NS / 2.0;
+    core_before = core_edge_time;
+    while (core_before + period_ns < cfg_next)
+      core_before += period_ns;
+    fall = cfg_next - lead * (cfg_next - core_before);
+    rise = core_before + (width + tail) * period_ns;
+
+    #(fall - $realtime);
+    core_rst_n        = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_edge   = cycle + 1;
+    core_release_edge = -1;
+    flush_edge        = cycle + 5;
+    guard_acts        = core_before + 4.0 * period_ns;
+    guard_on          = 1'b1;
+    if (offer_at_fall) begin
+      cfg_in_valid = 1'b1;
+      cfg_in_data  = word;
+    end
+
+    #(rise - $realtime);
+    core_rst_n        = 1'b1;
+    core_release_edge = cycle + 1;
+    release_edge      = cfg_cycle + 1;
+    cfg_in_valid      = 1'b1;
+    cfg_in_data       = word;
+
+    // offer until a command is taken after the clear
+    clear_edge  = -1;
+    taken_after = 1'b0;
+    deadline    = cfg_cycle + 400;
+    while (!taken_after) begin
+      @(negedge cfg_clk);
+      if (clear_edge < 0 && cycle > flush_edge && core_up[0])
+        clear_edge = cfg_cycle;
+      for (int k = 0; k < direct_accepts && k < DIRECT_DEPTH; k++)
+        if (clear_edge >= 0 && direct_accept_edge[k] >= clear_edge)
+          taken_after = 1'b1;
+      if (cfg_cycle > deadline)
+        fail($sformatf("no command taken within 400 cfg cycles of a core reset pulse of %0d edges", width));
+    end
+    #(CFG_PERIOD_NS / 8.0);
+    cfg_in_valid = 1'b0;
+    while (direct_answers < direct_accepts && cfg_cycle <= deadline)
+      @(negedge cfg_clk);
+
+    // one answer each, fault only for a command taken before the clear ended
+    if (direct_answers != direct_accepts)
+      fail($sformatf("after a core reset pulse, %0d commands were taken and %0d answers given",
+                     direct_accepts, direct_answers));
+    for (int k = 0; k < direct_answers && k < DIRECT_DEPTH; k++)
+      if (direct_answer_edge[k] <= direct_accept_edge[k] ||
+          !(direct_answer_word[k] == empty_word ||
+            (direct_answer_word[k] == fault_word && direct_accept_edge[k] < clear_edge)))
+        fail($sformatf("status %08h taken at cfg edge %0d answered %08h at edge %0d, mask clear ended by edge %0d",
+                       word, direct_accept_edge[k], direct_answer_word[k], direct_answer_edge[k], clear_edge));
+    $display("core reset pulse of %0d edges: ready last high at cfg edge %0d after the fall (%0d after the reset acted), %s",
+             width, guard_last_high, guard_last_high_acted,
+             $sformatf("again %0d edges after the release; %0d commands",
+                       direct_accept_edge[(direct_accepts - 1) % DIRECT_DEPTH] - release_edge, direct_accepts));
+    direct_release();
   endtask
 
   // ------------------------------------------------------------------------
@@ -3046,6 +3462,8 @@ module mbx_tb;
     cfg_held         = 1'b0;
     cfg_commands     = 0;
     cfg_use_shadow   = 1'b0;
+    cfg_direct       = 1'b0;
+    core_edge_time   = 0.0;
     queue_overflow   = 1'b0;
     core_idle        = 1'b1;
     failure          = "";
@@ -3073,6 +3491,7 @@ module mbx_tb;
     end
     forget_wakes();
     shadow_clear();
+    direct_clear();
 
     req_valid     = 8'd0;
     req_op        = '0;
