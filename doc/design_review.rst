@@ -10,7 +10,7 @@ Baikal-MBX design review
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets (R1 to R10). Findings made later in the design
 that changed the architecture or the specification are held to the same form
-(R11 to R18). Every finding is listed in the following table with its fix and
+(R11 to R24). Every finding is listed in the following table with its fix and
 the test or run that covers it. Sections refer to *Baikal-MBX plan* and
 *Baikal-MBX interface*. A test in ``code`` is a run of the top-level
 testbench, selected by ``+test=``, and a name such as ``mbx_slice_cts_6`` is a
@@ -325,6 +325,87 @@ run yet and names the run that will cover it.
        unclocked fails; 16 spare flops counted apart). ``make
        check-floorplan-bad`` (wired spare flop on no chain),
        ``scan-shift-spare-bad``, ``check-spares-bad``.
+   * - R19
+     - A zeroing install sets its tag at the end of stage L1 and zeroes the
+       slot's two halves in the next two cycles. A load that lost a bank
+       retries and wins over the line pipeline, which stalls the zeroing
+       write, so in a run of loads a retry of the new line read the earlier
+       line's word 4 and answered it ok (interface, sections 5.1 and 7).
+     - high
+     - A retry of a half whose zeroing write is still pending is answered
+       with zero. A new load waits behind a retry and never meets a
+       pending zeroing write at the banks, so every load still waits at
+       most one cycle (plan, section 6).
+     - ``loads``: a burst of loads of the new line at eight start offsets
+       after its subscribe, two word patterns, every ok load reads zero
+       (fails 2 of 16 trials on the earlier RTL).
+   * - R20
+     - A ``cfg_rst_n`` pulse of one or two cfg edges just after a
+       subscribe was accepted. The sequencer took the request before it
+       fell, the decoder came out of reset on an idle flag synchronized
+       before that capture and accepted the next subscribe, and the
+       sequencer missed the short low phase between the two requests. The
+       second subscribe was answered with the first one's slot and never
+       run (about half of 64 random trials).
+     - high
+     - The sequencer acknowledges only a command whose request stayed
+       high while it ran and leaves its done state once it has seen the
+       request fall, so a request high at the end is a new command. After
+       a reset of either domain the decoder acts only on synchronized
+       flags sampled from the second cfg edge after the reset (plan,
+       section 8.1).
+     - ``cfg_reset``: 16 pulses of 0.5 to 6 ns from 1.2 ns before to
+       2.45 ns after the acceptance, the next subscribe offered from the
+       release, one answer per command with its own result, status reads
+       agree (fails 6 of 16 on the earlier RTL).
+   * - R21
+     - A ``core_rst_n`` pulse of one to eight core edges that spans a cfg
+       edge. The decoder's copy of the reset rose before the sequencer's
+       cleared idle flag had crossed, so ``cfg_in_ready`` was high for one
+       cfg cycle inside the mask clear and a command was accepted there.
+     - medium
+     - Same trust window as R20, started by the decoder's copy of the core
+       reset as well.
+     - ``core_reset``: eight pulses of one to eight core edges with a
+       command offered on every cfg cycle; ready low from the fifth cfg
+       edge after the reset acts and after a fault answer until the clear
+       ends (fails 2 of 8 on the earlier RTL).
+   * - R22
+     - The first trust window of R20 used idle samples from the first cfg
+       edge after the reset. A request that the reset withdrew had risen
+       5 ns before that sample, and the sequencer's capture, with a
+       metastable first synchronizer stage, clears its idle flag up to
+       5 ns after the rise, so ready could rise while the withdrawn command
+       still ran. The next command would have waited, without a lost
+       answer.
+     - medium
+     - The window starts at the second cfg edge after the reset, 2.5 ns
+       after the latest capture (plan, section 8.1).
+     - Written timing argument in plan section 8.1. A zero-delay
+       simulation has no metastable stage, so no run shows the case.
+   * - R23
+     - Read without the RTL, the plan left out three rules on which the
+       crossing depends, and cases built on their absence failed: a held
+       command or response word cleared by a reset while a handshake was in
+       flight, a core reset that the decoder's copy of the pin misses, and
+       a configuration reset that only the core domain's copy sees.
+     - low
+     - The plan states that the held words have no reset, that a core
+       reset is reported to the decoder until the request is seen low, and
+       that the core domain's copy of ``cfg_rst_n`` only holds the capture
+       and the acknowledge while it is low (section 8.2).
+     - ``cfg_reset`` and ``core_reset`` with the short pulses of R20 and
+       R21.
+   * - R24
+     - The interface gave bounds that in-order responses break (a store
+       behind a load answers after 4 cycles, not 2), a ready rule that read
+       as allowing three requests where four are allowed, and a ready delay
+       on a core reset that a pulse spanning no cfg edge exceeds.
+     - low
+     - Interface sections 3.2, 3.3 and 6 state the latencies for a request
+       with no earlier response to come, the ready rule for an edge that
+       took nothing, and the fifth and seventh cfg edges.
+     - ``latency`` and ``core_reset``.
 
 The same review found the 13-edge stage count, the alternating-parity
 throughput pattern, the band crossing of about 1,360 wires, the macro sizes
