@@ -1164,11 +1164,11 @@ The slice is tested where it stands, by the top's testbench with its instance
 18 RTL freeze
 =============
 
-The RTL is frozen at commit ``a38254a``, the last change to ``rtl/``. Every
-flow run of the first full pass, both routed levels and both sign-off runs
-included, was made from it, and A0 and B0 are built from it. After the
-freeze an RTL change needs a reason from a report, a review row or a failing
-test, written in its commit message.
+The RTL is frozen at commit ``851dc8d``, the last change to ``rtl/``, and
+the slice, A0 and B0 are built from it. It replaces the first freeze at
+``a38254a``, from which release 1.0 was built, by mending three faults
+(review rows R19 to R21). After the freeze an RTL change needs a reason from
+a report, a review row or a failing test, written in its commit message.
 
 At the freeze the A0 outline is fixed by the slice, which holds 52% at its
 first placement (run ``mbx_slice_place_2``), and by the floorplan of

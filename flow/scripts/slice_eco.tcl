@@ -82,6 +82,10 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
+# Slew is repaired here too, to 85% of the limit. A buffered net of 96 loads
+# in the watch unit met the limit at placement and read 349 ps routed
+# against 320 ps (run mbx_slice_signoff_8).
+repair_design -slew_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
