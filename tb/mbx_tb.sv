@@ -2656,8 +2656,60 @@ module mbx_tb;
     quiesce();
     check_all_copies();
 
+    retry_arms();
+    check_all_copies();
+
     install_loads();
     check_all_copies();
+  endtask
+
+  // A load of bank 0 loses its bank to an update and retries in the next
+  // cycle, which stalls the line pipeline when the update behind needs bank
+  // 0 as well. The arm two cycles behind the load arrives in that stalled
+  // cycle. Each trial stores every bank 0 word of the workload lines once,
+  // so an update that an arm pushed out of the pipeline stays missing.
+  task automatic retry_arms();
+    int base;
+    int first;
+    int home;
+    int at;
+    int trials;
+
+    trials = 12;
+    for (int trial = 0; trial < trials; trial++) begin
+      base  = cycle + 8;
+      base  = base + (base % 2);
+      first = 3 + trial % 6;
+      for (int c = 0; c < cores; c++)
+        for (int m = 0; m < 16; m++)
+          for (int slot_index = 0; slot_index < 2; slot_index++) begin
+            at   = base + 2 * m + slot_index;
+            home = (c + CORES - 1 - (m / 2) % 2) % CORES;
+            if ((slot_index == 0) == (c % 2 == 0)) begin
+              if (m < 8)
+                seq_store(c, workload_line(c, m % 4), (m / 4) * 4, at, 1'b0);
+            end else if (m >= first && (m - first) % 2 == 0) begin
+              seq_load(c, workload_line(home, (m + trial) % 4), ((m / 2 + trial) % 2) * 4, at);
+            end else if (m > first) begin
+              push(c, OP_ARM, workload_line(home, (m + trial + 1) % 4), 1 + (m + c) % 3 + 4 * (trial % 2),
+                   {32'hffff_0100 | trial, random32()}, 8'hff, COND_EQ, MODE_EXACT, at, 1'b0, 0);
+            end
+          end
+      quiesce();
+      check_bank_copies(0);
+    end
+  endtask
+
+  // Loads both words of one bank of every present line
+  task automatic check_bank_copies(input int bank);
+    for (int s = 0; s < cores; s++)
+      for (int index = 0; index < sets; index++)
+        for (int way = 0; way < ways; way++)
+          if (tag_valid[s][index][way]) begin
+            load(s, tag_line[s][index][way], bank);
+            load(s, tag_line[s][index][way], bank + 4);
+          end
+    drain();
   endtask
 
   // A line takes the way that a line with data in every word has just
