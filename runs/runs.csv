@@ -112,3 +112,6 @@ slice_mutants_1,"slice mutants on the draw of release 1.0: 26/30 and 19/20 both 
 mbx_top_route_7,"A0 with 48 spare clusters (564 cells): placed +6.9 ps at SS, global route 0 overflow and +19.6 ps after repair, detailed route 21 markers (105 min at 8 threads); ECO round 1 repair from -27.6 ps setup and -21.2 ps hold extracted",-27.6,-237.8,-21.2,0,21,,
 mbx_top_b0_route_4,"B0 with 48 spare clusters (564 cells): placed +4.6 ps at SS, global route 0 overflow and +20.1 ps after repair, detailed route 21 markers (181 min at 6 threads beside A0's ECO runs)",20.1,0,,0,21,,
 mbx_top_eco_9,"A0 ECO round 1 with spare cells, pin access in the router: repair to +5.2 ps, route crashed writing pin access back (dbITerm::setAccessPoint) after a DRT-1231 retry; nothing written",5.2,,,,,,
+rtl_repair_1,"RTL of 851dc8d: three faults mended (zeroing install against load retries, short resets on the configuration crossing); new checks in loads, cfg_reset and core_reset fail 2/16, 6/16 and 2/8 trials on 74cf1b6 and none on the mended RTL; top function checks pass, 4000 stores per kcycle, wake latency 13",,,,,,,
+mbx_slice_signoff_8,"slice of the mended RTL built (42 min) and judged: electrical fails on slew, 45 pins of one 96-load net in the watch unit at 349 ps against 320 ps; slice ECO now repairs slew to 85% of the limit",,,,,,,
+mbx_slice_signoff_9,"slice of the mended RTL with the ECO's slew repair: SIGNOFF PASS, 28 checks, record 16/16 unchanged; routed 54.8%, power 32.8 mW, mutants 26/30 and 19/20",3.8,0,8.2,0,0,3411.9,
