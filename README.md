@@ -15,25 +15,49 @@ decoder and the command bus).
 
 ## Status
 
-The RTL is frozen at commit a38254a (doc/plan.rst, section 18). Each figure
-below names the run that made it. Runs are recorded in `runs/` and listed
-in `runs/runs.csv`, and sign-off figures are the command's own
+The RTL is frozen at commit 851dc8d (doc/plan.rst, section 18). It mends
+three faults of the first freeze at a38254a, from which release 1.0 was
+built (review rows R19 to R21, record `runs/rtl_repair_1.rst`): a load of
+a newly installed line could return the words of the line that held its
+way before, a `cfg_rst_n` pulse of one or two cfg_clk edges could give the
+next command the answer of the one before it and leave it undone, and a
+short `core_rst_n` pulse could raise `cfg_in_ready` for one cycle inside
+the mask clear. Release 1.0 still has these faults. The slice, A0 and B0
+are laid out anew from the mended RTL, with the spare cells below, rather
+than changed by an ECO, because the change is in the logic of every slice
+and of the top (the record gives the reasons). Each figure below names
+the run that made it. Runs are recorded in `runs/` and listed in
+`runs/runs.csv`, and sign-off figures are the command's own
 (`runs/signoff.csv`).
 
-**Spare cells (toward release 1.1).** Main carries spare cells in the
-base layers of every level, for metal-only changes (doc/plan.rst, section
-19): clusters of RVT gates, a scan flop and tie cells on a grid over the
-rows, inputs tied low and outputs open. Release 1.1 is not yet made. The
-slice with spares is built and signed off (**SIGNOFF PASS**, run
-`mbx_slice_signoff_7`), and the spare grid was judged on A0 at placement
-and global route against a build without spares (run `spare_plan_1`). A0
-with spares is routed (run `mbx_top_route_7`, 21 router markers left for
-the ECO round). Its first ECO route crashed while writing pin access back
-(run `mbx_top_eco_9`), so A0 now computes pin access in the repair step as
-B0 does, and its ECO round runs again; B0 with spares is routed with 21 router
-markers left for its ECO round (run `mbx_top_b0_route_4`).
-Neither top with spares has passed sign-off yet, so every top figure below
-is still that of release 1.0.
+The state of the new layout is as follows.
+
+- **mbx_slice: SIGNOFF PASS** (28 checks, run `mbx_slice_signoff_9`),
+  with the record check finding its 16 recorded figures within their
+  tolerance: setup +3.8 ps at SS, hold +8.2 ps at FF, 54.8% routed, 32.8
+  mW. The slice's ECO now also repairs slew on the routed database, since
+  the first build of the mended RTL had one net of 96 loads at 349 ps
+  against 320 ps (run `mbx_slice_signoff_8`). Scan shift, the spare
+  inventory and utilization pass on the same database. B0 uses the same
+  slice.
+- **A0 and B0** are placed and globally routed from the new slice's views
+  without overflow, at +20.6 ps and +20.4 ps of setup slack after repair
+  (runs `mbx_top_route_8`, `mbx_top_b0_route_5`), and are being routed.
+  Neither is signed off, so every top figure in the tables below is still
+  that of release 1.0, on the first freeze.
+- The function checks of the mended RTL pass on both levels: bench (11
+  runs, 18.6 s), coverage and mutants (top 30 of 30 and 20 of 20, slice 26
+  of 30 and 19 of 20), with 4000 stores per 1,000 cycles and a wake
+  latency of 13 cycles.
+
+**Spare cells.** Every level carries spare cells in its base layers, for
+metal-only changes (doc/plan.rst, section 19): clusters of RVT gates, a
+scan flop and tie cells on a grid over the rows, inputs tied low and
+outputs open. A trial metal-only change (`make top-spare-trial` and its
+frozen sign-off, `make top-spare-trial-signoff`) was written for A0's
+layout at commit 74cf1b6 and has not been run; it stays outside `make
+signoff` and CI. Release 1.1 with spares is deferred behind the new
+layout.
 
 The picture `runs/mbx_top_route_7.png` shows A0's base route with spares
 (green clusters in the band; made by `flow/scripts/top_image.py`). The
@@ -43,7 +67,7 @@ kit's LEF; inventories in `doc/spares_slice.csv`, `doc/spares_a0.csv` and
 
 | Level | Clusters | Cells | Area | Share | Run |
 | --- | --- | --- | --- | --- | --- |
-| slice | 16 full | 224 (about 1.0% of instances) | 25.4 um2 | 0.20% of the core; routed 54.9% | mbx_slice_signoff_7 |
+| slice | 16 full | 224 (about 1.0% of instances) | 25.4 um2 | 0.20% of the core; routed 54.8% | mbx_slice_signoff_9 |
 | top A0 | 30 full, 18 small over the crossbars | 564 (about 1.3%) | 65.0 um2 | 0.04% of the die | spare_plan_1 (placed) |
 | top B0 | 30 full, 18 small | 564 (planned) | 65.0 um2 | | not yet built |
 
@@ -149,16 +173,18 @@ that commit).
 
 ## Targets and results
 
-The targets are measured in release 1.0 (run `release_1_0`) where the
-table names it, with the same figures as the signed-off runs before it.
+Each row names the run that measured it. Slice rows are those of the
+mended RTL (run `mbx_slice_signoff_9`). Top rows are still those of
+release 1.0 (run `release_1_0`), on the first freeze, until the tops of
+the mended RTL are signed off.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +2.3 ps, hold +5.0 ps (FF), func and shift, extracted | release_1_0 |
+| Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +3.8 ps, hold +8.2 ps (FF), func and shift, extracted | mbx_slice_signoff_9 |
 | Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +8.2 ps (SS), hold +7.8 ps (FF); B0 setup +6.3 ps, hold +8.8 ps; ECO round 1, func and shift, extracted | release_1_0 |
 | Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +8.2 ps, FF hold +7.6 ps, shift FF hold +10.3 ps; B0 func SS setup +6.3 ps, FF hold +7.3 ps, shift FF hold +10.3 ps | release_1_0 |
-| Stores per 1,000 cycles, sustained | 4000 or more | 4000 (bench run `workload`) | release_1_0 |
-| Store-to-wake latency, uncontended | 14 cycles or less | 13 (bench run `latency`) | release_1_0 |
+| Stores per 1,000 cycles, sustained | 4000 or more | 4000 (bench run `workload`) | mbx_slice_signoff_9, rtl_repair_1 |
+| Store-to-wake latency, uncontended | 14 cycles or less | 13 (bench run `latency`) | mbx_slice_signoff_9, rtl_repair_1 |
 | Core port input and output delay | 500 ps | constrained in func, met | release_1_0 |
 | Wake output delay | 560 ps | constrained in func, met | release_1_0 |
 | Configuration stream delay | 1.25 ns | constrained in func, met | release_1_0 |
@@ -167,14 +193,14 @@ table names it, with the same figures as the signed-off runs before it.
 | Slice tree | 220 ps budget | 188.1 ps mean at SS from the slice pin, skew 40.9 ps | release_1_0 |
 | Top slew | 320 ps | no pin over; worst A0 308.2 ps, B0 312.1 ps | release_1_0 |
 | SLVT share | 35% or less per level | slice 0.3%, top A0 1.8%, B0 2.0% | release_1_0 |
-| Slice utilization | 52% at start, 55% or less routed | 53.2% placed, 54.7% routed | mbx_slice_route_5 (placed), release_1_0 (routed) |
+| Slice utilization | 52% at start, 55% or less routed | 53.3% placed, 54.8% routed | mbx_slice_signoff_9 |
 | Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | release_1_0 |
 | Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | release_1_0 |
 | B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes to the database unit, east pins in order (ECO rounds' final DEFs) | release_1_0 |
-| Static IR drop, slice | 1.0% | 0.59% (4.1 mV), fed at the top's M7 crossings | release_1_0 |
+| Static IR drop, slice | 1.0% | VDD 0.59% (4.1 mV), VSS 0.50%, fed at the top's M7 crossings | mbx_slice_signoff_9 |
 | Static IR drop, top | 2.0% | A0 VDD 1.60% (11.2 mV), VSS 1.68% (11.8 mV); B0 1.39% and 1.65% | release_1_0 |
-| Power, workload at TT | none | slice 32.8 mW; block A0 270.7 mW, B0 270.6 mW, each counting 262.5 mW in the slices | release_1_0 |
-| Slice cells | about 24,000 (estimate) | 19,480 at synthesis, 22,854 routed with taps; `LOCAL_LINES` = 128 | mbx_slice_route_6 |
+| Power, workload at TT | none | slice 32.8 mW (mbx_slice_signoff_9); block A0 270.7 mW, B0 270.6 mW, each counting 262.5 mW in the slices | release_1_0 |
+| Slice cells | about 24,000 (estimate) | 19,387 at synthesis, 23,041 routed with taps and spares; `LOCAL_LINES` = 128 | mbx_slice_signoff_9 |
 | Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 44,756 instances after the ECO rounds | mbx_top_eco_3 |
 | Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean in A0 and B0; slice 4 chains | release_1_0 |
 | Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | release_1_0, CI |
@@ -182,22 +208,31 @@ table names it, with the same figures as the signed-off runs before it.
 
 ## Open items
 
-`signoff/pending` is empty: no miss of either top or of the slice is left.
+`signoff/pending` is empty: no sign-off run of the mended RTL has left a
+miss. The tops of the mended RTL are not yet routed or judged: A0's and
+B0's detailed routes, their ECO rounds, their sign-off runs, the own
+checks on both tops (flat timing, insertion and skew, SLVT, utilization,
+spares, top scan shift), B0's equivalence to the mended RTL and the
+comparison of B0's kept pins with A0's are still to run, as one `make
+signoff`.
 
 - `make signoff` runs one ECO round on each top and judges it; a second
   round (`make top-eco2`, `top-b0-eco2`) is kept for a database that the
   first leaves short, and was not run with the present scripts.
-- Six mutants of the slice survive at the release bars (run `release_1_0`,
-  as in `mbx_slice_release_1`), where the top-level testbench alone scores
-  the slice. No short test can catch them, and none was added (run
-  `slice_mutants_1`): the core port's guards at `rtl/mbx_core_port.sv`
-  lines 205, 207, 285 and 342 are redundant logic that no input can make
-  matter, the clock gate's inverted clock (`rtl/mbx_clock_gate.sv`) gives
-  the same result at every rising edge in a zero-delay simulation, and the
-  link receiver's parity drop (`rtl/mbx_link_rx.sv` line 63) is caught by
-  the slice's link bench but cannot be reached from the top's ports. The
-  all-kinds score is at its floor (26 of 30), so one more survivor in
-  another draw would fail the release.
+- Six mutants of the slice survive where the top-level testbench alone
+  scores the slice, as at the release bars (run `mbx_slice_signoff_9`, the
+  same six as in release 1.0). No short test can catch them, and none was
+  added (run `slice_mutants_1`): the core port's guards at
+  `rtl/mbx_core_port.sv` lines 205, 207, 285 and 342 are redundant logic
+  that no input can make matter, the clock gate's inverted clock
+  (`rtl/mbx_clock_gate.sv`) gives the same result at every rising edge in
+  a zero-delay simulation, and the link receiver's parity drop
+  (`rtl/mbx_link_rx.sv` line 63) is caught by the slice's link bench but
+  cannot be reached from the top's ports. The all-kinds score is at its
+  floor (26 of 30). A seventh survivor of the mended RTL's draw, the line
+  pipeline taking an arm in a cycle where stage L1 is held, is caught by
+  a phase of `loads` added for it (arms behind loads that stall bank-0
+  updates).
 - The trunk runs on M4 to M6, which the router chose, where the plan first
   put it on M7; the plan (section 13) gives the arrival for each layer.
 - The top's grid step makes the M9 straps supply pins
