@@ -13,7 +13,7 @@ Baikal-MBX integration notes
 Baikal-MBX is handed to chip integration as one hard block, ``mbx_top``,
 which contains eight instances of the hardened slice ``mbx_slice``. It is
 built in ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C) from the RTL
-frozen at commit ``a38254a``. A0 and B0 are two floorplans of that RTL, and
+frozen at commit ``851dc8d``. A0 and B0 are two floorplans of that RTL, and
 B0 is 25.281 um narrower at the east edge. The slice is the same in both
 revisions. The function is specified in *Baikal-MBX plan*, and the ports and
 registers in *Baikal-MBX interface*.
@@ -25,22 +25,17 @@ The sign-off state of each level is given in the following table.
    ================ ================================== =========================
    Level            Verdict                            Run
    ================ ================================== =========================
-   ``mbx_slice``    SIGNOFF PASS, release bars passed  ``release_1_0``
-   ``mbx_top`` A0   SIGNOFF PASS, release bars passed  ``release_1_0``
-   ``mbx_top`` B0   SIGNOFF PASS, release bars passed  ``release_1_0``
+   ``mbx_slice``    SIGNOFF PASS                       ``mbx_slice_signoff_9``
+   ``mbx_top`` A0   not yet judged                     (being routed)
+   ``mbx_top`` B0   not yet judged                     (being routed)
    ================ ================================== =========================
 
-The verdicts are those of release 1.0, one ``make release`` of all three
-levels from a clean clone of commit ``fb3d1ca``, resumed across two working
-periods (run ``release_1_0``). Each top is signed off on its first ECO
-round, and the own checks pass on the same databases. Each level also
-passes the command's release bars on the release build.
-The release databases are those signed off before in a working copy (runs
-``mbx_slice_signoff_6``, ``mbx_top_signoff_9`` on ECO round
-``mbx_top_eco_7``, ``mbx_top_b0_signoff_3`` on ``mbx_top_b0_eco_5``),
-except for the tops' M9 supply pins (section 7), and every figure of the
-command and of the own checks came out the same. The views in these notes
-are those of the release databases.
+Release 1.0 was built from the first freeze at ``a38254a`` (commit
+``fb3d1ca``, run ``release_1_0``), without the mends of review rows R19 to
+R21, and its three levels passed sign-off and the command's release bars.
+The views and figures in these notes are those of release 1.0 until the
+tops of the mended RTL are signed off. The outlines, pins, clock and reset
+hookup, port budgets, supply pins and scan ports do not change.
 
 2 Outline and pins
 ==================
@@ -125,7 +120,14 @@ A ``core_rst_n`` pulse that is low across a single rising edge of
 ``core_clk`` resets the whole core domain. After release the core ports take
 requests again 261 edges after the first edge that samples ``core_rst_n``
 high, and at most 270. ``coreN_req_ready`` and ``cfg_in_ready`` stay low
-until then.
+until then. The configuration side learns of a core reset through
+synchronizers, so ``cfg_in_ready`` falls only at the fifth ``cfg_clk``
+edge after ``core_rst_n`` falls, or the seventh when the pulse spans no
+``cfg_clk`` edge. A command accepted before then is answered fault or
+waits for the clear and runs. A ``cfg_rst_n`` pulse that spans one rising
+edge of ``cfg_clk`` resets the configuration domain. A command accepted
+before it acts either completes or is lost, which a status command tells,
+and every command accepted after it is answered with its own result.
 
 3.2 Insertion and skew
 ----------------------
