@@ -292,11 +292,11 @@ the top's own core-domain units, so it acts three to four cycles of
 the domain. A reset pulse that spans one rising edge of its clock is
 enough.
 
-A core reset clears every register of the core domain: all local lines
-become absent, every watch is disarmed, every queue, credit and drop counter
-returns to its reset value, and each home then clears its 256 mask words,
-which ends at most 270 cycles after the reset pin is released. Requests caught in the block are
-lost without a response. A command caught in the core domain is abandoned,
+A core reset returns the core domain to its reset state: all local lines
+become absent, every watch is disarmed, every queue, credit and drop
+counter returns to its reset value, and each home then clears its 256 mask
+words, which ends at most 270 cycles after the reset pin is released.
+Requests caught in the block are lost without a response. A command caught in the core domain is abandoned,
 and the configuration side answers it with fault. A command that reaches the
 core domain before the clear has finished waits for it.
 
@@ -312,10 +312,10 @@ result.
 ``cfg_in_ready`` is low while the configuration domain is in reset, while
 the core domain is clearing, and until the core-side sequencer is idle. The
 configuration side learns of a core reset through synchronizers, so
-``cfg_in_ready`` is sampled low from the fifth ``cfg_clk`` edge after
-``core_rst_n`` falls at the latest, or from the seventh when the pulse spans
-no ``cfg_clk`` edge. A command accepted before then is either
-answered fault or waits for the clear and runs. Either outcome can occur,
+``cfg_in_ready`` is sampled low at the latest from the fifth ``cfg_clk``
+edge after ``core_rst_n`` falls, or from the seventh when the pulse spans no
+``cfg_clk`` edge. A command accepted before then is either answered fault
+or waits for the clear and runs. Either outcome can occur,
 depending on the phase of the two clocks.
 
 7 Ordering and collisions

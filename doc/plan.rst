@@ -527,9 +527,9 @@ The reset of one domain alone acts as given in the following table.
 
 No port accepts a transfer while the logic behind it is in reset, except
 that the configuration side learns of a core reset through synchronizers.
-``cfg_in_ready`` is sampled low from the fifth ``cfg_clk`` edge after
-``core_rst_n`` falls at the latest, through the decoder's copy of the pin,
-and from the seventh through the sequencer's idle flag when the pulse spans
+``cfg_in_ready`` is sampled low at the latest from the fifth ``cfg_clk``
+edge after ``core_rst_n`` falls, through the decoder's copy of the pin, or
+from the seventh, through the sequencer's idle flag, when the pulse spans
 no ``cfg_clk`` edge. A command accepted before then is answered fault or waits
 for the clear and runs (*Baikal-MBX interface*, section 6).
 
