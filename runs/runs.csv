@@ -115,3 +115,4 @@ mbx_top_eco_9,"A0 ECO round 1 with spare cells, pin access in the router: repair
 rtl_repair_1,"RTL of 851dc8d: three faults mended (zeroing install against load retries, short resets on the configuration crossing); new checks in loads, cfg_reset and core_reset fail 2/16, 6/16 and 2/8 trials on 74cf1b6 and none on the mended RTL; top function checks pass, 4000 stores per kcycle, wake latency 13",,,,,,,
 mbx_slice_signoff_8,"slice of the mended RTL built (42 min) and judged: electrical fails on slew, 45 pins of one 96-load net in the watch unit at 349 ps against 320 ps; slice ECO now repairs slew to 85% of the limit",,,,,,,
 mbx_slice_signoff_9,"slice of the mended RTL with the ECO's slew repair: SIGNOFF PASS, 28 checks, record 16/16 unchanged; routed 54.8%, power 32.8 mW, mutants 26/30 and 19/20",3.8,0,8.2,0,0,3411.9,
+function_1,"function checks of the RTL of 851dc8d with the testbench of d6a69ce, in a clean-clone CI trial of commit 2f8269e (10 of 10 steps, 4 flow and 3 function threads): top lines 99.65% branches 99.22% mutants 30/30 and 20/20; slice 100% 100% 26/30 and 19/20; 4000 stores per kcycle, wake latency 13",,,,,,,

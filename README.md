@@ -45,10 +45,11 @@ The state of the new layout is as follows.
   (runs `mbx_top_route_8`, `mbx_top_b0_route_5`), and are being routed.
   Neither is signed off, so every top figure in the tables below is still
   that of release 1.0, on the first freeze.
-- The function checks of the mended RTL pass on both levels: bench (11
-  runs, 18.6 s), coverage and mutants (top 30 of 30 and 20 of 20, slice 26
-  of 30 and 19 of 20), with 4000 stores per 1,000 cycles and a wake
-  latency of 13 cycles.
+- The function checks of the mended RTL pass on both levels (run
+  `function_1`, a clean-clone CI trial): bench (11 runs), coverage (top
+  99.6% of lines and 99.2% of branches) and mutants (top 30 of 30 and 20
+  of 20, slice 26 of 30 and 19 of 20), with 4000 stores per 1,000 cycles
+  and a wake latency of 13 cycles.
 
 **Spare cells.** Every level carries spare cells in its base layers, for
 metal-only changes (doc/plan.rst, section 19): clusters of RVT gates, a
@@ -203,8 +204,8 @@ the mended RTL are signed off.
 | Slice cells | about 24,000 (estimate) | 19,387 at synthesis, 23,041 routed with taps and spares; `LOCAL_LINES` = 128 | mbx_slice_signoff_9 |
 | Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 44,756 instances after the ECO rounds | mbx_top_eco_3 |
 | Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean in A0 and B0; slice 4 chains | release_1_0 |
-| Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | release_1_0, CI |
-| Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 with the top's bench, 26 and 18 by its own bench alone (release bars) | release_1_0, CI |
+| Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | function_1 |
+| Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 with the top's bench (function_1); 26 and 18 by its own bench alone at the release bars of release 1.0 | function_1, release_1_0 |
 
 ## Open items
 
