@@ -165,30 +165,31 @@ signoff-slice: signoff-slice-views
 # then the ECO round (repair, its route, the markers step, final report and
 # GDS, the open-net check, which routes again when it finds an open net).
 # The ECO round repairs timing on the routed database into a flow variant of
-# its own, whose final database and GDS are judged. A second round
-# (top-eco2) is kept for a database that the first leaves short.
+# its own, whose final database and GDS are judged. A0 runs a second round
+# on the first one's database (flow/top.mk, TOP_SIGNOFF_VARIANT).
 TOP_BUILD_LOCK    := build/.top-build.lock
 TOP_STAGES        := place cts grt route final eco-repair eco-route eco-markers eco-finish eco-opens
-TOP_LOCKED_STAGES := route eco-route eco-markers eco-opens
+TOP_ECO2_STAGES   := eco2-repair eco2-route eco2-markers eco2-finish eco2-opens
+TOP_LOCKED_STAGES := route eco-route eco-markers eco-opens eco2-route eco2-markers eco2-opens
 
-# $(1) target prefix, $(2) stage name prefix, $(3) threads
+# $(1) target prefix, $(2) stage name prefix, $(3) threads, $(4) stages
 define top_stages
 mkdir -p build
-for stage in $(TOP_STAGES); do \
+for stage in $(4); do \
   lock=; case " $(TOP_LOCKED_STAGES) " in *" $$stage "*) lock="--lock $(TOP_BUILD_LOCK)";; esac; \
   $(STAGE) $$lock $(2)-$$stage $(3) $(MAKE) -j1 $(1)-$$stage TOP_CORES=$(3) || exit 1; \
 done
 endef
 
 signoff-top-build: signoff-slice-views
-	$(call top_stages,top,a0,$(SIGNOFF_CORES))
+	$(call top_stages,top,a0,$(SIGNOFF_CORES),$(TOP_STAGES) $(TOP_ECO2_STAGES))
 
 signoff-top: signoff-top-build signoff-slice
 	$(STAGE) --lock $(TOP_BUILD_LOCK) a0-signoff $(SIGNOFF_CORES) signoff run signoff/mbx_top.toml -j $(SIGNOFF_CORES)
 
 # B0 is the same flow on its own floorplan, judged against the top's limits.
 signoff-top-b0-build: signoff-slice-views
-	$(call top_stages,top-b0,b0,$(SIGNOFF_B0_CORES))
+	$(call top_stages,top-b0,b0,$(SIGNOFF_B0_CORES),$(TOP_STAGES))
 
 signoff-top-b0: signoff-top-b0-build signoff-slice
 	$(STAGE) --lock $(TOP_BUILD_LOCK) b0-signoff $(SIGNOFF_B0_CORES) signoff run signoff/mbx_top_b0.toml -j $(SIGNOFF_B0_CORES)
@@ -216,6 +217,7 @@ signoff-own: signoff-top
 
 # The same scripts on the B0 top, with their reports in folders of their own
 B0_CHECKS = CHECK_SIGNOFF_TOP=build/signoff/mbx_top_b0 CHECK_TOP_RESULTS=build/mbx_top_b0/results/asap7/mbx_top \
+            CHECK_TOP_VARIANT=$(TOP_B0_SIGNOFF_VARIANT) SCAN_TOP_VARIANT=$(TOP_B0_SIGNOFF_VARIANT) \
             FLAT_DIR=build/checks_flat_b0 CLOCK_DIR=build/checks_clock_b0 SLVT_DIR=build/checks_slvt_b0 \
             UTILIZATION_DIR=build/checks_utilization_b0 SPARES_LEVEL=b0 \
             SCAN_TOP_RESULTS=build/mbx_top_b0/results/asap7/mbx_top SCAN_TOP_OUT=build/scan_shift_top_b0

@@ -17,9 +17,10 @@ check-own: check-flat-timing check-clock-insertion check-slvt check-utilization
 
 CHECK_SIGNOFF_TOP   ?= build/signoff/mbx_top
 CHECK_SIGNOFF_SLICE ?= build/signoff/mbx_slice
-# A top's ECO round holds its final database once that stage has run.
+# A top's judged ECO round holds its final database once that stage has run.
 CHECK_TOP_RESULTS   ?= build/mbx_top/results/asap7/mbx_top
-CHECK_TOP_ODB       ?= $(firstword $(wildcard $(CHECK_TOP_RESULTS)/eco/6_final.odb) $(CHECK_TOP_RESULTS)/base/6_final.odb)
+CHECK_TOP_VARIANT   ?= $(TOP_SIGNOFF_VARIANT)
+CHECK_TOP_ODB       ?= $(firstword $(wildcard $(CHECK_TOP_RESULTS)/$(CHECK_TOP_VARIANT)/6_final.odb) $(CHECK_TOP_RESULTS)/base/6_final.odb)
 CHECK_SLICE_ODB     ?= build/mbx_slice/results/asap7/mbx_slice/base/6_final.odb
 
 FLAT_TOP_NETLIST    ?= $(CHECK_SIGNOFF_TOP)/layout/final.v

@@ -16,7 +16,8 @@ SCAN_SLICE_ROUTE_ODB ?= $(firstword $(wildcard $(SCAN_SLICE_RESULTS)/base/5_rout
                                     $(SCAN_SLICE_RESULTS)/cts13/5_route.odb)
 SCAN_SLICE_NETLIST   ?= $(if $(wildcard $(SCAN_SLICE_FINAL)),$(SCAN_SLICE_FINAL),build/scan_slice/mbx_slice_route.v)
 SCAN_TOP_RESULTS     ?= build/mbx_top/results/asap7/mbx_top
-SCAN_TOP_NETLIST     ?= $(firstword $(wildcard $(SCAN_TOP_RESULTS)/eco/6_final.v) $(SCAN_TOP_RESULTS)/base/6_final.v)
+SCAN_TOP_VARIANT     ?= $(TOP_SIGNOFF_VARIANT)
+SCAN_TOP_NETLIST     ?= $(firstword $(wildcard $(SCAN_TOP_RESULTS)/$(SCAN_TOP_VARIANT)/6_final.v) $(SCAN_TOP_RESULTS)/base/6_final.v)
 SCAN_TOP_PLACED_ODB  ?= $(SCAN_TOP_RESULTS)/base/3_place.odb
 SCAN_TOP_OUT         ?= build/scan_shift_top
 

@@ -26,7 +26,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 
 .PHONY: top-views top-synth top-early top-floorplan top-place top-place-report \
         top-band-check top-pin-map top-pin-map-bad top-image \
-        top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-route top-eco-markers top-eco-finish top-eco-opens top-eco2 top-eco2-repair top-layout top-clock-report top-route-image \
+        top-cts top-grt top-route top-final top-eco top-eco-repair top-eco-route top-eco-markers top-eco-finish top-eco-opens top-eco2 top-eco2-repair top-eco2-route top-eco2-markers top-eco2-finish top-eco2-opens top-layout top-clock-report top-route-image \
         top-supply-pins-copy top-spare-trial top-spare-trial-signoff
 
 # --------------------------------------------------------------------------
@@ -133,11 +133,16 @@ top-eco-opens:
 
 # A second round of the same repair on the first round's final database,
 # on its own extraction, into a variant of its own. Routing the repaired
-# nets moves the slack by up to 12 ps (run mbx_top_eco_2). Since the route
-# holds the trunk, the first round has met every check on both tops (runs
-# mbx_top_signoff_9 and mbx_top_b0_signoff_2), so make signoff stops there.
+# nets moves the slack by up to 12 ps (run mbx_top_eco_2). A0's first round
+# of the mended RTL ended at -3.0 ps of setup slack (run mbx_top_eco_10),
+# so A0 is built and judged through round 2.
 TOP_ECO2_VARIANT := eco2
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/mbx_top/$(TOP_ECO2_VARIANT)
+
+# The variant that sign-off, the own checks, the views and the pin
+# comparison read
+TOP_SIGNOFF_VARIANT := $(TOP_ECO2_VARIANT)
+TOP_SIGNOFF_RESULTS := $(TOP_WORK)/results/asap7/mbx_top/$(TOP_SIGNOFF_VARIANT)
 
 top-eco2:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco2-repair
@@ -145,6 +150,9 @@ top-eco2:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-markers TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-finish TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-opens TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
+
+top-eco2-route top-eco2-markers top-eco2-finish top-eco2-opens: top-eco2-%:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-$* TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 
 top-eco2-repair:
 	mkdir -p $(TOP_ECO2_RESULTS)
@@ -232,8 +240,8 @@ top-band-check:
 top-image:
 	openroad -exit -no_splash -python flow/scripts/top_image.py $(TOP_PLACED_ODB) runs/mbx_top_place.png
 
-# The ECO round's database when one exists
-TOP_IMAGE_ODB ?= $(firstword $(wildcard $(TOP_WORK)/results/asap7/mbx_top/eco/6_final.odb) $(TOP_RESULTS)/6_final.odb)
+# The judged ECO round's database when one exists
+TOP_IMAGE_ODB ?= $(firstword $(wildcard $(TOP_SIGNOFF_RESULTS)/6_final.odb) $(TOP_RESULTS)/6_final.odb)
 
 top-route-image:
 	openroad -exit -no_splash -python flow/scripts/top_image.py $(TOP_IMAGE_ODB) runs/mbx_top_route.png

@@ -105,6 +105,10 @@ top-b0-eco-opens:
 # Second repair round, as for A0 (top-eco2)
 TOP_B0_ECO2_RESULTS := $(TOP_B0_WORK)/results/asap7/mbx_top/$(TOP_ECO2_VARIANT)
 
+# B0 is judged on its first round.
+TOP_B0_SIGNOFF_VARIANT := $(TOP_ECO_VARIANT)
+TOP_B0_SIGNOFF_RESULTS := $(TOP_B0_WORK)/results/asap7/mbx_top/$(TOP_B0_SIGNOFF_VARIANT)
+
 top-b0-eco2:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco2-repair
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-route TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
@@ -178,8 +182,8 @@ top-b0-power-sources:
 # The final DEFs of the ECO round by default, else of the route. The
 # floorplans can be compared with
 # PIN_COMPARE_A0=.../2_floorplan.odb.def PIN_COMPARE_B0=.../2_floorplan.odb.def.
-PIN_COMPARE_A0 ?= $(firstword $(wildcard $(TOP_WORK)/results/asap7/mbx_top/eco/6_final.def) $(TOP_RESULTS)/6_final.def)
-PIN_COMPARE_B0 ?= $(firstword $(wildcard $(TOP_B0_WORK)/results/asap7/mbx_top/eco/6_final.def) $(TOP_B0_RESULTS)/6_final.def)
+PIN_COMPARE_A0 ?= $(firstword $(wildcard $(TOP_SIGNOFF_RESULTS)/6_final.def) $(TOP_RESULTS)/6_final.def)
+PIN_COMPARE_B0 ?= $(firstword $(wildcard $(TOP_B0_SIGNOFF_RESULTS)/6_final.def) $(TOP_B0_RESULTS)/6_final.def)
 
 pin-compare:
 	$(PYTHON) scripts/pin_compare.py $(PIN_COMPARE_A0) $(PIN_COMPARE_B0)

@@ -17,19 +17,19 @@ views: views-slice
 # Sources
 # --------------------------------------------------------------------------
 
-# Each level is read from its final results folder. A top's first ECO
+# Each level is read from its final results folder. A top's judged ECO
 # round holds its final files once that stage has run, so it is taken when
 # it exists. Either can be named, for example VIEWS_TOP_VARIANT=base, or a
 # whole folder given by VIEWS_TOP_SOURCE.
 VIEWS_SLICE_SOURCE ?= $(SLICE_RESULTS)
 
 VIEWS_TOP_WORK     ?= $(TOP_WORK)
-VIEWS_TOP_VARIANT  ?= $(if $(wildcard $(VIEWS_TOP_WORK)/results/asap7/mbx_top/eco/6_final.odb),eco,base)
+VIEWS_TOP_VARIANT  ?= $(if $(wildcard $(VIEWS_TOP_WORK)/results/asap7/mbx_top/$(TOP_SIGNOFF_VARIANT)/6_final.odb),$(TOP_SIGNOFF_VARIANT),base)
 VIEWS_TOP_SOURCE   ?= $(VIEWS_TOP_WORK)/results/asap7/mbx_top/$(VIEWS_TOP_VARIANT)
 
 VIEWS_B0_CONFIG    ?= flow/mbx_top_b0/config.mk
 VIEWS_B0_WORK      ?= build/mbx_top_b0
-VIEWS_B0_VARIANT   ?= $(if $(wildcard $(VIEWS_B0_WORK)/results/asap7/mbx_top/eco/6_final.odb),eco,base)
+VIEWS_B0_VARIANT   ?= $(if $(wildcard $(VIEWS_B0_WORK)/results/asap7/mbx_top/$(TOP_B0_SIGNOFF_VARIANT)/6_final.odb),$(TOP_B0_SIGNOFF_VARIANT),base)
 VIEWS_B0_SOURCE    ?= $(VIEWS_B0_WORK)/results/asap7/mbx_top/$(VIEWS_B0_VARIANT)
 
 # The slice's own view target prefixes its paths with the checkout.

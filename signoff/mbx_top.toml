@@ -10,7 +10,7 @@ patience = 4
 # checked against the provisional abstract: -D slice_views=build/mbx_top/provisional
 [vars]
 slice_views = "build/mbx_slice/views"
-eco_variant = "eco"            # ECO round 1; -D eco_variant=eco2 judges an optional second round
+eco_variant = "eco2"           # ECO round 2; -D eco_variant=eco judges the first round
 
 [files]
 synth = "build/mbx_top/results/asap7/mbx_top/base/1_2_yosys.v"
