@@ -22,13 +22,16 @@ The sign-off state of each level is given in the following table.
 
 .. table:: Sign-off state
 
-   ================ ================================== =========================
+   ================ ================================== ==========================
    Level            Verdict                            Run
-   ================ ================================== =========================
-   ``mbx_slice``    SIGNOFF PASS                       ``mbx_slice_signoff_9``
-   ``mbx_top`` A0   not yet judged                     (being routed)
-   ``mbx_top`` B0   not yet judged                     (being routed)
-   ================ ================================== =========================
+   ================ ================================== ==========================
+   ``mbx_slice``    SIGNOFF PASS                       ``mbx_slice_signoff_10``
+   ``mbx_top`` A0   SIGNOFF FAIL, static IR drop only  ``mbx_top_signoff_11``
+   ``mbx_top`` B0   not yet judged                     ``mbx_top_b0_route_5``
+   ================ ================================== ==========================
+
+A0's VDD drop is 2.05% against the top's 2.0% share, in the top row of the
+north margin above slice 2. B0 is routed and was in its first ECO round.
 
 Release 1.0 was built from the first freeze at ``a38254a`` (commit
 ``fb3d1ca``, run ``release_1_0``), without the mends of review rows R19 to

@@ -40,11 +40,19 @@ The state of the new layout is as follows.
   against 320 ps (run `mbx_slice_signoff_8`). Scan shift, the spare
   inventory and utilization pass on the same database. B0 uses the same
   slice.
-- **A0 and B0** are placed and globally routed from the new slice's views
-  without overflow, at +20.6 ps and +20.4 ps of setup slack after repair
-  (runs `mbx_top_route_8`, `mbx_top_b0_route_5`), and are being routed.
-  Neither is signed off, so every top figure in the tables below is still
-  that of release 1.0, on the first freeze.
+- **A0** is routed (run `mbx_top_route_8`) and repaired in two ECO
+  rounds: the first ended 3.0 ps short of setup (`mbx_top_eco_10`), so
+  A0's build now runs a second round, which ended at +5.6 ps setup and
+  +6.3 ps hold with no router marker (`mbx_top_eco_11`). Its sign-off run
+  (`mbx_top_signoff_11`) fails on static IR drop alone: VDD reads 2.05%
+  (14.3 mV) against 2.0% in the top row of the north margin above slice
+  2, where the core-port hold buffers are packed. That row is pending in
+  `signoff/pending`. Flat timing passes in both modes and corners (func SS
+  setup +5.6 ps, FF hold +5.8 ps), and SLVT (1.8%), utilization, the spare
+  inventory and the scan shift of the top's 17 chains pass.
+- **B0** is routed (run `mbx_top_b0_route_5`, 24 markers) and was in its
+  first ECO round when this state was recorded. It is not judged, so the
+  B0 figures in the tables below are still those of release 1.0.
 - The function checks of the mended RTL pass on both levels (run
   `function_1`, a clean-clone CI trial): bench (11 runs), coverage (top
   99.6% of lines and 99.2% of branches) and mutants (top 30 of 30 and 20
@@ -60,17 +68,17 @@ layout at commit 74cf1b6 and has not been run; it stays outside `make
 signoff` and CI. Release 1.1 with spares is deferred behind the new
 layout.
 
-The picture `runs/mbx_top_route_7.png` shows A0's base route with spares
-(green clusters in the band; made by `flow/scripts/top_image.py`). The
-spares of each level are given in the following table (areas from the
+The picture at the top shows A0 of the mended RTL after its second ECO
+round (run `mbx_top_eco_11`), with the spare clusters in green in the band
+(made by `make top-route-image`). The spares of each level are given in the following table (areas from the
 kit's LEF; inventories in `doc/spares_slice.csv`, `doc/spares_a0.csv` and
 `doc/spares_b0.csv`).
 
 | Level | Clusters | Cells | Area | Share | Run |
 | --- | --- | --- | --- | --- | --- |
 | slice | 16 full | 224 (about 1.0% of instances) | 25.4 um2 | 0.20% of the core; routed 54.8% | mbx_slice_signoff_9 |
-| top A0 | 30 full, 18 small over the crossbars | 564 (about 1.3%) | 65.0 um2 | 0.04% of the die | spare_plan_1 (placed) |
-| top B0 | 30 full, 18 small | 564 (planned) | 65.0 um2 | | not yet built |
+| top A0 | 30 full, 18 small over the crossbars | 564 (about 1.3%), all unused and held | 65.0 um2 | 0.04% of the die | mbx_top_eco_11 |
+| top B0 | 30 full, 18 small | 564 (planned; inventory not yet run) | 65.0 um2 | | mbx_top_b0_route_5 (routed) |
 
 | Cell | Slice | Top A0 |
 | --- | --- | --- |
@@ -209,17 +217,16 @@ the mended RTL are signed off.
 
 ## Open items
 
-`signoff/pending` is empty: no sign-off run of the mended RTL has left a
-miss. The tops of the mended RTL are not yet routed or judged: A0's and
-B0's detailed routes, their ECO rounds, their sign-off runs, the own
-checks on both tops (flat timing, insertion and skew, SLVT, utilization,
-spares, top scan shift), B0's equivalence to the mended RTL and the
-comparison of B0's kept pins with A0's are still to run, as one `make
-signoff`.
+`signoff/pending` holds one row: A0's static VDD drop of 2.05% against
+2.0% (run `mbx_top_signoff_11`). Still to run on the mended RTL are B0's
+ECO round, its sign-off (with its equivalence to the mended RTL) and own
+checks, the flat clock insertion and skew of A0, and the comparison of
+B0's kept pins with A0's. The top rows of the targets table are release
+1.0's until those runs give new figures.
 
-- `make signoff` runs one ECO round on each top and judges it; a second
-  round (`make top-eco2`, `top-b0-eco2`) is kept for a database that the
-  first leaves short, and was not run with the present scripts.
+- `make signoff` runs two ECO rounds on A0 and judges the second, and one
+  on B0 (`make top-b0-eco2` is kept for a B0 database that the first
+  round leaves short).
 - Six mutants of the slice survive where the top-level testbench alone
   scores the slice, as at the release bars (run `mbx_slice_signoff_9`, the
   same six as in release 1.0). No short test can catch them, and none was
@@ -291,11 +298,11 @@ A clean run on this machine took about 14 minutes (commit 5ad7983), with the sig
 | `make slice-synth` ... `slice-route`, `slice-eco`, `slice-final` | Slice flow stages, each from the saved database of the stage before; the ECO stage repairs the routed slice and routes it again |
 | `make slice-abstract` | Slice LEF abstract and Liberty views from the final slice, one corner a session |
 | `make top-synth` ... `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | Top flow stages |
-| `make top-eco`, `top-eco2` | The ECO round on the routed top (a repair, a route with the clock trunk held, a second route of the nets that the route left marked, the final report and GDS, and an open-net check), and an optional second round on its result |
+| `make top-eco`, `top-eco2` | The ECO round on the routed top (a repair, a route with the clock trunk held, a second route of the nets that the route left marked, the final report and GDS, and an open-net check), and the second round on its result, which A0's build runs |
 | `make check-floorplan`, `top-pin-map` | Floorplan and scan-plan check of the placed slice, A0 pin map with the R4 rule |
 | `make check-own`, `scan-shift-slice`, `scan-shift-top` | Own checks: flat timing, flat insertion and skew, SLVT share, utilization and channels, scan shift simulation |
 | `make power-sources` | Supply feed points of both levels for IR drop |
 | `make top-b0-*`, `pin-compare`, `pin-compare-bad` | B0 flow stages on the same scripts, comparison of B0's kept pins with A0's and its failing cases |
 | `make views` | Hand-off views of the slice and both tops (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin maps) |
-| `make -j3 -k signoff` | Every level built to GDS with the ECO round, the A0 and B0 tops side by side (8 and 6 threads) with their detailed routes and sign-off runs one at a time under a lock, the slice judged on one thread, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs. Each stage runs through `scripts/stage.sh`, which logs its start, end, threads and peak memory in `build/stages/stages.log`; with `RESUME=1` a stage that ended with status 0 earlier is kept, so a run cut off by a stop goes on from the stage that was cut off |
+| `make -j3 -k signoff` | Every level built to GDS with its ECO rounds (two on A0, one on B0), the A0 and B0 tops side by side (8 and 6 threads) with their detailed routes and sign-off runs one at a time under a lock, the slice judged on one thread, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs. Each stage runs through `scripts/stage.sh`, which logs its start, end, threads and peak memory in `build/stages/stages.log`; with `RESUME=1` a stage that ended with status 0 earlier is kept, so a run cut off by a stop goes on from the stage that was cut off |
 | `make release` | `make -j3 -k signoff RESUME=1`, the views of all three levels with the pin maps, then `signoff run --release` on each level that passed; the machine's used memory is sampled into `build/stages/memory.log`. `scripts/stage_table.py` prints the stage table of a run |
