@@ -121,3 +121,4 @@ mbx_top_route_8,"A0 of the mended RTL: placed +6.2 ps at SS, global route 0 over
 mbx_top_eco_10,"A0 ECO round 1 of the mended RTL on run mbx_top_route_8: tap delay kept (span centred), setup repair to +1.8 ps estimated, 214 hold buffers, route 0 markers (49 min, 18.7 GB); final report setup -3.0 ps (TNS -3.6 ps) on a request crossbar head-gate enable, so A0 now runs a second round",-3.0,-3.6,,,0,,
 mbx_top_b0_route_5,"B0 of the mended RTL: placed +1.6 ps at SS, global route 0 overflow (16.88%) and +20.4 ps after repair, detailed route 24 markers (93 min at 6 threads beside A0's ECO rounds, 23.1 GB); finish report setup -30.9 ps, TNS -414.4 ps, hold -2.6 ps",-30.9,-414.4,-2.6,0,24,,
 mbx_top_eco_11,"A0 ECO round 2 on run mbx_top_eco_10 (10 ps margin): 12 cells resized, 130 hold buffers, 296 nets routed again with 0 markers (53 min, 18.6 GB); final report setup +5.6 ps, hold +6.3 ps",5.6,0,6.3,,0,,
+mbx_top_signoff_11,"sign-off of A0 after ECO round 2 (run mbx_top_eco_11), cut by the end of the working period after 29 checks: 25 pass (timing, routing, LVS, equivalence, mutants among them), IR fails on VDD 2.05% against 2.0% in the north margin above slice 2, DRC and record not reported; own checks pass except flat skew 100.6 ps at SS",5.6,0,5.8,,,,

@@ -44,12 +44,16 @@ The state of the new layout is as follows.
   rounds: the first ended 3.0 ps short of setup (`mbx_top_eco_10`), so
   A0's build now runs a second round, which ended at +5.6 ps setup and
   +6.3 ps hold with no router marker (`mbx_top_eco_11`). Its sign-off run
-  (`mbx_top_signoff_11`) fails on static IR drop alone: VDD reads 2.05%
-  (14.3 mV) against 2.0% in the top row of the north margin above slice
-  2, where the core-port hold buffers are packed. That row is pending in
-  `signoff/pending`. Flat timing passes in both modes and corners (func SS
-  setup +5.6 ps, FF hold +5.8 ps), and SLVT (1.8%), utilization, the spare
-  inventory and the scan shift of the top's 17 chains pass.
+  (`mbx_top_signoff_11`) had passed 25 checks, timing, routing, LVS,
+  equivalence and mutants among them, and failed one, static IR drop: VDD
+  reads 2.05% (14.3 mV) against 2.0% in the top row of the north margin
+  above slice 2, where the core-port hold buffers are packed. Its DRC and
+  record checks had not reported when this state was recorded. Of the own
+  checks, flat timing passes in both modes and corners (func SS setup +5.6
+  ps, FF hold +5.8 ps), as do SLVT (1.8%), utilization, the spare
+  inventory and the scan shift of the top's 17 chains, but the flat skew
+  at SS is 100.6 ps against 100 ps (insertion 472.8 to 573.4 ps; 73.6 ps
+  at FF). Both misses are pending in `signoff/pending`.
 - **B0** is routed (run `mbx_top_b0_route_5`, 24 markers) and was in its
   first ECO round when this state was recorded. It is not judged, so the
   B0 figures in the tables below are still those of release 1.0.
@@ -217,11 +221,11 @@ the mended RTL are signed off.
 
 ## Open items
 
-`signoff/pending` holds one row: A0's static VDD drop of 2.05% against
-2.0% (run `mbx_top_signoff_11`). Still to run on the mended RTL are B0's
-ECO round, its sign-off (with its equivalence to the mended RTL) and own
-checks, the flat clock insertion and skew of A0, and the comparison of
-B0's kept pins with A0's. The top rows of the targets table are release
+`signoff/pending` holds two rows for A0 of the mended RTL: the static VDD
+drop of 2.05% against 2.0% (run `mbx_top_signoff_11`) and the flat skew
+of 100.6 ps against 100 ps at SS. A0's DRC and record checks, B0's
+sign-off (with its equivalence to the mended RTL) and own checks, and the
+comparison of B0's kept pins with A0's are still to run. The top rows of the targets table are release
 1.0's until those runs give new figures.
 
 - `make signoff` runs two ECO rounds on A0 and judges the second, and one
