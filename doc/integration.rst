@@ -33,7 +33,7 @@ The sign-off state of each level is given in the following table.
 A0's VDD drop is 2.05% against the top's 2.0% share, in the top row of the
 north margin above slice 2, and its flat core_clk skew is 100.6 ps at SS
 against 100 ps. Its DRC and record checks had not reported. B0 is routed,
-has finished its first ECO round and is not yet judged.
+its first ECO round ends 3.8 ps short of hold, and it is not yet judged.
 
 Release 1.0 was built from the first freeze at ``a38254a`` (commit
 ``fb3d1ca``, run ``release_1_0``), without the mends of review rows R19 to

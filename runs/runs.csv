@@ -122,3 +122,4 @@ mbx_top_eco_10,"A0 ECO round 1 of the mended RTL on run mbx_top_route_8: tap del
 mbx_top_b0_route_5,"B0 of the mended RTL: placed +1.6 ps at SS, global route 0 overflow (16.88%) and +20.4 ps after repair, detailed route 24 markers (93 min at 6 threads beside A0's ECO rounds, 23.1 GB); finish report setup -30.9 ps, TNS -414.4 ps, hold -2.6 ps",-30.9,-414.4,-2.6,0,24,,
 mbx_top_eco_11,"A0 ECO round 2 on run mbx_top_eco_10 (10 ps margin): 12 cells resized, 130 hold buffers, 296 nets routed again with 0 markers (53 min, 18.6 GB); final report setup +5.6 ps, hold +6.3 ps",5.6,0,6.3,,0,,
 mbx_top_signoff_11,"sign-off of A0 after ECO round 2 (run mbx_top_eco_11), cut by the end of the working period after 29 checks: 25 pass (timing, routing, LVS, equivalence, mutants among them), IR fails on VDD 2.05% against 2.0% in the north margin above slice 2, DRC and record not reported; own checks pass except flat skew 100.6 ps at SS",5.6,0,5.8,,,,
+mbx_top_b0_eco_6,"B0 ECO round 1 of the mended RTL on run mbx_top_b0_route_5: one of three tap delay buffers out (18.3 ps), 26 cells resized, 1805 hold buffers, 3712 nets routed again with 0 markers (71 min at 6 threads beside A0's round 2); final report setup +4.3 ps, hold -3.8 ps, so B0 is short of hold on its first round; its sign-off run was cut by the end of the working period",4.3,0,-3.8,,0,,

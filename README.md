@@ -54,9 +54,11 @@ The state of the new layout is as follows.
   inventory and the scan shift of the top's 17 chains, but the flat skew
   at SS is 100.6 ps against 100 ps (insertion 472.8 to 573.4 ps; 73.6 ps
   at FF). Both misses are pending in `signoff/pending`.
-- **B0** is routed (run `mbx_top_b0_route_5`, 24 markers) and was in its
-  first ECO round when this state was recorded. It is not judged, so the
-  B0 figures in the tables below are still those of release 1.0.
+- **B0** is routed (run `mbx_top_b0_route_5`, 24 markers) and repaired in
+  one ECO round, which routes clean but ends at -3.8 ps of hold on the
+  flow's extraction (run `mbx_top_b0_eco_6`), so B0 needs a second round
+  as A0 did. It is not judged, so the B0 figures in the tables below are
+  still those of release 1.0.
 - The function checks of the mended RTL pass on both levels (run
   `function_1`, a clean-clone CI trial): bench (11 runs), coverage (top
   99.6% of lines and 99.2% of branches) and mutants (top 30 of 30 and 20
