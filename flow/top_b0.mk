@@ -15,7 +15,7 @@ TOP_B0_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_B0_CONFIG) \
               WORK_HOME=$(TOP_B0_WORK) NUM_CORES=$(TOP_CORES)
 
 .PHONY: top-b0-synth top-b0-early top-b0-floorplan top-b0-place top-b0-place-report top-b0-pin-map \
-        top-b0-cts top-b0-grt top-b0-route top-b0-final top-b0-eco top-b0-eco-repair top-b0-eco-route top-b0-eco-markers top-b0-eco-finish top-b0-eco-opens top-b0-eco2 top-b0-eco2-repair top-b0-layout top-b0-clock-report \
+        top-b0-cts top-b0-grt top-b0-route top-b0-final top-b0-eco top-b0-eco-repair top-b0-eco-route top-b0-eco-markers top-b0-eco-finish top-b0-eco-opens top-b0-eco2 top-b0-eco2-repair top-b0-eco2-route top-b0-eco2-markers top-b0-eco2-finish top-b0-eco2-opens top-b0-layout top-b0-clock-report \
         top-b0-image top-b0-power-sources pin-compare pin-compare-bad
 
 # --------------------------------------------------------------------------
@@ -105,8 +105,9 @@ top-b0-eco-opens:
 # Second repair round, as for A0 (top-eco2)
 TOP_B0_ECO2_RESULTS := $(TOP_B0_WORK)/results/asap7/mbx_top/$(TOP_ECO2_VARIANT)
 
-# B0 is judged on its first round.
-TOP_B0_SIGNOFF_VARIANT := $(TOP_ECO_VARIANT)
+# B0's first round of the mended RTL ended 3.8 ps short of hold (run
+# mbx_top_b0_eco_6), so B0 is built and judged through round 2 as well.
+TOP_B0_SIGNOFF_VARIANT := $(TOP_ECO2_VARIANT)
 TOP_B0_SIGNOFF_RESULTS := $(TOP_B0_WORK)/results/asap7/mbx_top/$(TOP_B0_SIGNOFF_VARIANT)
 
 top-b0-eco2:
@@ -115,6 +116,9 @@ top-b0-eco2:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-markers TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-finish TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-opens TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
+
+top-b0-eco2-route top-b0-eco2-markers top-b0-eco2-finish top-b0-eco2-opens: top-b0-eco2-%:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-b0-eco-$* TOP_ECO_VARIANT=$(TOP_ECO2_VARIANT)
 
 top-b0-eco2-repair:
 	mkdir -p $(TOP_B0_ECO2_RESULTS)

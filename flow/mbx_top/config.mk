@@ -148,6 +148,11 @@ export TOP_SLICE_INSERTION   ?= 177
 # of run mbx_slice_signoff_6). The routed top's span is centred on it.
 export TOP_SLICE_CENTRE      ?= 167
 
+# A routed leaf whose first register comes more than this (ps, SS) before
+# the mean of the top's registers is delayed in the ECO round. Half the
+# skew limit, since the top's span is centred on the slices' span.
+export TOP_LEAF_LEAD         ?= 50
+
 # Repair margins of the tree, global route and ECO stages. Routed wire in
 # the crossbar's band read up to 45 ps slower than its global route
 # (runs mbx_top_route_2 and mbx_top_signoff_1), so setup is repaired with

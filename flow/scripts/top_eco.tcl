@@ -159,6 +159,66 @@ foreach entry [lsort -integer -decreasing -index 0 $tap_delays] {
 utl::info FLW 999 [format "ECO: tap delay, %d of %d buffers taken out, centre of the top registers' span %.1f ps to about %.1f ps, target %.1f ps." \
     $tap_removed [llength $tap_delays] $tap_start $tap_centre $tap_target]
 
+# --------------------------------------------------------------------------
+# Early leaves
+# --------------------------------------------------------------------------
+# A leaf net whose first register comes more than TOP_LEAF_LEAD before the
+# mean of the top's registers gets LVT delay buffers between its driver and
+# its registers, one at a time. The tree builder left one clock gate's
+# eight registers 60 ps before that mean and 17 ps ahead of every other
+# leaf on A0, which set the flat skew of 100.6 ps (run mbx_top_signoff_11).
+set leaf_master   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set register_mean [eco_mean_arrival $eco_register_pins]
+set leaf_bound    [expr {$register_mean - $::env(TOP_LEAF_LEAD)}]
+set leaves {}
+foreach pin $eco_register_pins {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set leaf_added 0
+dict for {net_name pins} $leaves {
+    set early [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    if {$early >= $leaf_bound} {
+        continue
+    }
+    set net    [$block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^clk_(trunk_\d+|root|h1_\w+|h2_\d+)$} [$driver getName]]} {
+        utl::warn FLW 979 [format "ECO: leaf %s of the held trunk starts at %.1f ps, not delayed." $net_name $early]
+        continue
+    }
+    lassign [$driver getLocation] x y
+    set start $early
+    set added 0
+    while {$early < $leaf_bound && $added < 3} {
+        incr leaf_added
+        incr added
+        set name   leaf_delay_$leaf_added
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net   $output
+        set early [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    }
+    utl::info FLW 978 [format "ECO: leaf %s, %d delay buffers, first register %.1f ps to %.1f ps, bound %.1f ps." \
+        $net_name $added $start $early $leaf_bound]
+}
+utl::info FLW 978 [format "ECO: early leaves, %d delay buffers, registers' mean %.1f ps, bound %.1f ps." \
+    $leaf_added $register_mean $leaf_bound]
+
 # Slew and load first, on the extracted wire. The scan enable tree is held
 # against setup repair, and freed only for this step.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -229,6 +289,27 @@ dict for {name master} $masters {
         lappend locked $inst
     }
 }
+
+# New cells stay out of the two rows along the north and south die edges.
+# Their shared outer rail has no strap via wherever a margin strap is cut
+# back from a port stub (below), so over a slice's port row it is fed only
+# along the rail. The hold buffers that round 1 put there drew VDD 2.05%
+# low at the north edge over slice 2 (run mbx_top_signoff_11).
+set row_boxes [lsort -integer -index 1 [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set edge_blockages {}
+foreach rows [list [lrange $row_boxes 0 1] [lrange $row_boxes end-1 end]] {
+    set x_min [tcl::mathfunc::min {*}[lmap box $rows {lindex $box 0}]]
+    set y_min [tcl::mathfunc::min {*}[lmap box $rows {lindex $box 1}]]
+    set x_max [tcl::mathfunc::max {*}[lmap box $rows {lindex $box 2}]]
+    set y_max [tcl::mathfunc::max {*}[lmap box $rows {lindex $box 3}]]
+    lappend edge_blockages [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
+}
+utl::info FLW 977 [format "ECO: new cells kept out of the edge rows %.3f to %.3f um and %.3f to %.3f um." \
+    {*}[lmap value [list [lindex $row_boxes 0 1] [lindex $row_boxes 1 3] \
+        [lindex $row_boxes end-1 1] [lindex $row_boxes end 3]] {expr {$value / double([$block getDefUnits])}}]]
 # New and resized cells keep a site clear on either side. The first ECO run
 # stopped in detailed route on a flop's scan input without an access point
 # (DRT-1231, run mbx_top_eco_1), a pin-access failure that abutting ECO
@@ -236,6 +317,9 @@ dict for {name master} $masters {
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+foreach blockage $edge_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
