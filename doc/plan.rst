@@ -928,7 +928,20 @@ each M8 strap nearest to the slice pins of its rail. The band's straps stop
 edges, and the rows and rails two rows short, so that no top shape lies
 beside a slice pin. With 0.5 um at the band edges the straps ended 17 nm
 short of the first row's outer rail, which then had no via in the band
-(VSS drop 2.15% beside slice 4, run ``mbx_top_signoff_2``). The drops of the two levels add, so the
+(VSS drop 2.15% beside slice 4, run ``mbx_top_signoff_2``).
+
+Over each slice's port row the ECO round cuts every margin M5 strap back
+from the port stub above it, because the strap's via to the edge M6 strap
+stood too close to the stub for the router. The outer rail, which serves the
+two rows along the die edge, then has no strap via over the port row and is
+fed only along itself from both ends of the row. In the first ECO round of
+the mended RTL 100 hold buffers went into those two rows above slice 2, and
+VDD fell 2.05% there (run ``mbx_top_signoff_11``). The ECO rounds therefore
+keep new cells out of the two edge rows at the north and south edges. The
+margin's other rails stay tied together every 10.8 um by the cut straps, so
+they share the current of the port rows' hold buffers.
+
+The drops of the two levels add, so the
 static limit of 3% per rail is shared out as 2.0% for the top and 1.0% for a
 slice. The macros are counted at 3.0 mW per ``fakeram_256x64`` and 1.5 mW per
 ``fakeram7_128x64`` and ``fakeram7_256x32``, 15.0 mW for each slice.
@@ -1028,6 +1041,16 @@ the slice's clock port at SS, port driver included, with 38.1 ps of skew
 tree behind their clock gates, about one gate delay ahead of the registers,
 because wiring them straight to the tree added about 290 hold buffers and
 raised the skew to 51 to 61 ps (run ``mbx_slice_cts_8``).
+
+The ECO round times the routed top before its repair. It first takes delay
+buffers out of the tap while the centre of the top registers' span lies more
+than half a buffer after the centre of the slices' span (the slice clock
+pins' mean plus 167 ps). A leaf whose first register then comes more than
+50 ps, half the skew limit, before the mean of the top's registers gets LVT
+delay buffers between its driver and its registers. One clock gate of the
+update crossbar's input 7 had eight registers 60 ps before that mean and
+17 ps ahead of every other leaf, and it alone set the flat skew of 100.6 ps
+(run ``mbx_top_signoff_11``).
 
 Measured flat on the routed levels, insertion to the 47,366 register and
 SRAM clock pins of the block is 449.0 to 541.4 ps at SS, a skew of 92.4 ps,
