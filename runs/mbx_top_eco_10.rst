@@ -34,8 +34,11 @@ beside it on six threads.
 The tap trim kept both delay buffers, since the top registers' span was
 already centred on the slices' (526.7 ps against 524.4 ps). Setup repair
 took the base route from -27.7 ps to +1.8 ps on the repair's estimate,
-short of its 5 ps margin, and hold repair put 214 buffers on the slice
-inputs. The route of the 4,457 changed nets took 49 minutes (18.7 GB) and
+short of its 5 ps margin, and hold repair put buffers on the slice
+inputs. The count of 214 in the excerpt above is not borne out by the
+round's final database, which holds 2,206 more cells named ``hold*`` than
+the base route (counted later on the kept database). The round's log was
+overwritten by a later run, so the excerpt could not be read again. The route of the 4,457 changed nets took 49 minutes (18.7 GB) and
 left no marker, so the markers step had nothing to do. On the final
 extraction the round is 3.0 ps short of setup.
 

@@ -60,7 +60,7 @@ report, SS setup and FF hold).
      - -3.0
      - -3.6
      - -0.4
-     - 214
+     - 2,206 (database count)
      - 0
    * - round 2 (this run)
      - +5.6

@@ -118,7 +118,7 @@ mbx_slice_signoff_9,"slice of the mended RTL with the ECO's slew repair: SIGNOFF
 function_1,"function checks of the RTL of 851dc8d with the testbench of d6a69ce, in a clean-clone CI trial of commit 2f8269e (10 of 10 steps, 4 flow and 3 function threads): top lines 99.65% branches 99.22% mutants 30/30 and 20/20; slice 100% 100% 26/30 and 19/20; 4000 stores per kcycle, wake latency 13",,,,,,,
 mbx_slice_signoff_10,"slice built again from the committed files after the build area was lost (49.5 min at 8 threads) and judged on 1 thread: SIGNOFF PASS, 28 checks, record 16/16, every figure equal to run mbx_slice_signoff_9",3.8,0,8.2,0,0,3411.9,
 mbx_top_route_8,"A0 of the mended RTL: placed +6.2 ps at SS, global route 0 overflow (14.84%) and +20.6 ps after repair, detailed route 21 markers (68 min at 8 threads, 20.3 GB); finish report setup -27.7 ps, TNS -212.7 ps, hold -4.7 ps",-27.7,-212.7,-4.7,0,21,,
-mbx_top_eco_10,"A0 ECO round 1 of the mended RTL on run mbx_top_route_8: tap delay kept (span centred), setup repair to +1.8 ps estimated, 214 hold buffers, route 0 markers (49 min, 18.7 GB); final report setup -3.0 ps (TNS -3.6 ps) on a request crossbar head-gate enable, so A0 now runs a second round",-3.0,-3.6,,,0,,
+mbx_top_eco_10,"A0 ECO round 1 of the mended RTL on run mbx_top_route_8: tap delay kept (span centred), setup repair to +1.8 ps estimated, 2206 hold buffers (database count), route 0 markers (49 min, 18.7 GB); final report setup -3.0 ps (TNS -3.6 ps) on a request crossbar head-gate enable, so A0 now runs a second round",-3.0,-3.6,,,0,,
 mbx_top_b0_route_5,"B0 of the mended RTL: placed +1.6 ps at SS, global route 0 overflow (16.88%) and +20.4 ps after repair, detailed route 24 markers (93 min at 6 threads beside A0's ECO rounds, 23.1 GB); finish report setup -30.9 ps, TNS -414.4 ps, hold -2.6 ps",-30.9,-414.4,-2.6,0,24,,
 mbx_top_eco_11,"A0 ECO round 2 on run mbx_top_eco_10 (10 ps margin): 12 cells resized, 130 hold buffers, 296 nets routed again with 0 markers (53 min, 18.6 GB); final report setup +5.6 ps, hold +6.3 ps",5.6,0,6.3,,0,,
 mbx_top_signoff_11,"sign-off of A0 after ECO round 2 (run mbx_top_eco_11), cut by the end of the working period after 29 checks: 25 pass (timing, routing, LVS, equivalence, mutants among them), IR fails on VDD 2.05% against 2.0% in the north margin above slice 2, DRC and record not reported; own checks pass except flat skew 100.6 ps at SS",5.6,0,5.8,,,,

@@ -230,9 +230,9 @@ sign-off (with its equivalence to the mended RTL) and own checks, and the
 comparison of B0's kept pins with A0's are still to run. The top rows of the targets table are release
 1.0's until those runs give new figures.
 
-- `make signoff` runs two ECO rounds on A0 and judges the second, and one
-  on B0 (`make top-b0-eco2` is kept for a B0 database that the first
-  round leaves short).
+- `make signoff` runs two ECO rounds on each top and judges the second,
+  because the first round of the mended RTL left A0 3.0 ps short of setup
+  and B0 3.8 ps short of hold.
 - Six mutants of the slice survive where the top-level testbench alone
   scores the slice, as at the release bars (run `mbx_slice_signoff_9`, the
   same six as in release 1.0). No short test can catch them, and none was
@@ -304,11 +304,11 @@ A clean run on this machine took about 14 minutes (commit 5ad7983), with the sig
 | `make slice-synth` ... `slice-route`, `slice-eco`, `slice-final` | Slice flow stages, each from the saved database of the stage before; the ECO stage repairs the routed slice and routes it again |
 | `make slice-abstract` | Slice LEF abstract and Liberty views from the final slice, one corner a session |
 | `make top-synth` ... `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | Top flow stages |
-| `make top-eco`, `top-eco2` | The ECO round on the routed top (a repair, a route with the clock trunk held, a second route of the nets that the route left marked, the final report and GDS, and an open-net check), and the second round on its result, which A0's build runs |
+| `make top-eco`, `top-eco2` | The ECO round on the routed top (a repair, a route with the clock trunk held, a second route of the nets that the route left marked, the final report and GDS, and an open-net check), and the second round on its result (`top-b0-eco`, `top-b0-eco2` for B0) |
 | `make check-floorplan`, `top-pin-map` | Floorplan and scan-plan check of the placed slice, A0 pin map with the R4 rule |
 | `make check-own`, `scan-shift-slice`, `scan-shift-top` | Own checks: flat timing, flat insertion and skew, SLVT share, utilization and channels, scan shift simulation |
 | `make power-sources` | Supply feed points of both levels for IR drop |
 | `make top-b0-*`, `pin-compare`, `pin-compare-bad` | B0 flow stages on the same scripts, comparison of B0's kept pins with A0's and its failing cases |
 | `make views` | Hand-off views of the slice and both tops (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin maps) |
-| `make -j3 -k signoff` | Every level built to GDS with its ECO rounds (two on A0, one on B0), the A0 and B0 tops side by side (8 and 6 threads) with their detailed routes and sign-off runs one at a time under a lock, the slice judged on one thread, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs. Each stage runs through `scripts/stage.sh`, which logs its start, end, threads and peak memory in `build/stages/stages.log`; with `RESUME=1` a stage that ended with status 0 earlier is kept, so a run cut off by a stop goes on from the stage that was cut off |
+| `make -j3 -k signoff` | Every level built to GDS with its two ECO rounds on each top, the A0 and B0 tops side by side (8 and 6 threads) with their detailed routes and sign-off runs one at a time under a lock, the slice judged on one thread, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs. Each stage runs through `scripts/stage.sh`, which logs its start, end, threads and peak memory in `build/stages/stages.log`; with `RESUME=1` a stage that ended with status 0 earlier is kept, so a run cut off by a stop goes on from the stage that was cut off |
 | `make release` | `make -j3 -k signoff RESUME=1`, the views of all three levels with the pin maps, then `signoff run --release` on each level that passed; the machine's used memory is sampled into `build/stages/memory.log`. `scripts/stage_table.py` prints the stage table of a run |
