@@ -165,8 +165,8 @@ signoff-slice: signoff-slice-views
 # then the ECO round (repair, its route, the markers step, final report and
 # GDS, the open-net check, which routes again when it finds an open net).
 # The ECO round repairs timing on the routed database into a flow variant of
-# its own. Both tops run a second round on the first one's database, whose
-# final database and GDS are judged (flow/top.mk, TOP_SIGNOFF_VARIANT).
+# its own. A0 runs a second round on the first one's database and is judged
+# on it (flow/top.mk, TOP_SIGNOFF_VARIANT); B0 is judged on its first.
 TOP_BUILD_LOCK    := build/.top-build.lock
 TOP_STAGES        := place cts grt route final eco-repair eco-route eco-markers eco-finish eco-opens
 TOP_ECO2_STAGES   := eco2-repair eco2-route eco2-markers eco2-finish eco2-opens
@@ -189,7 +189,7 @@ signoff-top: signoff-top-build signoff-slice
 
 # B0 is the same flow on its own floorplan, judged against the top's limits.
 signoff-top-b0-build: signoff-slice-views
-	$(call top_stages,top-b0,b0,$(SIGNOFF_B0_CORES),$(TOP_STAGES) $(TOP_ECO2_STAGES))
+	$(call top_stages,top-b0,b0,$(SIGNOFF_B0_CORES),$(TOP_STAGES))
 
 signoff-top-b0: signoff-top-b0-build signoff-slice
 	$(STAGE) --lock $(TOP_BUILD_LOCK) b0-signoff $(SIGNOFF_B0_CORES) signoff run signoff/mbx_top_b0.toml -j $(SIGNOFF_B0_CORES)

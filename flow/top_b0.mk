@@ -105,9 +105,10 @@ top-b0-eco-opens:
 # Second repair round, as for A0 (top-eco2)
 TOP_B0_ECO2_RESULTS := $(TOP_B0_WORK)/results/asap7/mbx_top/$(TOP_ECO2_VARIANT)
 
-# B0's first round of the mended RTL ended 3.8 ps short of hold (run
-# mbx_top_b0_eco_6), so B0 is built and judged through round 2 as well.
-TOP_B0_SIGNOFF_VARIANT := $(TOP_ECO2_VARIANT)
+# B0 is judged on its first round, which meets setup and hold. A second
+# round on it lost 4.2 ps of setup in its route (+3.0 ps to -1.2 ps, run
+# mbx_top_b0_eco_8), and top-b0-eco2 stays for a first round left short.
+TOP_B0_SIGNOFF_VARIANT := $(TOP_ECO_VARIANT)
 TOP_B0_SIGNOFF_RESULTS := $(TOP_B0_WORK)/results/asap7/mbx_top/$(TOP_B0_SIGNOFF_VARIANT)
 
 top-b0-eco2:

@@ -11,7 +11,7 @@ patience = 4
 # The slices are A0's, with the same views and GDS.
 [vars]
 slice_views = "build/mbx_slice/views"
-eco_variant = "eco2"           # ECO round 2; -D eco_variant=eco judges the first round
+eco_variant = "eco"            # ECO round 1; -D eco_variant=eco2 judges a second round
 
 [files]
 synth = "build/mbx_top_b0/results/asap7/mbx_top/base/1_2_yosys.v"
