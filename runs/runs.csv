@@ -127,3 +127,6 @@ mbx_top_eco_12,"A0 ECO round 1 again on run mbx_top_route_8 with new cells kept 
 mbx_top_b0_eco_7,"B0 ECO round 1 again on run mbx_top_b0_route_5 with new cells kept out of the die-edge rows and the early-leaf delay: one of three tap delay buffers out (18.3 ps), 1 leaf buffer (447.7 to 464.2 ps), 2006 hold buffers, 4106 nets routed again with 0 markers (77 min at 6 threads beside A0 and a CI trial, 17.5 GB); final report setup +3.0 ps, hold +4.5 ps",3.0,0,4.5,,0,6923.5,
 mbx_top_eco_13,"A0 ECO round 2 on run mbx_top_eco_12 (10 ps margin): no tap or leaf change (span centre 528.2 ps), 5 cells resized, 50 hold buffers, 119 nets routed again with 0 markers (64 min, 18.5 GB); final report setup +4.6 ps, hold +6.8 ps",4.6,0,6.8,,0,7013.4,
 mbx_top_b0_eco_8,"B0 ECO round 2 on run mbx_top_b0_eco_7 (10 ps margin): 6 cells resized, 27 hold buffers, 77 nets routed again with 0 markers (77 min, 17.5 GB); final report setup -1.2 ps on a request crossbar head-gate enable, hold +6.7 ps; not kept, B0 is judged on round 1",-1.2,-1.2,6.7,,0,6925.5,
+mbx_top_signoff_12,"sign-off of A0 after the new ECO round 2 (run mbx_top_eco_13), stopped after 25 min: drop passes on both rails but the stale pending VDD row failed the ir check; own checks on its extraction all pass (flat skew 87.1 ps SS, 67.7 ps FF)",4.6,0,,,,,
+mbx_top_signoff_13,"A0 of the mended RTL: SIGNOFF PASS, 30 checks, record 17/17, DRC pass; IR VDD 1.47% VSS 1.67%; 270.7 mW",4.6,0,9.0,,0,6906.1,
+mbx_top_b0_signoff_4,"B0 of the mended RTL on ECO round 1 (run mbx_top_b0_eco_7): SIGNOFF PASS, 30 checks, record 17/17, DRC pass, equivalence to the mended RTL; IR VDD 1.31% VSS 1.67%; 270.6 mW; own checks pass (flat skew 97.2 ps SS), pin comparison passes",3.0,0,7.7,,0,6820.9,
