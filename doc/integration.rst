@@ -26,20 +26,20 @@ The sign-off state of each level is given in the following table.
    Level            Verdict                            Run
    ================ ================================== ==========================
    ``mbx_slice``    SIGNOFF PASS                       ``mbx_slice_signoff_10``
-   ``mbx_top`` A0   SIGNOFF FAIL, static IR drop only  ``mbx_top_signoff_11``
-   ``mbx_top`` B0   not yet judged                     ``mbx_top_b0_route_5``
+   ``mbx_top`` A0   SIGNOFF PASS                       ``mbx_top_signoff_13``
+   ``mbx_top`` B0   SIGNOFF PASS                       ``mbx_top_b0_signoff_4``
    ================ ================================== ==========================
 
-A0's VDD drop is 2.05% against the top's 2.0% share, in the top row of the
-north margin above slice 2, and its flat core_clk skew is 100.6 ps at SS
-against 100 ps. Its DRC and record checks had not reported. B0 is routed,
-its first ECO round ends 3.8 ps short of hold, and it is not yet judged.
+A0 is judged on its second ECO round and B0 on its first. The own checks
+pass on both, and B0's kept pins sit at A0's coordinates. These runs were
+made one level at a time in the working build, not yet in one release
+build from a clean clone.
 
 Release 1.0 was built from the first freeze at ``a38254a`` (commit
 ``fb3d1ca``, run ``release_1_0``), without the mends of review rows R19 to
 R21, and its three levels passed sign-off and the command's release bars.
-The views and figures in these notes are those of release 1.0 until the
-tops of the mended RTL are signed off. The outlines, pins, clock and reset
+The views in these notes are those of release 1.0 until a release of the
+mended RTL is made, and each figure names its run. The outlines, pins, clock and reset
 hookup, port budgets, supply pins and scan ports do not change.
 
 2 Outline and pins
@@ -144,30 +144,32 @@ is given in the following table.
 
 .. table:: core_clk insertion, A0 and B0
 
-   ============================================ ============== ============== =========================
+   ============================================ ============== ============== ==========================
    Item                                         SS (ps)        FF (ps)        Run
-   ============================================ ============== ============== =========================
-   A0 insertion to all 47,366 register and      465.2 to 560.7 305.2 to 377.3 ``release_1_0``
+   ============================================ ============== ============== ==========================
+   A0 insertion to all 47,367 register and      486.5 to 573.6 316.3 to 384.0 ``mbx_top_signoff_12``
    SRAM clock pins, slices included
-   A0 skew over the same pins                   95.6           72.1           ``release_1_0``
-   B0 insertion over the same pins              469.7 to 555.2 304.4 to 372.8 ``release_1_0``
-   B0 skew over the same pins                   85.5           68.4           ``release_1_0``
-   Slice tree, mean from the slice clock pin    188.1                         ``release_1_0``
-   Slice tree, skew                             40.9                          ``release_1_0``
-   ============================================ ============== ============== =========================
+   A0 skew over the same pins                   87.1           67.7           ``mbx_top_signoff_12``
+   B0 insertion over the same pins              463.6 to 560.8 302.7 to 373.7 ``mbx_top_b0_signoff_4``
+   B0 skew over the same pins                   97.2           71.0           ``mbx_top_b0_signoff_4``
+   Slice tree, slice clock pin to its sinks     129.6 to 210.4                ``mbx_top_signoff_12``
+   ============================================ ============== ============== ==========================
 
-Both sets come from the first ECO rounds of the release, which are those of
-runs ``mbx_top_eco_7`` and ``mbx_top_b0_eco_5`` with the same figures. The ECO takes delay buffers out of the tap of the
-top's registers, on the routed arrivals, until the centre of the top
-registers' span lies within half a buffer of the centre of the slices'
-span. It took both of the tap's buffers out in A0 and one of three (18.4
-ps) in B0. The latest sinks in both are registers of slice 4's line
-pipeline, and the slice clock pins are reached at 350.7 to 357.2 ps in A0
-and 338.6 to 350.9 ps in B0. That is later than the plan's 330 ps split of
-the insertion between the levels, and the block's 595 ps limit is met with
-34 ps (A0) and 40 ps (B0) to spare. The slice tree itself, from its clock
-pin, spans 131.1 to 204.3 ps. The flat figures read the top's single
-extraction at both corners.
+The figures are the flat check's on the extraction of the named sign-off
+run, that is on A0's second ECO round (run ``mbx_top_eco_13``) and B0's
+first (run ``mbx_top_b0_eco_7``). The ECO takes delay buffers out of the
+tap of the top's registers, on the routed arrivals, until the centre of
+the top registers' span lies within half a buffer of the centre of the
+slices' span. It kept both of the tap's buffers in A0 and took one of
+three (18.3 ps) out in B0. A leaf whose first register then comes more
+than 50 ps before the top registers' mean gets a delay buffer, one in each
+top (a clock gate of the update crossbar's input 7 in A0, of the request
+crossbar's input 7 in B0). The latest sinks are registers of the line
+pipeline, in slice 5 in A0 and slice 4 in B0. The slice clock pins are
+reached at 356.9 to 364.0 ps in A0 and 337.9 to 350.0 ps in B0, later than
+the plan's 330 ps split of the insertion between the levels, and the block's 595 ps limit is met with 21 ps (A0) and 34 ps (B0)
+to spare. The flat figures read the top's single extraction at both
+corners.
 
 4 Port budgets
 ==============
@@ -213,14 +215,14 @@ and the drops measured at each level are given in the following table.
    ============= ================================================ ====== ======= ======= =========================
    Level         Feed points                                      Limit  VDD     VSS     Run
    ============= ================================================ ====== ======= ======= =========================
-   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   1.60%   1.68%   ``release_1_0``       
+   ``mbx_top``   Bumps at 50 um a rail under 16 um pads, on the   2.0%   1.47%   1.67%   ``mbx_top_signoff_13``
    A0            M9 straps (1,620 points on VDD, 1,566 on VSS)
-   ``mbx_top``   The same pitch and pads on the B0 grid           2.0%   1.39%   1.65%   ``release_1_0``         
+   ``mbx_top``   The same pitch and pads on the B0 grid           2.0%   1.31%   1.67%   ``mbx_top_b0_signoff_4``
    B0
-   ``mbx_slice`` Crossings of the top's M7 straps with the        1.0%   0.59%   0.50%   ``release_1_0``        
+   ``mbx_slice`` Crossings of the top's M7 straps with the        1.0%   0.59%   0.50%   ``mbx_slice_signoff_10``
                  slice's M6 straps (441 points a rail)
-   Block A0      Sum of the two levels                            3.0%   2.19%   2.18%
-   Block B0      Sum of the two levels                            3.0%   1.98%   2.15%
+   Block A0      Sum of the two levels                            3.0%   2.06%   2.17%
+   Block B0      Sum of the two levels                            3.0%   1.90%   2.17%
    ============= ================================================ ====== ======= ======= =========================
 
 The drops are taken against the 0.70 V supply that the sign-off analysis

@@ -32,7 +32,8 @@ the run that made it. Runs are recorded in `runs/` and listed in
 
 The state of the new layout is as follows.
 
-- **mbx_slice: SIGNOFF PASS** (28 checks, run `mbx_slice_signoff_9`),
+- **mbx_slice: SIGNOFF PASS** (28 checks, run `mbx_slice_signoff_10`,
+  every figure equal to run `mbx_slice_signoff_9`),
   with the record check finding its 16 recorded figures within their
   tolerance: setup +3.8 ps at SS, hold +8.2 ps at FF, 54.8% routed, 32.8
   mW. The slice's ECO now also repairs slew on the routed database, since
@@ -40,25 +41,30 @@ The state of the new layout is as follows.
   against 320 ps (run `mbx_slice_signoff_8`). Scan shift, the spare
   inventory and utilization pass on the same database. B0 uses the same
   slice.
-- **A0** is routed (run `mbx_top_route_8`) and repaired in two ECO
-  rounds: the first ended 3.0 ps short of setup (`mbx_top_eco_10`), so
-  A0's build now runs a second round, which ended at +5.6 ps setup and
-  +6.3 ps hold with no router marker (`mbx_top_eco_11`). Its sign-off run
-  (`mbx_top_signoff_11`) had passed 25 checks, timing, routing, LVS,
-  equivalence and mutants among them, and failed one, static IR drop: VDD
-  reads 2.05% (14.3 mV) against 2.0% in the top row of the north margin
-  above slice 2, where the core-port hold buffers are packed. Its DRC and
-  record checks had not reported when this state was recorded. Of the own
-  checks, flat timing passes in both modes and corners (func SS setup +5.6
-  ps, FF hold +5.8 ps), as do SLVT (1.8%), utilization, the spare
-  inventory and the scan shift of the top's 17 chains, but the flat skew
-  at SS is 100.6 ps against 100 ps (insertion 472.8 to 573.4 ps; 73.6 ps
-  at FF). Both misses are pending in `signoff/pending`.
-- **B0** is routed (run `mbx_top_b0_route_5`, 24 markers) and repaired in
-  one ECO round, which routes clean but ends at -3.8 ps of hold on the
-  flow's extraction (run `mbx_top_b0_eco_6`), so B0 needs a second round
-  as A0 did. It is not judged, so the B0 figures in the tables below are
-  still those of release 1.0.
+- **A0: SIGNOFF PASS** (run `mbx_top_signoff_13`) on its second ECO
+  round (run `mbx_top_eco_13`): setup +4.6 ps and hold +6.8 ps on the
+  flow's extraction, no router marker, static drop VDD 1.47% and VSS 1.67%
+  against the top's 2.0%. Two faults of the earlier layout were traced to
+  the ECO round and mended in its script (commit 072a83e): hold buffers
+  of the core ports had gone into the two rows along the north die edge,
+  whose shared rail has no strap via over a port row (VDD 2.05%, run
+  `mbx_top_signoff_11`), and one clock gate's eight registers came 17 ps
+  before every other leaf (flat skew 100.6 ps). New cells now stay out of
+  the edge rows, and an early leaf gets a delay buffer (runs
+  `mbx_top_eco_12` and `mbx_top_eco_13`). The own checks pass on the
+  same database: flat timing in both modes and corners (func SS setup
+  +4.6 ps, FF hold +8.1 ps), flat insertion 486.5 to 573.6 ps with 87.1
+  ps of skew at SS (67.7 ps at FF), SLVT 1.8%, utilization, the spare
+  inventory, the top's 17 scan chains and the four-state reset check.
+- **B0: SIGNOFF PASS** (run `mbx_top_b0_signoff_4`) on its first ECO
+  round (run `mbx_top_b0_eco_7`): setup +3.0 ps and hold +4.5 ps on the
+  flow's extraction, no router marker, equivalence to the mended RTL. A
+  second round lost setup in its route (-1.2 ps, run `mbx_top_b0_eco_8`),
+  so B0 stays on its first. The own checks pass: flat timing (func SS
+  setup +3.0 ps, FF hold +7.7 ps), flat insertion 463.6 to 560.8 ps with
+  97.2 ps of skew at SS (71.0 ps at FF), SLVT 1.9%, utilization, the
+  spare inventory and the 17 scan chains. B0's kept pins sit at A0's
+  coordinates (`make pin-compare` on both judged databases).
 - The function checks of the mended RTL pass on both levels (run
   `function_1`, a clean-clone CI trial): bench (11 runs), coverage (top
   99.6% of lines and 99.2% of branches) and mutants (top 30 of 30 and 20
@@ -75,7 +81,7 @@ signoff` and CI. Release 1.1 with spares is deferred behind the new
 layout.
 
 The picture at the top shows A0 of the mended RTL after its second ECO
-round (run `mbx_top_eco_11`), with the spare clusters in green in the band
+round (run `mbx_top_eco_13`), with the spare clusters in green in the band
 (made by `make top-route-image`). The spares of each level are given in the following table (areas from the
 kit's LEF; inventories in `doc/spares_slice.csv`, `doc/spares_a0.csv` and
 `doc/spares_b0.csv`).
@@ -83,7 +89,7 @@ kit's LEF; inventories in `doc/spares_slice.csv`, `doc/spares_a0.csv` and
 | Level | Clusters | Cells | Area | Share | Run |
 | --- | --- | --- | --- | --- | --- |
 | slice | 16 full | 224 (about 1.0% of instances) | 25.4 um2 | 0.20% of the core; routed 54.8% | mbx_slice_signoff_9 |
-| top A0 | 30 full, 18 small over the crossbars | 564 (about 1.3%), all unused and held | 65.0 um2 | 0.04% of the die | mbx_top_eco_11 |
+| top A0 | 30 full, 18 small over the crossbars | 564 (about 1.3%), all unused and held | 65.0 um2 | 0.04% of the die | mbx_top_eco_13 |
 | top B0 | 30 full, 18 small | 564 (planned; inventory not yet run) | 65.0 um2 | | mbx_top_b0_route_5 (routed) |
 
 | Cell | Slice | Top A0 |
@@ -188,51 +194,50 @@ that commit).
 
 ## Targets and results
 
-Each row names the run that measured it. Slice rows are those of the
-mended RTL (run `mbx_slice_signoff_9`). Top rows are still those of
-release 1.0 (run `release_1_0`), on the first freeze, until the tops of
-the mended RTL are signed off.
+Each row names the run that measured it. Every row is of the mended RTL
+except those that name release 1.0 (run `release_1_0`), whose figures do
+not depend on the RTL change. A0 is judged on its second ECO round and B0
+on its first.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Clock, SS 0.63 V 100 C, slice | 1.25 ns | setup +3.8 ps, hold +8.2 ps (FF), func and shift, extracted | mbx_slice_signoff_9 |
-| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +8.2 ps (SS), hold +7.8 ps (FF); B0 setup +6.3 ps, hold +8.8 ps; ECO round 1, func and shift, extracted | release_1_0 |
-| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +8.2 ps, FF hold +7.6 ps, shift FF hold +10.3 ps; B0 func SS setup +6.3 ps, FF hold +7.3 ps, shift FF hold +10.3 ps | release_1_0 |
+| Clock, SS 0.63 V 100 C, top | 1.25 ns | A0 setup +4.6 ps (SS), hold +9.0 ps (FF); B0 setup +3.0 ps, hold +7.7 ps; func and shift, extracted | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
+| Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +4.6 ps, FF hold +8.1 ps, shift FF hold +10.9 ps; B0 func SS setup +3.0 ps, FF hold +7.7 ps, shift FF hold +10.9 ps | mbx_top_signoff_12, mbx_top_b0_signoff_4 |
 | Stores per 1,000 cycles, sustained | 4000 or more | 4000 (bench run `workload`) | mbx_slice_signoff_9, rtl_repair_1 |
 | Store-to-wake latency, uncontended | 14 cycles or less | 13 (bench run `latency`) | mbx_slice_signoff_9, rtl_repair_1 |
 | Core port input and output delay | 500 ps | constrained in func, met | release_1_0 |
 | Wake output delay | 560 ps | constrained in func, met | release_1_0 |
 | Configuration stream delay | 1.25 ns | constrained in func, met | release_1_0 |
-| core_clk insertion, block | 595 ps or less | A0 465.2 to 560.7 ps at SS over 47,366 register and SRAM clock pins, slices included (305.2 to 377.3 ps at FF); B0 469.7 to 555.2 ps (304.4 to 372.8 ps) | release_1_0 |
-| core_clk skew, block | 100 ps or less | A0 95.6 ps at SS, 72.1 ps at FF; B0 85.5 ps at SS, 68.4 ps at FF | release_1_0 |
-| Slice tree | 220 ps budget | 188.1 ps mean at SS from the slice pin, skew 40.9 ps | release_1_0 |
+| core_clk insertion, block | 595 ps or less | A0 486.5 to 573.6 ps at SS over 47,367 register and SRAM clock pins, slices included (316.3 to 384.0 ps at FF); B0 463.6 to 560.8 ps (302.7 to 373.7 ps) | mbx_top_signoff_12, mbx_top_b0_signoff_4 |
+| core_clk skew, block | 100 ps or less | A0 87.1 ps at SS, 67.7 ps at FF; B0 97.2 ps at SS, 71.0 ps at FF | mbx_top_signoff_12, mbx_top_b0_signoff_4 |
+| Slice tree | 220 ps budget | 129.6 to 210.4 ps at SS from the slice pin to its sinks, mean 179.6 ps | mbx_top_signoff_12 |
 | Top slew | 320 ps | no pin over; worst A0 308.2 ps, B0 312.1 ps | release_1_0 |
-| SLVT share | 35% or less per level | slice 0.3%, top A0 1.8%, B0 2.0% | release_1_0 |
+| SLVT share | 35% or less per level | slice 0.2%, top A0 1.8%, B0 1.9% | mbx_top_eco_13, mbx_top_b0_eco_7 |
 | Slice utilization | 52% at start, 55% or less routed | 53.3% placed, 54.8% routed | mbx_slice_signoff_9 |
 | Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | release_1_0 |
 | Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | release_1_0 |
 | B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes to the database unit, east pins in order (ECO rounds' final DEFs) | release_1_0 |
 | Static IR drop, slice | 1.0% | VDD 0.59% (4.1 mV), VSS 0.50%, fed at the top's M7 crossings | mbx_slice_signoff_9 |
-| Static IR drop, top | 2.0% | A0 VDD 1.60% (11.2 mV), VSS 1.68% (11.8 mV); B0 1.39% and 1.65% | release_1_0 |
-| Power, workload at TT | none | slice 32.8 mW (mbx_slice_signoff_9); block A0 270.7 mW, B0 270.6 mW, each counting 262.5 mW in the slices | release_1_0 |
+| Static IR drop, top | 2.0% | A0 VDD 1.47% (10.3 mV), VSS 1.67% (11.7 mV); B0 1.31% and 1.67% | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
+| Power, workload at TT | none | slice 32.8 mW (mbx_slice_signoff_9); block A0 270.7 mW, B0 270.6 mW, each counting 262.5 mW in the slices | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
 | Slice cells | about 24,000 (estimate) | 19,387 at synthesis, 23,041 routed with taps and spares; `LOCAL_LINES` = 128 | mbx_slice_signoff_9 |
 | Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 44,756 instances after the ECO rounds | mbx_top_eco_3 |
-| Scan | full scan, chains flushed | top 17 chains (47,381 flops) shift clean in A0 and B0; slice 4 chains | release_1_0 |
+| Scan | full scan, chains flushed | top 17 chains shift clean in A0 and B0; slice 4 chains | mbx_top_eco_13, mbx_top_b0_eco_7 |
 | Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | function_1 |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 with the top's bench (function_1); 26 and 18 by its own bench alone at the release bars of release 1.0 | function_1, release_1_0 |
 
 ## Open items
 
-`signoff/pending` holds two rows for A0 of the mended RTL: the static VDD
-drop of 2.05% against 2.0% (run `mbx_top_signoff_11`) and the flat skew
-of 100.6 ps against 100 ps at SS. A0's DRC and record checks, B0's
-sign-off (with its equivalence to the mended RTL) and own checks, and the
-comparison of B0's kept pins with A0's are still to run. The top rows of the targets table are release
-1.0's until those runs give new figures.
+`signoff/pending` is empty: both misses of the earlier A0 layout were
+mended. Every level of A0 and B0 of the mended RTL passed sign-off in
+runs of this state, but not yet in one `make release` from a clean clone,
+so release 1.1 of the mended RTL is still to be made. The views in
+`doc/integration.rst` are release 1.0's until then.
 
-- `make signoff` runs two ECO rounds on each top and judges the second,
-  because the first round of the mended RTL left A0 3.0 ps short of setup
-  and B0 3.8 ps short of hold.
+- `make signoff` runs two ECO rounds on A0 and judges the second, and one
+  on B0 (`make top-b0-eco2` is kept for a B0 first round that is left
+  short).
 - Six mutants of the slice survive where the top-level testbench alone
   scores the slice, as at the release bars (run `mbx_slice_signoff_9`, the
   same six as in release 1.0). No short test can catch them, and none was
@@ -304,11 +309,11 @@ A clean run on this machine took about 14 minutes (commit 5ad7983), with the sig
 | `make slice-synth` ... `slice-route`, `slice-eco`, `slice-final` | Slice flow stages, each from the saved database of the stage before; the ECO stage repairs the routed slice and routes it again |
 | `make slice-abstract` | Slice LEF abstract and Liberty views from the final slice, one corner a session |
 | `make top-synth` ... `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | Top flow stages |
-| `make top-eco`, `top-eco2` | The ECO round on the routed top (a repair, a route with the clock trunk held, a second route of the nets that the route left marked, the final report and GDS, and an open-net check), and the second round on its result (`top-b0-eco`, `top-b0-eco2` for B0) |
+| `make top-eco`, `top-eco2` | The ECO round on the routed top (a repair, a route with the clock trunk held, a second route of the nets that the route left marked, the final report and GDS, and an open-net check), and the second round on its result, which A0's build runs (`top-b0-eco`, `top-b0-eco2` for B0) |
 | `make check-floorplan`, `top-pin-map` | Floorplan and scan-plan check of the placed slice, A0 pin map with the R4 rule |
 | `make check-own`, `scan-shift-slice`, `scan-shift-top` | Own checks: flat timing, flat insertion and skew, SLVT share, utilization and channels, scan shift simulation |
 | `make power-sources` | Supply feed points of both levels for IR drop |
 | `make top-b0-*`, `pin-compare`, `pin-compare-bad` | B0 flow stages on the same scripts, comparison of B0's kept pins with A0's and its failing cases |
 | `make views` | Hand-off views of the slice and both tops (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin maps) |
-| `make -j3 -k signoff` | Every level built to GDS with its two ECO rounds on each top, the A0 and B0 tops side by side (8 and 6 threads) with their detailed routes and sign-off runs one at a time under a lock, the slice judged on one thread, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs. Each stage runs through `scripts/stage.sh`, which logs its start, end, threads and peak memory in `build/stages/stages.log`; with `RESUME=1` a stage that ended with status 0 earlier is kept, so a run cut off by a stop goes on from the stage that was cut off |
+| `make -j3 -k signoff` | Every level built to GDS with its ECO rounds (two on A0, one on B0), the A0 and B0 tops side by side (8 and 6 threads) with their detailed routes and sign-off runs one at a time under a lock, the slice judged on one thread, then `signoff run` on each top, the pin comparison, the own checks on both tops and their bad inputs. Each stage runs through `scripts/stage.sh`, which logs its start, end, threads and peak memory in `build/stages/stages.log`; with `RESUME=1` a stage that ended with status 0 earlier is kept, so a run cut off by a stop goes on from the stage that was cut off |
 | `make release` | `make -j3 -k signoff RESUME=1`, the views of all three levels with the pin maps, then `signoff run --release` on each level that passed; the machine's used memory is sampled into `build/stages/memory.log`. `scripts/stage_table.py` prints the stage table of a run |
