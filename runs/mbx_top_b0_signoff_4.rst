@@ -20,8 +20,8 @@ the mended RTL frozen at ``851dc8d``.
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed
-   PASS  slack        30 of 30 items passed
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  slack        30 of 30 items passed, 336 s
    PASS  ir           2 of 2 items passed, 1791 s
    PASS  drc          3 of 3 items passed, 4260 s
    PASS  record       17 of 17 items passed, 0 s
