@@ -163,7 +163,11 @@ run yet and names the run that will cover it.
        to 560.7 ps with 95.6 ps of skew at SS and 72.1 ps at FF on A0, and
        469.7 to 555.2 ps with 85.5 ps at SS and 68.4 ps at FF on B0,
        against 595 ps and 100 ps (``release_1_0``). That run did not
-       report the top's part at the slice clock pins.
+       report the top's part at the slice clock pins. On the tops of the
+       mended RTL, where the ECO round delays a leaf that starts more than
+       50 ps before the top registers' mean, insertion is 486.5 to 573.6
+       ps with 87.1 ps of skew at SS on A0 (``mbx_top_signoff_12``) and
+       463.6 to 560.8 ps with 97.2 ps on B0 (``mbx_top_b0_signoff_4``).
    * - R10
      - A repeated subscribe is the natural recovery after a configuration
        reset has dropped the first response. If install zeroed a line that
@@ -290,7 +294,10 @@ run yet and names the run that will cover it.
        scripts both tops are signed off, A0 with 8.2 ps of setup and 7.8
        ps of hold (``mbx_top_signoff_9``) and B0 with 6.3 and 8.8 ps
        (``mbx_top_b0_signoff_3``), with the same figures in release 1.0
-       (``release_1_0``). Closed for timing in both revisions.
+       (``release_1_0``). The tops of the mended RTL are signed off with
+       4.6 ps of setup and 9.0 ps of hold on A0 after two ECO rounds
+       (``mbx_top_signoff_13``) and 3.0 and 7.7 ps on B0 after one
+       (``mbx_top_b0_signoff_4``). Closed for timing in both revisions.
    * - R17
      - Spare cells for metal-only changes (plan, section 19), worked
        through on the slice. A spare marked dont_touch refuses its tie net
