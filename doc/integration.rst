@@ -126,10 +126,10 @@ A ``core_rst_n`` pulse that is low across a single rising edge of
 requests again 261 edges after the first edge that samples ``core_rst_n``
 high, and at most 270. ``coreN_req_ready`` and ``cfg_in_ready`` stay low
 until then. The configuration side learns of a core reset through
-synchronizers, so ``cfg_in_ready`` falls only at the fifth ``cfg_clk``
-edge after ``core_rst_n`` falls, or the seventh when the pulse spans no
-``cfg_clk`` edge. A command accepted before then is answered fault or
-waits for the clear and runs. A ``cfg_rst_n`` pulse that spans one rising
+synchronizers, so ``cfg_in_ready`` does not fall at once when
+``core_rst_n`` falls. The latest ``cfg_clk`` edge from which it is sampled
+low, and what becomes of a command accepted before then, are given in
+*Baikal-MBX interface*, section 6. A ``cfg_rst_n`` pulse that spans one rising
 edge of ``cfg_clk`` resets the configuration domain. A command accepted
 before it acts either completes or is lost, which a status command tells,
 and every command accepted after it is answered with its own result.

@@ -513,10 +513,10 @@ The reset of one domain alone acts as given in the following table.
    ``core_rst_n``  Every core-domain register     Requests are lost without a      ``coreN_req_ready`` low until
                    but held data. Local lines     response. A command in the core  the mask clear ends, at most 270
                    become absent, watches are     domain is abandoned and answered cycles after release.
-                   disarmed, and queues, credits  fault. A command arriving before ``cfg_in_ready`` low from the
-                   and drop counters return to    the clear has ended waits.       fifth to seventh ``cfg_clk``
-                   their reset values. Each home                                   edge after the pin falls until
-                   then clears its 256 mask                                        the clear ends.
+                   disarmed, and queues, credits  fault. A command arriving before ``cfg_in_ready`` low until the
+                   and drop counters return to    the clear has ended waits.       clear ends, from the ``cfg_clk``
+                   their reset values. Each home                                   edge given below.
+                   then clears its 256 mask
                    words.
    ``cfg_rst_n``   The decoder and the            A command in the core domain     ``cfg_in_ready`` low during the
                    configuration side of the      runs to completion and its       reset and until the core-side
@@ -591,7 +591,9 @@ word is held in the input FIFO of its crossbar and again in the crossbar's
 output register, and the FIFO depths are set by the credit loops of
 section 4. The planned size of the top is therefore derived from its RTL,
 and it is 32,858 cells. The specification's limit holds with 3,142 cells
-(8.7%) to spare.
+(8.7%) to spare. The mended RTL synthesizes to 32,873 cells (runs
+``mbx_top_signoff_13`` and ``mbx_top_b0_signoff_4``); the derivation below
+is of the earlier netlist and was not broken down again.
 
 Registers are counted from the RTL parameters. A crossbar input FIFO entry
 holds the 80-bit link word and, above it, the result of the parity check
@@ -1300,8 +1302,10 @@ release 1.0 it was at 54.7% of its 12,737 um2 core, which leaves about
 38 um2. The spares are held to 28 um2, so that about 10 um2 is left for
 the variation of repair and tree between builds. The slice's 16 full
 clusters take 25.4 um2 (0.20% of the core) and are about 1.0% of its
-22,854 routed instances. The top's 564 spares are about 1.3% of its 44,756
-instances.
+22,854 routed instances. The top's 564 spares are about 1.3% of the
+43,222 standard cells placed in A0's judged layout and of the 42,414 in
+B0's, spares included and taps and fill aside (runs ``mbx_top_signoff_13``
+and ``mbx_top_b0_signoff_4``).
 
 19.3 Protection and names
 -------------------------

@@ -90,9 +90,9 @@ kit's LEF; inventories in `doc/spares_slice.csv`, `doc/spares_a0.csv` and
 | --- | --- | --- | --- | --- | --- |
 | slice | 16 full | 224 (about 1.0% of instances) | 25.4 um2 | 0.20% of the core; routed 54.8% | mbx_slice_signoff_9 |
 | top A0 | 30 full, 18 small over the crossbars | 564 (about 1.3%), all unused and held | 65.0 um2 | 0.04% of the die | mbx_top_eco_13 |
-| top B0 | 30 full, 18 small | 564 (planned; inventory not yet run) | 65.0 um2 | | mbx_top_b0_route_5 (routed) |
+| top B0 | 30 full, 18 small over the crossbars | 564 (about 1.3%), all unused and held | 65.0 um2 | 0.04% of the die | mbx_top_b0_eco_7 |
 
-| Cell | Slice | Top A0 |
+| Cell | Slice | Top A0 and B0 |
 | --- | --- | --- |
 | INVx2 | 32 | 78 |
 | BUFx2 | 16 | 30 |
@@ -194,10 +194,10 @@ that commit).
 
 ## Targets and results
 
-Each row names the run that measured it. Every row is of the mended RTL
-except those that name release 1.0 (run `release_1_0`), whose figures do
-not depend on the RTL change. A0 is judged on its second ECO round and B0
-on its first.
+Each row names the run that measured it. Every figure is of the mended
+RTL and its signed-off layouts, A0 judged on its second ECO round (run
+`mbx_top_eco_13`) and B0 on its first (run `mbx_top_b0_eco_7`), except the
+last figure of the mutant row, which is release 1.0's and says so.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -206,23 +206,23 @@ on its first.
 | Clock across the hierarchy (flat) | 1.25 ns | A0 func SS setup +4.6 ps, FF hold +8.1 ps, shift FF hold +10.9 ps; B0 func SS setup +3.0 ps, FF hold +7.7 ps, shift FF hold +10.9 ps | mbx_top_signoff_12, mbx_top_b0_signoff_4 |
 | Stores per 1,000 cycles, sustained | 4000 or more | 4000 (bench run `workload`) | mbx_slice_signoff_9, rtl_repair_1 |
 | Store-to-wake latency, uncontended | 14 cycles or less | 13 (bench run `latency`) | mbx_slice_signoff_9, rtl_repair_1 |
-| Core port input and output delay | 500 ps | constrained in func, met | release_1_0 |
-| Wake output delay | 560 ps | constrained in func, met | release_1_0 |
-| Configuration stream delay | 1.25 ns | constrained in func, met | release_1_0 |
+| Core port input and output delay | 500 ps | constrained in func, met at every corner | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
+| Wake output delay | 560 ps | constrained in func, met at every corner | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
+| Configuration stream delay | 1.25 ns | constrained in func, met at every corner | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
 | core_clk insertion, block | 595 ps or less | A0 486.5 to 573.6 ps at SS over 47,367 register and SRAM clock pins, slices included (316.3 to 384.0 ps at FF); B0 463.6 to 560.8 ps (302.7 to 373.7 ps) | mbx_top_signoff_12, mbx_top_b0_signoff_4 |
 | core_clk skew, block | 100 ps or less | A0 87.1 ps at SS, 67.7 ps at FF; B0 97.2 ps at SS, 71.0 ps at FF | mbx_top_signoff_12, mbx_top_b0_signoff_4 |
 | Slice tree | 220 ps budget | 129.6 to 210.4 ps at SS from the slice pin to its sinks, mean 179.6 ps | mbx_top_signoff_12 |
-| Top slew | 320 ps | no pin over; worst A0 308.2 ps, B0 312.1 ps | release_1_0 |
+| Top slew | 320 ps | no pin over in func and shift at SS, TT and FF; worst A0 317.6 ps, B0 298.2 ps (SS) | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
 | SLVT share | 35% or less per level | slice 0.2%, top A0 1.8%, B0 1.9% | mbx_top_eco_13, mbx_top_b0_eco_7 |
 | Slice utilization | 52% at start, 55% or less routed | 53.3% placed, 54.8% routed | mbx_slice_signoff_9 |
-| Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows | release_1_0 |
-| Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | release_1_0 |
-| B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um; north, south and west pins at their A0 boxes to the database unit, east pins in order (ECO rounds' final DEFs) | release_1_0 |
+| Plain channels | 12 um or less | 10.008 um A0, 4.008 um B0, no rows (own check `check-utilization`) | mbx_top_eco_13, mbx_top_b0_eco_7 |
+| Top outline | 159,045 um2 or less (A0 at freeze) | 505.624 x 314.550 um, 159,044 um2 | mbx_top_signoff_13 |
+| B0 outline and kept pins | 5% of the width given up | 480.343 x 314.550 um, 5.000% narrower than A0; north, south and west pins at their A0 boxes to the database unit, east pins in A0 order, none added or lost (own check `pin-compare` on the final DEFs of both judged layouts) | mbx_top_b0_signoff_4; mbx_top_eco_13 and mbx_top_b0_eco_7 |
 | Static IR drop, slice | 1.0% | VDD 0.59% (4.1 mV), VSS 0.50%, fed at the top's M7 crossings | mbx_slice_signoff_9 |
 | Static IR drop, top | 2.0% | A0 VDD 1.47% (10.3 mV), VSS 1.67% (11.7 mV); B0 1.31% and 1.67% | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
 | Power, workload at TT | none | slice 32.8 mW (mbx_slice_signoff_9); block A0 270.7 mW, B0 270.6 mW, each counting 262.5 mW in the slices | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
 | Slice cells | about 24,000 (estimate) | 19,387 at synthesis, 23,041 routed with taps and spares; `LOCAL_LINES` = 128 | mbx_slice_signoff_9 |
-| Top cells, own logic | about 18,000 (estimate) | 32,858 at synthesis, derived in the plan (section 9.3); 44,756 instances after the ECO rounds | mbx_top_eco_3 |
+| Top cells, own logic | about 18,000 (estimate) | 32,873 at synthesis (30,366 buffers and ties aside; the plan derives the size, section 9.3); placed after the ECO rounds, spares included and taps and fill aside, A0 43,222 and B0 42,414 | mbx_top_signoff_13, mbx_top_b0_signoff_4 |
 | Scan | full scan, chains flushed | top 17 chains shift clean in A0 and B0; slice 4 chains | mbx_top_eco_13, mbx_top_b0_eco_7 |
 | Coverage | 90% of lines and branches | top 99.6% and 99.2%; slice 100% and 100% | function_1 |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 20; slice 26 and 19 with the top's bench (function_1); 26 and 18 by its own bench alone at the release bars of release 1.0 | function_1, release_1_0 |
